@@ -1,0 +1,420 @@
+Yucay-GEMV interface
+====================
+
+Yucay-GEMV multiplies an FP16 activation vector by a tile of INT4 weights with FP16 group
+scales, adds a sparse set of FP16 outlier weights, and returns the FP16 result vector. This
+document gives what is seen at the ports, fully enough to build a testbench and a reference
+model from it. The block has one clock, ``core_clk``, and every port is timed to its rising
+edge.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - The only clock. 800 MHz in normal operation, 100 MHz during scan shift.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Held low in normal operation.
+   * - ``scan_in``
+     - in
+     - 8
+     - Scan chain inputs, one a chain.
+   * - ``scan_out``
+     - out
+     - 8
+     - Scan chain outputs. Low in the RTL, where the chains are not yet stitched.
+   * - ``wgt_tdata``
+     - in
+     - 512
+     - Weight beat or scale beat.
+   * - ``wgt_tuser``
+     - in
+     - 1
+     - High on a scale beat.
+   * - ``wgt_tlast``, ``wgt_tvalid``, ``wgt_tready``
+     - in, in, out
+     - 1
+     - AXI4-Stream handshake of the weight stream.
+   * - ``olr_tdata``
+     - in
+     - 128
+     - Two outlier records.
+   * - ``olr_tuser``
+     - in
+     - 2
+     - Bit i marks record i of the beat as valid.
+   * - ``olr_tlast``, ``olr_tvalid``, ``olr_tready``
+     - in, in, out
+     - 1
+     - AXI4-Stream handshake of the outlier stream.
+   * - ``act_tdata``
+     - in
+     - 256
+     - Sixteen FP16 activations, or a configuration beat.
+   * - ``act_tuser``
+     - in
+     - 1
+     - High on a configuration beat.
+   * - ``act_tlast``, ``act_tvalid``, ``act_tready``
+     - in, in, out
+     - 1
+     - AXI4-Stream handshake of the activation stream.
+   * - ``res_tdata``
+     - out
+     - 256
+     - Sixteen FP16 results.
+   * - ``res_tuser``
+     - out
+     - 4
+     - Sticky error bits.
+   * - ``res_tlast``, ``res_tvalid``, ``res_tready``
+     - out, out, in
+     - 1
+     - AXI4-Stream handshake of the result stream.
+
+A transfer takes place at a rising edge of ``core_clk`` at which both ``tvalid`` and
+``tready`` of a stream are high. Every ``tready`` and ``res_tvalid`` is driven straight from a
+register. Every input except ``res_tready`` is registered at the port. ``res_tready`` feeds the
+next-state logic of the result registers directly, so that a beat leaves exactly once.
+
+The engine follows the AXI4-Stream rules as a receiver and as a sender. Once ``res_tvalid`` is
+high it stays high, with ``res_tdata``, ``res_tuser`` and ``res_tlast`` unchanged, until the
+beat is taken. The engine never waits for ``tvalid`` to rise before it raises ``tready``, and a
+sender may hold ``tvalid`` high as long as it likes.
+
+Stream formats
+--------------
+
+Configuration beat
+~~~~~~~~~~~~~~~~~~
+
+A beat on the activation stream with ``act_tuser[0]`` high is a configuration beat. It sets the
+dimensions of the next tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``act_tdata``
+     - Field
+     - Legal values
+   * - [15:0]
+     - row count R
+     - 16 to 2048, a multiple of 16
+   * - [31:16]
+     - column count C
+     - G to 8192, a multiple of G
+   * - [47:32]
+     - group size G
+     - 64, 128 or 256
+   * - [255:48]
+     - unused
+     - ignored
+
+``act_tlast`` is ignored on a configuration beat. A configuration with any field outside its
+legal values is illegal. Tile sequence and Errors give what happens then.
+
+Activation beats
+~~~~~~~~~~~~~~~~
+
+After a legal configuration, C/16 activation beats follow (``act_tuser[0]`` low), with
+``act_tlast`` high on the last. Beat b carries columns 16b to 16b+15. Column 16b+j is the FP16
+value in ``act_tdata[16j+15:16j]``.
+
+Weight stream
+~~~~~~~~~~~~~
+
+The weight stream of a tile is row-block major. A row block is 8 consecutive rows, and the tile
+has R/8 of them. Within a row block the C columns are swept in order, 16 columns a beat. Ahead
+of every 4 groups of a row block comes one scale beat (``wgt_tuser[0]`` high). A row block
+therefore has C/16 weight beats and ceil(C/(4G)) scale beats, and the tile has
+L = R/8 x (C/16 + ceil(C/(4G))) beats. ``wgt_tlast`` is high on beat L-1 and on no other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits of ``wgt_tdata``
+     - Content
+   * - weight beat
+     - [64i+4j+3 : 64i+4j]
+     - the INT4 weight (two's complement, -8 to 7) of row 8b+i and column 16k+j, for row block
+       b, beat k of the block's columns, i from 0 to 7 and j from 0 to 15
+   * - scale beat
+     - [64i+16g+15 : 64i+16g]
+     - the FP16 scale of row 8b+i for group 4s+g, for scale beat s of row block b and g from 0
+       to 3
+
+A scale slot whose group lies beyond the last group of the row is ignored. For example, with
+C = G = 64 each row block is one scale beat, in which only slot 0 is used, and four weight
+beats.
+
+A 1024 by 1024 tile with G = 128 is 128 row blocks of 2 scale beats and 64 weight beats, 8,448
+beats in all.
+
+Outlier records
+~~~~~~~~~~~~~~~
+
+Each outlier beat holds two records. Record 0 is ``olr_tdata[63:0]`` and record 1 is
+``olr_tdata[127:64]``. ``olr_tuser[i]`` marks record i as valid, and a record that is not valid
+is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of a record
+     - Field
+   * - [15:0]
+     - value, FP16
+   * - [31:16]
+     - column, unsigned
+   * - [47:32]
+     - row, unsigned
+   * - [63:48]
+     - zero, ignored
+
+The records of a tile are sorted by column, and ``olr_tlast`` is high on the last beat of the
+tile. The engine does not depend on the sort order for its results. A tile with no outliers
+sends one beat with both valid bits low and ``olr_tlast`` high. A beat with both valid bits low
+is legal anywhere in the stream. Record 0 of a beat comes before record 1 in record order.
+
+A record whose column is at or beyond C, or whose row is at or beyond 2048, is dropped and sets
+error bit 1. A record whose row is at or beyond R but below 2048 is applied to its
+accumulator word, which the drain does not read and the drain sweep clears.
+
+Result beats
+~~~~~~~~~~~~
+
+A tile produces R/16 result beats, in row order, with ``res_tlast`` high on the last. Beat k
+carries rows 16k to 16k+15. Row 16k+j is the FP16 value in ``res_tdata[16j+15:16j]``.
+``res_tuser`` carries the sticky error register on every beat.
+
+Tile sequence
+-------------
+
+Streams open on conditions, never on a count of cycles. Let cycle 0 be the cycle that follows
+the first rising edge at which ``core_rst_n`` is sampled high after a reset.
+
+1. From cycle 0 the accumulator banks are cleared by a write-only sweep that takes exactly 256
+   cycles, cycles 0 to 255. ``act_tready`` is high in cycle 0, so a beat offered in cycle 0 is
+   taken at the end of it.
+2. A configuration beat is taken, then C/16 activation beats. ``act_tready`` then stays low
+   until the drain of this tile has started and copied R. A beat that the activation skid
+   buffer already holds waits there until then.
+3. ``wgt_tready`` and ``olr_tready`` rise only when the configuration has been taken, all C
+   columns are loaded, and the clear sweep (or the previous tile's drain sweep) has ended.
+   After reset they are low through cycle 255 at least.
+4. The drain starts when both streams of the tile have ended and every update has been written.
+   It copies R when it starts. Addresses below R/8 are read and then written with zero, and
+   one result beat leaves every 4 cycles while ``res_tready`` is high. The other addresses are
+   only written with zero. For R = 1024 the sweep takes 384 cycles.
+5. The next tile's configuration and activations load during the drain, because the
+   activation banks are idle then. Its weight and outlier beats wait for the end of the drain
+   sweep.
+
+A sender must supply both the weight stream and the outlier stream of every tile, including a
+tile whose configuration is rejected. Back-to-back tiles may be sent as early as the sender
+likes. The engine holds each stream with ``tready`` low until the stream may open.
+
+The drain stalls while ``res_tready`` is low, and the drain sweep then pauses. It resumes when
+``res_tready`` rises again, and no beat is lost or repeated.
+
+Throughput
+~~~~~~~~~~
+
+With LANE_COLUMNS = 8 the engine takes one weight beat every two cycles, 64 weights a cycle.
+With LANE_COLUMNS = 4 it takes one every four cycles. A scale beat takes the same time as a
+weight beat. The outlier path takes up to two records a cycle and sustains at least 1.8 on
+random rows while the dense sweep runs.
+
+The tile time is counted from the cycle in which the first weight beat is taken to the first
+cycle in which ``res_tvalid`` is high. A 1024 by 1024 tile with G = 128 and about 0.5%
+outliers takes at most 17,100 cycles at LANE_COLUMNS = 8, and at most twice that at
+LANE_COLUMNS = 4.
+
+Arithmetic
+----------
+
+All values are IEEE 754 binary16 (FP16) or binary32 (FP32). For an FP16 value with sign s,
+exponent field e and fraction f, the significand is M = f when e = 0 and M = 1024 + f otherwise,
+and the effective exponent is E = max(e, 1). A finite value is then (-1)^s x M x 2^(E-25). An
+FP16 value with e = 31 is an infinity (f = 0) or a NaN (f not 0).
+
+Every rounding is to nearest, ties to even. A NaN that the engine produces is the canonical
+NaN, 0x7FC00000 in FP32 and 0x7E00 in FP16, whatever NaN went in.
+
+Dense part
+~~~~~~~~~~
+
+Let X(c) be the FP16 activation of column c and W(r, c) the INT4 weight of row r and column
+c. For each group of G columns, the group exponent Eg is the largest E over the group's
+activations. Each activation is aligned to it, which gives the signed integer mantissa
+
+    A = (-1)^s x floor(M / 2^(Eg - E))
+
+of at most 11 bits of magnitude. The shift truncates toward zero, and bits shifted out are
+lost. For row r and group g the integer group sum is
+
+    I(r, g) = sum over the group's columns c of W(r, c) x A(c)
+
+which is exact (at most 23 bits with its sign). With the row's scale S for that group (sign ss,
+significand Ms, effective exponent Es), the scaled group sum is
+
+    P(r, g) = round32( (-1)^ss x I(r, g) x Ms x 2^(Eg + Es - 50) )
+
+rounded once to FP32. P is +0 when I is 0. Every nonzero P is a normal FP32 number, because
+its magnitude lies between 2^-48 and 2^44.
+
+Where any activation of the group or the scale is an infinity or a NaN, P(r, g) is the
+canonical NaN.
+
+The dense sum of a row is accumulated in group order, starting from +0:
+
+    D(r) = add32( ... add32( add32(+0, P(r, 0)), P(r, 1)) ..., P(r, C/G - 1))
+
+Outlier part
+~~~~~~~~~~~~
+
+For an outlier record with value V on row r and column c, the product Q = V x X(c) is formed
+from the FP16 activation itself, not from its aligned mantissa. Q is exact in FP32. The
+special cases follow IEEE 754: a NaN operand or an infinity times zero gives the canonical NaN,
+an infinity times a nonzero finite value gives an infinity, and the sign of a zero or an
+infinity is the exclusive-or of the operands' signs.
+
+The outlier sum of a row is accumulated in record order, starting from +0:
+
+    O(r) = add32( ... add32( add32(+0, Q1), Q2) ..., Qn)
+
+over the records of the tile that hit row r and are not dropped.
+
+FP32 addition
+~~~~~~~~~~~~~
+
+add32 is IEEE 754 binary32 addition, rounded to nearest even. The sum of two zeros of
+opposite sign, and a sum that cancels exactly, is +0; the sum of two negative zeros is -0. An
+infinity plus a finite value is that infinity, two infinities of opposite sign give the
+canonical NaN, and a NaN operand gives the canonical NaN. All finite values that reach an adder
+are multiples of 2^-48, and below 2^56 in magnitude for any tile with fewer than 2^24 records
+a row, so no result is subnormal and none overflows.
+
+Result
+~~~~~~
+
+The result of row r is
+
+    Y(r) = round16( add32(D(r), O(r)) )
+
+where round16 rounds an FP32 value to FP16 to nearest even, with gradual underflow to FP16
+subnormals and zero (keeping the sign), overflow to an infinity of the same sign for
+magnitudes at or above 65520, infinities kept, and the canonical NaN for a NaN.
+
+Errors
+------
+
+``res_tuser`` holds four sticky error bits, which only reset clears. Each bit is set by the
+first event below and stays set. It appears on every result beat that leaves after the event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set by
+     - What the engine then does
+   * - 0
+     - a weight stream whose ``wgt_tlast`` comes before beat L-1 (early), that has no
+       ``wgt_tlast`` on beat L-1 (late), or a beat whose ``wgt_tuser[0]`` disagrees with its
+       position (misplaced scale beat)
+     - Early: the weight stream ends at that beat, and the tile goes on to its drain. Late: beats
+       after beat L-1 are taken and discarded through the next ``wgt_tlast``, which ends the
+       stream. Misplaced: the beat is used in the role that its position gives.
+   * - 1
+     - an outlier record whose column is at or beyond C, or whose row is at or beyond 2048
+     - The record is dropped. The tile goes on.
+   * - 2
+     - reserved, always 0
+     -
+   * - 3
+     - an illegal configuration; an activation beat where a configuration beat is expected; an
+       ``act_tlast`` before the last activation beat (early) or missing from it (late); a
+       configuration beat among the activation beats
+     - Illegal configuration: the tile is rejected. Activation beats are discarded until the
+       next configuration beat, the tile's weight and outlier streams are taken and discarded
+       through their ``tlast``, and the tile sends no result beats. Unexpected activation beat:
+       it is discarded. Early: the activation load ends at that beat, and the tile goes on. Late:
+       the load ends after C/16 beats, and the beats that follow are discarded through the next
+       ``act_tlast`` when the activation stream next opens. Configuration beat among the
+       activations: it is loaded as an activation beat.
+
+A tile in which bit 0 or bit 3 is set by an early ``tlast``, a misplaced scale beat or a
+configuration beat among the activations still sends exactly R/16 result beats, with
+``res_tlast`` on the last, but their values are not specified. In every other case the results
+are exact: a dropped record contributes nothing, and beats discarded after a late ``tlast`` do
+not change the tile. No error leaves the engine waiting for a beat that a sender following
+this document does not send, and the next tile is exact.
+
+An error of a tile's configuration, weight stream, outlier stream or first C/16 activation
+beats shows on every result beat of that tile and of every later tile. A beat discarded after a
+late ``act_tlast`` sets bit 3 when it is discarded, which can fall during that tile's drain, so
+the bit is then certain only from the next tile's result beats on.
+
+Reset
+-----
+
+``core_rst_n`` is sampled at every rising edge of ``core_clk``. While it is sampled low, every
+``tready`` and ``res_tvalid`` is low from the cycle after the edge, and no transfer takes place
+on any port. A beat in flight inside the engine is lost, and so is the tile in progress: after
+reset the engine starts from step 1 of the tile sequence, with the error register clear. Since
+there is one clock and one reset, no part of the engine is ever in reset while another runs.
+
+A reset in mid-traffic requires the senders to restart their streams with a configuration beat
+and a fresh tile.
+
+Where requests meet
+-------------------
+
+The engine resolves every meeting of two requests on one address or resource as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two records of one beat on one row
+     - Record 0 is added before record 1.
+   * - Two records on one row in different beats
+     - Added in stream order.
+   * - Two records of one beat, or of beats close together, on one activation word
+     - The order of the reads is free. Both get the loaded value.
+   * - A gather to a bank that the dense sweep reads in that cycle
+     - The gather waits. The order is free, since neither changes the bank.
+   * - The dense write-back of a row and an outlier update of the same row
+     - The order is free. Each writes its own half of the word and keeps the other half, so the
+       word ends with both.
+   * - The drain of a tile and the next tile's updates
+     - The next tile's weight and outlier beats are not taken until the drain sweep has ended,
+       so no update meets the drain.
+   * - The next tile's configuration and the current tile's drain
+     - The configuration is not taken until the drain has copied R.
+   * - A scale beat and the group that still needs the previous scales
+     - Each group's scales are copied when the group starts, so the next scale beat can be
+       taken at once.
+
+Debug visibility
+----------------
+
+The engine has no software-visible registers. The configuration register, the group exponent
+table and the error register are internal, and only the error register is seen, on
+``res_tuser``.

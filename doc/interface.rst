@@ -236,14 +236,15 @@ Throughput
 ~~~~~~~~~~
 
 With LANE_COLUMNS = 8 the engine takes one weight beat every two cycles, 64 weights a cycle.
-With LANE_COLUMNS = 4 it takes one every four cycles. A scale beat takes the same time as a
-weight beat. The outlier path takes up to two records a cycle and sustains at least 1.8 on
-random rows while the dense sweep runs.
+With LANE_COLUMNS = 4 it takes one every four cycles. A scale beat can be taken in one cycle,
+but a sender at the pseudo-channel rate delivers one beat of either kind every two cycles. The
+outlier path takes up to two records a cycle and sustains at least 1.8 on random rows while the
+dense sweep runs.
 
 The tile time is counted from the cycle in which the first weight beat is taken to the first
-cycle in which ``res_tvalid`` is high. A 1024 by 1024 tile with G = 128 and about 0.5%
-outliers takes at most 17,100 cycles at LANE_COLUMNS = 8, and at most twice that at
-LANE_COLUMNS = 4.
+cycle in which ``res_tvalid`` is high, with the weight sender at one beat every two cycles. A
+1024 by 1024 tile with G = 128 and about 0.5% outliers then takes at most 17,100 cycles at
+LANE_COLUMNS = 8, and at most twice that at LANE_COLUMNS = 4.
 
 Arithmetic
 ----------

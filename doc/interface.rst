@@ -216,7 +216,9 @@ the first rising edge at which ``core_rst_n`` is sampled high after a reset.
    buffer already holds waits there until then.
 3. ``wgt_tready`` and ``olr_tready`` rise only when the configuration has been taken, all C
    columns are loaded, and the clear sweep (or the previous tile's drain sweep) has ended.
-   After reset they are low through cycle 255 at least.
+   After reset they are low through cycle 255 at least. Since ``tready`` is a register, the
+   beat that follows a ``tlast`` can be taken in the next cycle, before ``tready`` falls. It
+   then waits in the skid buffer until its stream opens for the next tile.
 4. The drain starts when both streams of the tile have ended and every update has been written.
    It copies R when it starts. Addresses below R/8 are read and then written with zero, and
    one result beat leaves every 4 cycles while ``res_tready`` is high. The other addresses are
@@ -326,7 +328,9 @@ Errors
 ------
 
 ``res_tuser`` holds four sticky error bits, which only reset clears. Each bit is set by the
-first event below and stays set. It appears on every result beat that leaves after the event.
+first event below and stays set. It appears on every result beat that is first presented after
+the event. A beat that is already waiting on the port with ``res_tready`` low keeps its
+``res_tuser``.
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +355,10 @@ first event below and stays set. It appears on every result beat that leaves aft
      - an illegal configuration; an activation beat where a configuration beat is expected; an
        ``act_tlast`` before the last activation beat (early) or missing from it (late); a
        configuration beat among the activation beats
-     - Illegal configuration: the tile is rejected. Activation beats are discarded until the
-       next configuration beat, the tile's weight and outlier streams are taken and discarded
-       through their ``tlast``, and the tile sends no result beats. Unexpected activation beat:
+     - Illegal configuration: the tile is rejected and sends no result beats. Its weight and
+       outlier streams open once the clear or drain sweep has ended, and are taken and
+       discarded through their ``tlast``. Activation beats are discarded, and the next
+       configuration beat waits until both of those streams have ended. Unexpected activation beat:
        it is discarded. Early: the activation load ends at that beat, and the tile goes on. Late:
        the load ends after C/16 beats, and the beats that follow are discarded through the next
        ``act_tlast`` when the activation stream next opens. Configuration beat among the

@@ -51,7 +51,6 @@ module yucay_acc_banks (
     wire [8:0] blocks_now = drain_active ? drain_blocks : tile_rows[11:3];
     wire       read_region = {1'b0, sweep_address} < blocks_now;
 
-    // A word pair is read only against drain_ready, so the drain never overflows.
     wire       pair_wait = ~drain_phase & ~sweep_address[0] & ~drain_ready;
     wire       drain_read = drain_run & read_region & ~drain_phase & ~pair_wait;
     wire       drain_write = drain_run & (~read_region | drain_phase);
@@ -60,8 +59,8 @@ module yucay_acc_banks (
     wire       sweep_end = sweep_write & (sweep_address == 8'd255);
     wire       drain_last_read = drain_read & ({1'b0, sweep_address} == blocks_now - 9'd1);
 
-    // sweep_address names the next operation; it resets to 1 because the pins leave
-    // reset already holding the clear of address 0.
+    // sweep_address names the next operation and resets to 1, because the pins leave
+    // reset already holding the clear of address 0
     always @(posedge clock) begin
         if (!reset_n) begin
             clear_active <= 1'b1;
@@ -136,43 +135,21 @@ module yucay_acc_banks (
         end
     end
 
-    // outlier grant, two banks a cycle in rotating order
+    // outlier grant, two banks a cycle
     wire [7:0]  head_eligible;
-    reg  [2:0]  grant_pointer;
     wire [7:0]  backlog_eligible = head_eligible & queue_backlog;
-    wire [7:0]  eligible_rotated = (head_eligible >> grant_pointer) | (head_eligible << (4'd8 - grant_pointer));
-    wire [7:0]  backlog_rotated = (backlog_eligible >> grant_pointer) | (backlog_eligible << (4'd8 - grant_pointer));
 
-    // Banks with a backlog go first. A full queue stalls both record pipes, so
-    // draining it early keeps the other queues supplied.
-    wire [7:0]  first_class = (|backlog_rotated) ? backlog_rotated : eligible_rotated;
-    wire [7:0]  first_rotated = first_class & (~first_class + 8'd1);
-    wire [7:0]  rest_backlog = backlog_rotated & ~first_rotated;
-    wire [7:0]  rest_eligible = eligible_rotated & ~first_rotated;
+    // banks with a backlog go first, then the lowest bank. a full queue stalls both record
+    // pipes, so serving it early keeps the other queues supplied and bounds the wait of a
+    // high bank behind a low one
+    wire [7:0]  first_class = (|backlog_eligible) ? backlog_eligible : head_eligible;
+    wire [7:0]  first_grant = first_class & (~first_class + 8'd1);
+    wire [7:0]  rest_backlog = backlog_eligible & ~first_grant;
+    wire [7:0]  rest_eligible = head_eligible & ~first_grant;
     wire [7:0]  second_class = (|rest_backlog) ? rest_backlog : rest_eligible;
-    wire [7:0]  second_rotated = second_class & (~second_class + 8'd1);
-    wire [7:0]  first_grant = (first_rotated << grant_pointer) | (first_rotated >> (4'd8 - grant_pointer));
-    wire [7:0]  second_grant = (second_rotated << grant_pointer) | (second_rotated >> (4'd8 - grant_pointer));
-    wire [7:0]  last_rotated = (|second_rotated) ? second_rotated : first_rotated;
-    reg  [2:0]  last_index;
-    integer     position;
-
-    always @(*) begin
-        last_index = 3'd0;
-        for (position = 0; position < 8; position = position + 1) begin
-            last_index = last_index | ({3{last_rotated[position]}} & position[2:0]);
-        end
-    end
+    wire [7:0]  second_grant = second_class & (~second_class + 8'd1);
 
     assign lane_grant = {second_grant, first_grant};
-
-    always @(posedge clock) begin
-        if (!reset_n) begin
-            grant_pointer <= 3'd0;
-        end else if (|first_rotated) begin
-            grant_pointer <= grant_pointer + last_index + 3'd1;
-        end
-    end
 
     // lane operands
     wire [255:0] read_low;
@@ -211,8 +188,8 @@ module yucay_acc_banks (
                 .read_data(macro_data)
             );
 
-            // Stage s holds the update whose read was on the pins s cycles ago. Stage 3
-            // loads the write, so the port is reserved for the next cycle.
+            // stage s holds the update whose read was on the pins s cycles ago, and stage 3
+            // loads its write, so the port is reserved in the next cycle
             reg  [3:0]  stage_valid;
             reg  [7:0]  stage_address_0;
             reg  [7:0]  stage_address_1;
@@ -221,7 +198,6 @@ module yucay_acc_banks (
             reg  [1:0]  stage_kind_0;
             reg  [1:0]  stage_kind_1;
             reg  [1:0]  stage_kind_2;
-            reg  [1:0]  stage_kind_3;
             reg  [63:0] read_data;
             reg  [31:0] keep_data;
             reg         dense_pending;
@@ -250,12 +226,34 @@ module yucay_acc_banks (
             assign head_eligible[bank] = queue_head_valid[bank] & ~dense_pending & port_open & ~head_match;
 
             // write data
-            wire [31:0] lane_result = (stage_kind_3 == KIND_LANE_1) ? lane_sum[63:32] : lane_sum[31:0];
-            wire [63:0] write_data = (stage_kind_3 == KIND_DENSE) ? {dense_value, keep_data} : {keep_data, lane_result};
+            reg         write_lane_0;
+            reg         write_lane_1;
+            reg         write_dense;
 
-            // The pins leave reset holding the clear of address 0, which is the first
-            // write of the clear sweep in the first cycle after reset. Write data is
-            // zero whenever no update is written, which also serves both sweeps.
+            // the sum arrives late from the adder, so the selects are decoded a cycle early
+            // and the write data is a single and-or
+            always @(posedge clock) begin
+                if (!reset_n) begin
+                    write_lane_0 <= 1'b0;
+                    write_lane_1 <= 1'b0;
+                    write_dense <= 1'b0;
+                end else begin
+                    write_lane_0 <= stage_valid[2] & (stage_kind_2 == KIND_LANE_0);
+                    write_lane_1 <= stage_valid[2] & (stage_kind_2 == KIND_LANE_1);
+                    write_dense <= stage_valid[2] & (stage_kind_2 == KIND_DENSE);
+                end
+            end
+
+            wire        keep_high = reset_n & (write_lane_0 | write_lane_1);
+            wire        keep_low = reset_n & write_dense;
+            wire [63:0] write_data = {({32{keep_high}} & keep_data) | ({32{keep_low}} & dense_value),
+                                      ({32{reset_n & write_lane_0}} & lane_sum[31:0]) |
+                                      ({32{reset_n & write_lane_1}} & lane_sum[63:32]) |
+                                      ({32{keep_low}} & keep_data)};
+
+            // the pins leave reset holding the clear of address 0, the first write of the
+            // clear sweep. write data is zero whenever no update is written, which also
+            // serves both sweeps
             always @(posedge clock) begin
                 if (!reset_n) begin
                     pin_enable <= 1'b1;
@@ -279,7 +277,7 @@ module yucay_acc_banks (
             end
 
             always @(posedge clock) begin
-                pin_data <= {64{reset_n & write_next}} & write_data;
+                pin_data <= write_data;
             end
 
             // update pipeline
@@ -299,7 +297,6 @@ module yucay_acc_banks (
                 stage_kind_0 <= issue_kind;
                 stage_kind_1 <= stage_kind_0;
                 stage_kind_2 <= stage_kind_1;
-                stage_kind_3 <= stage_kind_2;
             end
 
             // read and kept half
@@ -314,8 +311,6 @@ module yucay_acc_banks (
             assign drain_word_data[64*bank+63:64*bank] = read_data;
 
             // dense holding register
-            wire dense_done_here = stage_valid[3] & (stage_kind_3 == KIND_DENSE);
-
             always @(posedge clock) begin
                 if (!reset_n) begin
                     dense_pending <= 1'b0;
@@ -327,7 +322,7 @@ module yucay_acc_banks (
                     if (dense_go) begin
                         dense_pending <= 1'b0;
                     end
-                    if (dense_done_here) begin
+                    if (write_dense) begin
                         dense_holding <= 1'b0;
                     end
                 end
@@ -340,7 +335,7 @@ module yucay_acc_banks (
             end
 
             assign dense_held[bank] = dense_holding;
-            assign dense_held_next[bank] = dense_take | (dense_holding & ~dense_done_here);
+            assign dense_held_next[bank] = dense_take | (dense_holding & ~write_dense);
             assign bank_busy[bank] = |stage_valid;
         end
     endgenerate

@@ -14,7 +14,6 @@ module yucay_act_buffer #(
     input  [7:0]                dense_read_address,
     input  [2:0]                dense_read_bank,
     input  [4:0]                dense_read_exponent,
-    input                       dense_read_special,
     output                      dense_read_busy,
     input                       dense_flush,
 
@@ -22,7 +21,6 @@ module yucay_act_buffer #(
     output [12*LANE_COLUMNS-1:0] dense_activations,
     output [12*LANE_COLUMNS-1:0] dense_negated_activations,
     output [4:0]                dense_activation_exponent,
-    output                      dense_activation_special,
     input                       dense_activation_pop,
 
     input  [1:0]                gather_valid,
@@ -54,6 +52,7 @@ module yucay_act_buffer #(
                 .clock(clock),
                 .reset_n(reset_n),
                 .port_reset_n(reset_n),
+                .test_enable(test_enable),
                 .accept_enable(1'b1),
                 .in_valid(gather_valid[port]),
                 .in_ready(gather_ready[port]),
@@ -71,7 +70,7 @@ module yucay_act_buffer #(
     wire [7:0]  address_1 = request_word[21:14];
 
     // bank arbitration
-    reg         priority_1;
+    reg         prefer_second;
 
     wire [7:0]  write_banks = act_write_valid ? (act_write_half ? 8'hf0 : 8'h0f) : 8'h00;
     wire [7:0]  dense_pair = (LANE_COLUMNS == 8) ? (8'h03 << dense_read_bank) : (8'h01 << dense_read_bank);
@@ -80,14 +79,14 @@ module yucay_act_buffer #(
     wire        free_1 = request_valid[1] & ~act_write_valid & ~dense_banks[bank_1];
     wire        conflict = free_0 & free_1 & (bank_0 == bank_1) & (address_0 != address_1);
 
-    assign request_grant[0] = free_0 & ~(conflict & priority_1);
-    assign request_grant[1] = free_1 & ~(conflict & ~priority_1);
+    assign request_grant[0] = free_0 & ~(conflict & prefer_second);
+    assign request_grant[1] = free_1 & ~(conflict & ~prefer_second);
 
     always @(posedge clock) begin
         if (!reset_n) begin
-            priority_1 <= 1'b0;
+            prefer_second <= 1'b0;
         end else if (conflict) begin
-            priority_1 <= ~priority_1;
+            prefer_second <= ~prefer_second;
         end
     end
 
@@ -119,10 +118,17 @@ module yucay_act_buffer #(
         end
     endgenerate
 
-    always @(posedge clock) begin
-        if (act_write_valid) begin
-            pin_data <= act_write_data;
-        end
+    wire data_clock;
+
+    yucay_clock_gate u_data_gate (
+        .clock(clock),
+        .enable(act_write_valid),
+        .test_enable(test_enable),
+        .gated_clock(data_clock)
+    );
+
+    always @(posedge data_clock) begin
+        pin_data <= act_write_data;
     end
 
     always @(posedge clock) begin
@@ -172,9 +178,9 @@ module yucay_act_buffer #(
 
     // read tags
     reg  [2:0]  dense_valid;
-    reg  [5+SELECT:0] dense_tag_1;
-    reg  [5+SELECT:0] dense_tag_2;
-    reg  [5+SELECT:0] dense_tag_3;
+    reg  [4+SELECT:0] dense_tag_1;
+    reg  [4+SELECT:0] dense_tag_2;
+    reg  [4+SELECT:0] dense_tag_3;
     reg  [1:0]  gather_valid_1;
     reg  [1:0]  gather_valid_2;
     reg  [1:0]  gather_valid_3;
@@ -194,7 +200,7 @@ module yucay_act_buffer #(
             gather_valid_2 <= gather_valid_1;
             gather_valid_3 <= gather_valid_2;
         end
-        dense_tag_1 <= {dense_read_special, dense_read_exponent, dense_read_bank[2:3-SELECT]};
+        dense_tag_1 <= {dense_read_exponent, dense_read_bank[2:3-SELECT]};
         dense_tag_2 <= dense_tag_1;
         dense_tag_3 <= dense_tag_2;
         gather_bank_1 <= {bank_1, bank_0};
@@ -258,25 +264,39 @@ module yucay_act_buffer #(
     endgenerate
 
     // activation queue
-    reg  [ENTRY-1:0] queue [0:DEPTH-1];
-    reg  [5:0]   queue_tag [0:DEPTH-1];
     reg  [2:0]   write_pointer;
     reg  [2:0]   read_pointer;
     reg  [2:0]   queue_count;
     reg          broadcast_valid;
     reg  [ENTRY-1:0] broadcast_value;
     reg  [ENTRY-1:0] broadcast_negated;
-    reg  [5:0]   broadcast_tag;
+    reg  [4:0]   broadcast_exponent;
+    wire [(ENTRY+5)*DEPTH-1:0] queue;
 
     wire         queue_push = dense_valid[2];
     wire         broadcast_load = (queue_count != 3'd0) & (~broadcast_valid | dense_activation_pop);
 
-    always @(posedge clock) begin
-        if (queue_push) begin
-            queue[write_pointer] <= aligned;
-            queue_tag[write_pointer] <= dense_tag_3[SELECT+5:SELECT];
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_queue
+            wire               slot_clock;
+            reg  [ENTRY+4:0]   slot_data;
+
+            yucay_clock_gate u_slot_gate (
+                .clock(clock),
+                .enable(queue_push & (write_pointer == slot)),
+                .test_enable(test_enable),
+                .gated_clock(slot_clock)
+            );
+
+            always @(posedge slot_clock) begin
+                slot_data <= {aligned_exponent, aligned};
+            end
+
+            assign queue[(ENTRY+5)*slot+ENTRY+4:(ENTRY+5)*slot] = slot_data;
         end
-    end
+    endgenerate
 
     always @(posedge clock) begin
         if (!reset_n | dense_flush) begin
@@ -301,7 +321,15 @@ module yucay_act_buffer #(
     end
 
     // signed mantissas for the lanes
-    wire [ENTRY-1:0] head = queue[read_pointer];
+    wire [ENTRY+4:0] head = queue[(ENTRY+5)*read_pointer+:ENTRY+5];
+    wire         broadcast_clock;
+
+    yucay_clock_gate u_broadcast_gate (
+        .clock(clock),
+        .enable(broadcast_load),
+        .test_enable(test_enable),
+        .gated_clock(broadcast_clock)
+    );
 
     generate
         for (column = 0; column < LANE_COLUMNS; column = column + 1) begin : g_sign
@@ -309,25 +337,20 @@ module yucay_act_buffer #(
             wire [11:0] magnitude = {1'b0, head[12*column+10:12*column]};
             wire [11:0] negated = ~magnitude + 12'd1;
 
-            always @(posedge clock) begin
-                if (broadcast_load) begin
-                    broadcast_value[12*column+11:12*column] <= sign ? negated : magnitude;
-                    broadcast_negated[12*column+11:12*column] <= sign ? magnitude : negated;
-                end
+            always @(posedge broadcast_clock) begin
+                broadcast_value[12*column+11:12*column] <= sign ? negated : magnitude;
+                broadcast_negated[12*column+11:12*column] <= sign ? magnitude : negated;
             end
         end
     endgenerate
 
-    always @(posedge clock) begin
-        if (broadcast_load) begin
-            broadcast_tag <= queue_tag[read_pointer];
-        end
+    always @(posedge broadcast_clock) begin
+        broadcast_exponent <= head[ENTRY+4:ENTRY];
     end
 
     assign dense_activation_valid = broadcast_valid;
     assign dense_activations = broadcast_value;
     assign dense_negated_activations = broadcast_negated;
-    assign dense_activation_exponent = broadcast_tag[4:0];
-    assign dense_activation_special = broadcast_tag[5];
+    assign dense_activation_exponent = broadcast_exponent;
 
 endmodule

@@ -3,64 +3,53 @@ module yucay_bank_queue #(
     parameter DEPTH = 4,
     parameter COUNT_WIDTH = 3
 ) (
-    input              clock,
-    input              data_clock,
-    input              reset_n,
-    input              push_first,
-    input  [WIDTH-1:0] first_data,
-    input              push_second,
-    input  [WIDTH-1:0] second_data,
-    input              pop,
+    input                    clock,
+    input                    data_clock,
+    input                    reset_n,
+    input                    push_first,
+    input  [WIDTH-1:0]       first_data,
+    input                    push_second,
+    input  [WIDTH-1:0]       second_data,
+    input                    pop,
     output [COUNT_WIDTH-1:0] occupancy,
-    output             head_valid,
-    output [WIDTH-1:0] head_data
+    output                   head_valid,
+    output [WIDTH-1:0]       head_data
 );
 
-    reg  [WIDTH*DEPTH-1:0] entries;
-    wire [WIDTH*DEPTH-1:0] entries_next;
-    reg  [COUNT_WIDTH-1:0] count;
+    localparam POINTER_WIDTH = $clog2(DEPTH);
 
-    // The head is always entry 0, so that the scheduler sees it straight from a register.
-    wire [COUNT_WIDTH-1:0] first_position = count - {{(COUNT_WIDTH - 1){1'b0}}, pop};
-    wire [COUNT_WIDTH-1:0] second_position = first_position + 1'b1;
+    reg [WIDTH-1:0]         entry [0:DEPTH-1];
+    reg [POINTER_WIDTH-1:0] write_pointer;
+    reg [POINTER_WIDTH-1:0] read_pointer;
+    reg [COUNT_WIDTH-1:0]   count;
 
-    genvar position;
+    // a pop moves only the read pointer, because it comes from the late grant
+    wire [POINTER_WIDTH-1:0] second_pointer = write_pointer + 1'b1;
 
-    generate
-        for (position = 0; position < DEPTH; position = position + 1) begin : g_entry
-            wire [WIDTH-1:0] current = entries[WIDTH*position +: WIDTH];
-            wire [WIDTH-1:0] shifted;
-            wire             load_first = push_first & (first_position == position);
-            wire             load_second = push_second & (second_position == position);
-
-            if (position < DEPTH - 1) begin : g_shift
-                assign shifted = entries[WIDTH*(position + 1) +: WIDTH];
-            end else begin : g_tail
-                assign shifted = current;
-            end
-
-            assign entries_next[WIDTH*position +: WIDTH] = load_first ? first_data :
-                                                           load_second ? second_data :
-                                                           pop ? shifted :
-                                                           current;
-        end
-    endgenerate
-
-    always @(posedge data_clock) begin
-        entries <= entries_next;
-    end
-
-    // occupancy
     always @(posedge clock) begin
         if (!reset_n) begin
+            write_pointer <= {POINTER_WIDTH{1'b0}};
+            read_pointer <= {POINTER_WIDTH{1'b0}};
             count <= {COUNT_WIDTH{1'b0}};
         end else begin
-            count <= first_position + {{(COUNT_WIDTH - 1){1'b0}}, push_first} + {{(COUNT_WIDTH - 1){1'b0}}, push_second};
+            write_pointer <= write_pointer + {{(POINTER_WIDTH - 1){1'b0}}, push_first} + {{(POINTER_WIDTH - 1){1'b0}}, push_second};
+            read_pointer <= read_pointer + {{(POINTER_WIDTH - 1){1'b0}}, pop};
+            count <= count + {{(COUNT_WIDTH - 1){1'b0}}, push_first} + {{(COUNT_WIDTH - 1){1'b0}}, push_second} -
+                     {{(COUNT_WIDTH - 1){1'b0}}, pop};
+        end
+    end
+
+    always @(posedge data_clock) begin
+        if (push_first) begin
+            entry[write_pointer] <= first_data;
+        end
+        if (push_second) begin
+            entry[second_pointer] <= second_data;
         end
     end
 
     assign occupancy = count;
     assign head_valid = count != {COUNT_WIDTH{1'b0}};
-    assign head_data = entries[WIDTH-1:0];
+    assign head_data = entry[read_pointer];
 
 endmodule

@@ -62,8 +62,8 @@ module yucay_fp16_mul (
     wire [20:0] fraction = shift_1 ? {step_2[19:0], 1'b0} : step_2[20:0];
     wire [4:0]  leading_zeros = {shift_16, shift_8, shift_4, shift_2, shift_1};
 
-    // The product of two significands scaled by 2^-25 each lands on FP32 exponent
-    // field Ea + Eb + 98 - leading_zeros, from 79 to 158, so it is never subnormal.
+    // each significand carries a scale of 2^-25, so the exponent field is
+    // Ea + Eb + 98 - leading_zeros, from 79 to 158, and never subnormal
     wire [7:0]  exponent = {2'b00, stage_exponent} + 8'd98 - {3'b000, leading_zeros};
 
     // result select

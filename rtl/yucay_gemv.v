@@ -5,7 +5,10 @@ module yucay_gemv #(
     input          core_rst_n,
 
     input          scan_en,
+    // the scan chains are stitched in the flow, which connects scan_in and scan_out
+    /* verilator lint_off UNUSEDSIGNAL */
     input  [7:0]   scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output [7:0]   scan_out,
 
     input  [511:0] wgt_tdata,
@@ -44,7 +47,6 @@ module yucay_gemv #(
     // ingress and configuration
     wire [11:0]  tile_rows;
     wire [13:0]  tile_columns;
-    wire [8:0]   tile_group_size;
     wire         record_valid;
     wire         record_ready;
     wire [127:0] record_data;
@@ -58,14 +60,12 @@ module yucay_gemv #(
     wire [7:0]   dense_read_address;
     wire [2:0]   dense_read_bank;
     wire [4:0]   dense_read_exponent;
-    wire         dense_read_special;
     wire         dense_read_busy;
     wire         dense_flush;
     wire         dense_activation_valid;
     wire [12*LANE_COLUMNS-1:0] dense_activations;
     wire [12*LANE_COLUMNS-1:0] dense_negated_activations;
     wire [4:0]   dense_activation_exponent;
-    wire         dense_activation_special;
     wire         dense_activation_pop;
     wire [511:0] weight_beat;
     wire         weight_load;
@@ -114,7 +114,6 @@ module yucay_gemv #(
         .act_tready(act_tready),
         .tile_rows(tile_rows),
         .tile_columns(tile_columns),
-        .tile_group_size(tile_group_size),
         .record_valid(record_valid),
         .record_ready(record_ready),
         .record_data(record_data),
@@ -128,12 +127,10 @@ module yucay_gemv #(
         .dense_read_address(dense_read_address),
         .dense_read_bank(dense_read_bank),
         .dense_read_exponent(dense_read_exponent),
-        .dense_read_special(dense_read_special),
         .dense_read_busy(dense_read_busy),
         .dense_flush(dense_flush),
         .dense_activation_valid(dense_activation_valid),
         .dense_activation_exponent(dense_activation_exponent),
-        .dense_activation_special(dense_activation_special),
         .dense_activation_pop(dense_activation_pop),
         .weight_beat(weight_beat),
         .weight_load(weight_load),
@@ -179,14 +176,12 @@ module yucay_gemv #(
         .dense_read_address(dense_read_address),
         .dense_read_bank(dense_read_bank),
         .dense_read_exponent(dense_read_exponent),
-        .dense_read_special(dense_read_special),
         .dense_read_busy(dense_read_busy),
         .dense_flush(dense_flush),
         .dense_activation_valid(dense_activation_valid),
         .dense_activations(dense_activations),
         .dense_negated_activations(dense_negated_activations),
         .dense_activation_exponent(dense_activation_exponent),
-        .dense_activation_special(dense_activation_special),
         .dense_activation_pop(dense_activation_pop),
         .gather_valid(gather_valid),
         .gather_column(gather_column),
@@ -228,6 +223,7 @@ module yucay_gemv #(
     yucay_dense_scale u_dense_scale (
         .clock(core_clk),
         .reset_n(reset_n),
+        .test_enable(scan_en),
         .group_valid(group_valid),
         .group_ready(group_ready),
         .group_sums(group_sums),
@@ -247,6 +243,7 @@ module yucay_gemv #(
     // outlier unit
     wire         record_error;
     wire [7:0]   queue_head_valid;
+    wire [7:0]   queue_backlog;
     wire [63:0]  queue_head_address;
     wire [15:0]  lane_grant;
     wire [63:0]  lane_operand;
@@ -271,6 +268,7 @@ module yucay_gemv #(
         .gather_response_word(gather_response_word),
         .queue_head_valid(queue_head_valid),
         .queue_head_address(queue_head_address),
+        .queue_backlog(queue_backlog),
         .lane_grant(lane_grant),
         .lane_operand(lane_operand),
         .lane_sum(lane_sum),
@@ -289,6 +287,7 @@ module yucay_gemv #(
         .reset_n(reset_n),
         .queue_head_valid(queue_head_valid),
         .queue_head_address(queue_head_address),
+        .queue_backlog(queue_backlog),
         .lane_grant(lane_grant),
         .lane_operand(lane_operand),
         .lane_sum(lane_sum),
@@ -312,6 +311,7 @@ module yucay_gemv #(
         .clock(core_clk),
         .reset_n(reset_n),
         .port_reset_n(core_rst_n),
+        .test_enable(scan_en),
         .drain_word_valid(drain_word_valid),
         .drain_word_data(drain_word_data),
         .drain_word_last(drain_word_last),

@@ -26,7 +26,6 @@ module yucay_ingress #(
 
     output [11:0]  tile_rows,
     output [13:0]  tile_columns,
-    output [8:0]   tile_group_size,
 
     output         record_valid,
     input          record_ready,
@@ -43,12 +42,10 @@ module yucay_ingress #(
     output [7:0]   dense_read_address,
     output [2:0]   dense_read_bank,
     output [4:0]   dense_read_exponent,
-    output         dense_read_special,
     input          dense_read_busy,
     output         dense_flush,
     input          dense_activation_valid,
     input  [4:0]   dense_activation_exponent,
-    input          dense_activation_special,
     output         dense_activation_pop,
 
     output [511:0] weight_beat,
@@ -78,6 +75,8 @@ module yucay_ingress #(
 );
 
     localparam [1:0] LAST_SLICE = (LANE_COLUMNS == 8) ? 2'd1 : 2'd3;
+    // seven reads may be outstanding because a read takes seven cycles from its issue to
+    // the lane issue that frees its queue slot, which keeps the sweep at a slice a cycle
     localparam [3:0] CREDITS = 4'd7;
 
     localparam [2:0] TILE_IDLE = 3'd0;
@@ -109,6 +108,7 @@ module yucay_ingress #(
         .clock(clock),
         .reset_n(reset_n),
         .port_reset_n(port_reset_n),
+        .test_enable(test_enable),
         .accept_enable(wgt_port_enable),
         .in_valid(wgt_tvalid),
         .in_ready(wgt_tready),
@@ -129,6 +129,7 @@ module yucay_ingress #(
         .clock(clock),
         .reset_n(reset_n),
         .port_reset_n(port_reset_n),
+        .test_enable(test_enable),
         .accept_enable(olr_port_enable),
         .in_valid(olr_tvalid),
         .in_ready(olr_tready),
@@ -149,6 +150,7 @@ module yucay_ingress #(
         .clock(clock),
         .reset_n(reset_n),
         .port_reset_n(port_reset_n),
+        .test_enable(test_enable),
         .accept_enable(act_port_enable),
         .in_valid(act_tvalid),
         .in_ready(act_tready),
@@ -193,7 +195,6 @@ module yucay_ingress #(
 
     reg  [11:0]  rows;
     reg  [13:0]  columns;
-    reg  [8:0]   group_size;
     reg  [1:0]   group_code;
     reg  [8:0]   last_beat;
     reg  [7:0]   last_block;
@@ -249,6 +250,8 @@ module yucay_ingress #(
     assign act_head_pop = config_take | act_discard | act_load;
 
     // port side of the activation stream
+    // act_tready drops for the cycles after a configuration beat until it is decoded, so
+    // that the port can count the load and close exactly after its last beat.
     reg  [1:0]   act_port_mode_next;
 
     always @(*) begin
@@ -297,7 +300,6 @@ module yucay_ingress #(
         if (config_accept) begin
             rows <= config_rows[11:0];
             columns <= config_columns[13:0];
-            group_size <= config_group[8:0];
             group_code <= {group_256, group_128};
             last_beat <= config_columns[12:4] - 9'd1;
             last_block <= config_rows[10:3] - 8'd1;
@@ -345,14 +347,11 @@ module yucay_ingress #(
 
     // group exponent table
     reg  [19:0]  quad_exponent;
-    reg  [3:0]   quad_special;
     reg          table_write;
     reg  [6:0]   table_group;
     reg          table_group_begins;
     reg  [4:0]   running_exponent;
-    reg          running_special;
-    reg  [4:0]   exponent_table [0:127];
-    reg          special_table [0:127];
+    wire [639:0] exponent_table;
 
     function [4:0] effective_exponent;
         input [4:0] field;
@@ -374,7 +373,6 @@ module yucay_ingress #(
     always @(posedge clock) begin
         for (quad = 0; quad < 4; quad = quad + 1) begin
             quad_exponent[5*quad+:5] <= larger(larger(effective_exponent(act_head[64*quad+14 -: 5]), effective_exponent(act_head[64*quad+30 -: 5])), larger(effective_exponent(act_head[64*quad+46 -: 5]), effective_exponent(act_head[64*quad+62 -: 5])));
-            quad_special[quad] <= (act_head[64*quad+14 -: 5] == 5'h1f) | (act_head[64*quad+30 -: 5] == 5'h1f) | (act_head[64*quad+46 -: 5] == 5'h1f) | (act_head[64*quad+62 -: 5] == 5'h1f);
         end
         table_group <= group_of(load_count[8:2], group_code);
         table_group_begins <= group_begins(load_count[3:0], group_code);
@@ -390,16 +388,36 @@ module yucay_ingress #(
 
     wire [4:0]   beat_exponent = larger(larger(quad_exponent[4:0], quad_exponent[9:5]), larger(quad_exponent[14:10], quad_exponent[19:15]));
     wire [4:0]   running_exponent_next = table_group_begins ? beat_exponent : larger(running_exponent, beat_exponent);
-    wire         running_special_next = (|quad_special) | (running_special & ~table_group_begins);
 
     always @(posedge clock) begin
         if (table_write) begin
             running_exponent <= running_exponent_next;
-            running_special <= running_special_next;
-            exponent_table[table_group] <= running_exponent_next;
-            special_table[table_group] <= running_special_next;
         end
     end
+
+    // an exponent of 31 only comes from an infinity or a NaN, so the table keeps no
+    // separate flag for them
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 128; entry = entry + 1) begin : g_entry
+            wire       entry_clock;
+            reg  [4:0] entry_exponent;
+
+            yucay_clock_gate u_entry_gate (
+                .clock(clock),
+                .enable(table_write & (table_group == entry)),
+                .test_enable(test_enable),
+                .gated_clock(entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                entry_exponent <= running_exponent_next;
+            end
+
+            assign exponent_table[5*entry+4:5*entry] = entry_exponent;
+        end
+    endgenerate
 
     // weight stream position
     reg  [8:0]   position_beat;
@@ -415,12 +433,12 @@ module yucay_ingress #(
     reg          weight_last_group;
     reg  [1:0]   weight_scale_slot;
 
-    reg          s1_valid;
-    reg          s1_first;
-    reg          s1_last;
+    reg          stage_valid;
+    reg          stage_first;
+    reg          stage_last;
     reg          output_valid;
 
-    wire         stall = s1_valid & s1_last & output_valid & ~group_ready;
+    wire         stall = stage_valid & stage_last & output_valid & ~group_ready;
     wire         issue = weight_valid & dense_activation_valid & ~stall;
     wire         issue_last_slice = issue & (slice == LAST_SLICE);
     wire         weight_free = ~weight_valid | issue_last_slice;
@@ -476,7 +494,7 @@ module yucay_ingress #(
         if (!reset_n) begin
             weight_valid <= 1'b0;
             slice <= 2'd0;
-            s1_valid <= 1'b0;
+            stage_valid <= 1'b0;
         end else begin
             if (config_take | wgt_early) begin
                 weight_valid <= 1'b0;
@@ -491,17 +509,17 @@ module yucay_ingress #(
                 slice <= slice + 2'd1;
             end
             if (issue) begin
-                s1_valid <= 1'b1;
+                stage_valid <= 1'b1;
             end else if (!stall) begin
-                s1_valid <= 1'b0;
+                stage_valid <= 1'b0;
             end
         end
     end
 
     always @(posedge clock) begin
         if (issue) begin
-            s1_first <= weight_group_begins & (slice == 2'd0);
-            s1_last <= weight_group_ends & (slice == LAST_SLICE);
+            stage_first <= weight_group_begins & (slice == 2'd0);
+            stage_last <= weight_group_ends & (slice == LAST_SLICE);
         end
     end
 
@@ -509,9 +527,9 @@ module yucay_ingress #(
     assign weight_slice = slice[(LANE_COLUMNS == 8 ? 0 : 1):0];
     assign slice_issue = issue;
     assign dense_activation_pop = issue;
-    assign lane_accumulate = s1_valid & ~stall;
-    assign lane_group_start = s1_first;
-    assign lane_group_end = s1_valid & s1_last & ~stall;
+    assign lane_accumulate = stage_valid & ~stall;
+    assign lane_group_start = stage_first;
+    assign lane_group_end = stage_valid & stage_last & ~stall;
 
     // scale register
     wire         scale_clock;
@@ -557,7 +575,7 @@ module yucay_ingress #(
     always @(posedge current_clock) begin
         current_scales <= slot_scales;
         current_exponent <= dense_activation_exponent;
-        current_special <= dense_activation_special;
+        current_special <= dense_activation_exponent == 5'd31;
         current_first <= weight_first_group;
         current_last <= weight_last_group;
         current_block <= weight_block;
@@ -615,12 +633,12 @@ module yucay_ingress #(
     reg  [7:0]   read_address;
     reg  [2:0]   read_bank;
     reg  [4:0]   read_exponent;
-    reg          read_special;
     reg          flush;
 
     wire         read_issue = read_active & (outstanding < CREDITS);
     wire         read_final = (read_slice == LAST_SLICE) & (read_beat == last_beat) & (read_block == last_block);
-    wire [6:0]   read_group = group_of(read_beat[8:2], group_code);
+    wire [8:0]   read_beat_next = (read_beat == last_beat) ? 9'd0 : read_beat + 9'd1;
+    reg  [6:0]   read_group;
 
     always @(posedge clock) begin
         if (!reset_n) begin
@@ -649,16 +667,16 @@ module yucay_ingress #(
             read_beat <= 9'd0;
             read_block <= 8'd0;
             read_slice <= 2'd0;
+            read_group <= 7'd0;
         end else if (read_issue) begin
             if (read_slice != LAST_SLICE) begin
                 read_slice <= read_slice + 2'd1;
             end else begin
                 read_slice <= 2'd0;
+                read_beat <= read_beat_next;
+                read_group <= group_of(read_beat_next[8:2], group_code);
                 if (read_beat == last_beat) begin
-                    read_beat <= 9'd0;
                     read_block <= read_block + 8'd1;
-                end else begin
-                    read_beat <= read_beat + 9'd1;
                 end
             end
         end
@@ -667,8 +685,7 @@ module yucay_ingress #(
     always @(posedge clock) begin
         if (read_issue) begin
             read_address <= read_beat[8:1];
-            read_exponent <= exponent_table[read_group];
-            read_special <= special_table[read_group];
+            read_exponent <= exponent_table[5*read_group+:5];
             if (LANE_COLUMNS == 8) begin
                 read_bank <= {read_beat[0], read_slice[0], 1'b0};
             end else begin
@@ -681,7 +698,6 @@ module yucay_ingress #(
     assign dense_read_address = read_address;
     assign dense_read_bank = read_bank;
     assign dense_read_exponent = read_exponent;
-    assign dense_read_special = read_special;
     assign dense_flush = flush;
 
     // outlier records
@@ -696,7 +712,7 @@ module yucay_ingress #(
     assign record_last = olr_head_last;
 
     // tile sequence
-    wire         lanes_empty = ~weight_valid & ~s1_valid & ~output_valid;
+    wire         lanes_empty = ~weight_valid & ~stage_valid & ~output_valid;
 
     always @(posedge clock) begin
         if (!reset_n) begin
@@ -791,6 +807,5 @@ module yucay_ingress #(
 
     assign tile_rows = rows;
     assign tile_columns = columns;
-    assign tile_group_size = group_size;
 
 endmodule

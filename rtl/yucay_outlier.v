@@ -50,8 +50,8 @@ module yucay_outlier (
     reg  [2:0] lane_valid_0;
     reg  [2:0] lane_valid_1;
 
-    // Data registers run on the gated clock and carry no reset. The enable covers every
-    // cycle in which one of them can load, including the cycle in which a beat is offered.
+    // data registers run on the gated clock and carry no reset, so the enable must cover
+    // every cycle in which one of them loads, including the cycle a beat is offered
     assign pipe_enable = record_valid | drop_valid | lookup_valid | wait_not_empty |
                          (|queue_head_valid) | (|lane_valid_0) | (|lane_valid_1);
 
@@ -166,6 +166,8 @@ module yucay_outlier (
     wire        wait_push = lookup_fire & (|lookup_keep);
     wire [1:0]  request_push = {2{lookup_fire}} & lookup_need;
 
+    // the tag is dropped after the last beat of a tile, because the activations are
+    // reloaded before the next tile's records arrive
     always @(posedge clock) begin
         if (!reset_n) begin
             tag_valid <= 1'b0;
@@ -211,14 +213,11 @@ module yucay_outlier (
     wire [15:0] head_value_1 = wait_head[46:31];
     wire [1:0]  response_pop = {2{head_advance}} & head_need;
     wire [1:0]  response_not_empty;
-    wire [63:0] response_head_0;
-    wire [63:0] response_head_1;
+    wire [127:0] response_head;
 
     // gather ports
     generate
         for (pipe = 0; pipe < 2; pipe = pipe + 1) begin : g_port
-            wire [63:0] response_head;
-
             yucay_outlier_fifo #(
                 .WIDTH(13),
                 .DEPTH(REQUEST_DEPTH)
@@ -234,8 +233,8 @@ module yucay_outlier (
                 .not_full(request_not_full[pipe])
             );
 
-            // Responses cannot be held off, so a request is issued only against a free
-            // response entry, and the entry is returned when the head consumes it.
+            // responses cannot be held off, so a request is issued only against a free
+            // response entry, which returns when the head consumes it
             /* verilator lint_off PINCONNECTEMPTY */
             yucay_outlier_fifo #(
                 .WIDTH(64),
@@ -247,17 +246,11 @@ module yucay_outlier (
                 .push(gather_response_valid[pipe]),
                 .push_data(gather_response_word[64*pipe+63:64*pipe]),
                 .pop(response_pop[pipe]),
-                .head_data(response_head),
+                .head_data(response_head[64*pipe+63:64*pipe]),
                 .not_empty(response_not_empty[pipe]),
                 .not_full()
             );
             /* verilator lint_on PINCONNECTEMPTY */
-
-            if (pipe == 0) begin : g_head_0
-                assign response_head_0 = response_head;
-            end else begin : g_head_1
-                assign response_head_1 = response_head;
-            end
         end
     endgenerate
 
@@ -287,11 +280,11 @@ module yucay_outlier (
                           (~head_need[1] | response_not_empty[1]) &
                           bank_ok_0 & bank_ok_1;
 
-    // The cache is written in beat order at the head, so a record that hit the tag
-    // finds exactly the word that the tag named when it was looked up.
-    wire [63:0] head_word_0 = head_need[0] ? response_head_0 : cache_word;
+    // the cache is written in beat order at the head, so a record that hit the tag
+    // finds the word that the tag named when it was looked up
+    wire [63:0] head_word_0 = head_need[0] ? response_head[63:0] : cache_word;
     wire [63:0] cache_after_0 = head_keep[0] ? head_word_0 : cache_word;
-    wire [63:0] head_word_1 = head_need[1] ? response_head_1 : cache_after_0;
+    wire [63:0] head_word_1 = head_need[1] ? response_head[127:64] : cache_after_0;
     wire [63:0] cache_after_1 = head_keep[1] ? head_word_1 : cache_after_0;
     wire [15:0] head_activation_0 = head_word_0[16*head_slot_0 +: 16];
     wire [15:0] head_activation_1 = head_word_1[16*head_slot_1 +: 16];
@@ -313,8 +306,6 @@ module yucay_outlier (
             wire       from_1 = head_advance & head_keep[1] & (head_bank_1 == bank);
             wire [2:0] occupancy;
 
-            // A slot is taken only against this cycle's occupancy, so that the grant,
-            // which arrives late in the cycle, stays off the head path.
             yucay_bank_queue #(
                 .WIDTH(40),
                 .DEPTH(QUEUE_DEPTH)
@@ -339,6 +330,16 @@ module yucay_outlier (
     endgenerate
 
     // adder lanes
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            lane_valid_0 <= 3'd0;
+            lane_valid_1 <= 3'd0;
+        end else begin
+            lane_valid_0 <= {lane_valid_0[1:0], |lane_grant[7:0]};
+            lane_valid_1 <= {lane_valid_1[1:0], |lane_grant[15:8]};
+        end
+    end
+
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane
             wire [7:0]  grant = lane_grant[8*lane+7:8*lane];
@@ -346,35 +347,13 @@ module yucay_outlier (
             reg  [31:0] operands;
             reg  [31:0] product;
             wire [31:0] product_next;
-            wire [2:0]  valid;
+            wire [2:0]  valid = (lane == 0) ? lane_valid_0 : lane_valid_1;
             integer     index;
 
             always @(*) begin
                 selected = 32'd0;
                 for (index = 0; index < 8; index = index + 1) begin
                     selected = selected | ({32{grant[index]}} & queue_head_operands[32*index +: 32]);
-                end
-            end
-
-            if (lane == 0) begin : g_valid_0
-                assign valid = lane_valid_0;
-
-                always @(posedge clock) begin
-                    if (!reset_n) begin
-                        lane_valid_0 <= 3'd0;
-                    end else begin
-                        lane_valid_0 <= {lane_valid_0[1:0], |grant};
-                    end
-                end
-            end else begin : g_valid_1
-                assign valid = lane_valid_1;
-
-                always @(posedge clock) begin
-                    if (!reset_n) begin
-                        lane_valid_1 <= 3'd0;
-                    end else begin
-                        lane_valid_1 <= {lane_valid_1[1:0], |grant};
-                    end
                 end
             end
 

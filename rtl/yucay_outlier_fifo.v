@@ -14,7 +14,7 @@ module yucay_outlier_fifo #(
 );
 
     localparam POINTER_WIDTH = $clog2(DEPTH);
-    localparam [POINTER_WIDTH-1:0] LAST = DEPTH - 1;
+    localparam [POINTER_WIDTH-1:0] LAST = DEPTH[POINTER_WIDTH-1:0] - 1'b1;
 
     reg [WIDTH-1:0]         entry [0:DEPTH-1];
     reg [POINTER_WIDTH-1:0] write_pointer;

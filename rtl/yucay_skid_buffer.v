@@ -4,6 +4,7 @@ module yucay_skid_buffer #(
     input              clock,
     input              reset_n,
     input              port_reset_n,
+    input              test_enable,
     input              accept_enable,
 
     input              in_valid,
@@ -51,13 +52,33 @@ module yucay_skid_buffer #(
     end
 
     // data registers
-    always @(posedge clock) begin
-        if (pop | ~head_valid) begin
-            head_data <= spare_valid ? spare_data : in_data;
-        end
-        if (in_fire & (spare_valid | (head_valid & ~pop))) begin
-            spare_data <= in_data;
-        end
+    // the spare loads whenever it may be needed next, valid or not, so that its clock
+    // enable does not depend on the port's tvalid
+    wire head_clock;
+    wire spare_clock;
+    wire head_load = pop | ~head_valid;
+    wire spare_load = (head_valid & ~pop & ~spare_valid) | (spare_valid & pop);
+
+    yucay_clock_gate u_head_gate (
+        .clock(clock),
+        .enable(head_load),
+        .test_enable(test_enable),
+        .gated_clock(head_clock)
+    );
+
+    yucay_clock_gate u_spare_gate (
+        .clock(clock),
+        .enable(spare_load),
+        .test_enable(test_enable),
+        .gated_clock(spare_clock)
+    );
+
+    always @(posedge head_clock) begin
+        head_data <= spare_valid ? spare_data : in_data;
+    end
+
+    always @(posedge spare_clock) begin
+        spare_data <= in_data;
     end
 
     assign in_ready = ready;

@@ -361,7 +361,8 @@ the event. A beat that is already waiting on the port with ``res_tready`` low ke
        configuration beat waits until both of those streams have ended. Unexpected activation beat:
        it is discarded. Early: the activation load ends at that beat, and the tile goes on. Late:
        the load ends after C/16 beats, and the beats that follow are discarded through the next
-       ``act_tlast`` when the activation stream next opens. Configuration beat among the
+       ``act_tlast`` when the activation stream next opens. A configuration beat ends that
+       discard and is taken as the next configuration. Configuration beat among the
        activations: it is loaded as an activation beat.
 
 A tile in which bit 0 or bit 3 is set by an early ``tlast``, a misplaced scale beat or a

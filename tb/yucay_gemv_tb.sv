@@ -108,6 +108,7 @@ module yucay_gemv_tb;
     bit order_checks = 1'b1;
     bit act_hold = 1'b0;
     bit res_hold = 1'b0;
+    bit olr_last_with_wgt = 1'b0;
     bit restart_request = 1'b0;
     bit restart_with_reset = 1'b0;
     bit from_reset = 1'b0;
@@ -308,6 +309,8 @@ module yucay_gemv_tb;
         bit hold_act;
         bit hold_wgt;
         bit hold_olr;
+        bit wgt_last_next;
+        bit olr_last_wait;
         bit restarted;
         logic [263:0] expected;
         string text;
@@ -482,6 +485,7 @@ module yucay_gemv_tb;
 
         // weight source
         hold_wgt = wgt_tvalid && !take_wgt && !restarted;
+        wgt_last_next = hold_wgt && wgt_tlast;
         if (take_wgt) wgt_pace_wait = wgt_pace - 1;
         if (!hold_wgt && wgt_pace_wait > 0) begin
             wgt_pace_wait--;
@@ -493,16 +497,22 @@ module yucay_gemv_tb;
                 wgt_tlast <= wgt_lines[wgt_index][513];
                 wgt_tuser <= wgt_lines[wgt_index][512];
                 wgt_tdata <= wgt_lines[wgt_index][511:0];
+                wgt_last_next = wgt_lines[wgt_index][513];
             end else begin
                 wgt_tvalid <= 1'b0;
             end
         end
 
         // outlier source
+        // with olr_last_with_wgt, the last outlier beat of a tile goes out in the cycle
+        // that the weight port first shows that tile's last beat
         hold_olr = olr_tvalid && !take_olr && !restarted;
+        olr_last_wait = olr_last_with_wgt && olr_index < olr_count && olr_lines[olr_index][130]
+                        && wgt_tiles_done <= olr_tile[olr_index]
+                        && !(wgt_tiles_done == olr_tile[olr_index] && wgt_last_next);
         if (!hold_olr) begin
             olr_random = step_random(olr_random);
-            if (olr_index < olr_count && (beginning <= 0 || olr_random % 100 < olr_offer_percent)) begin
+            if (olr_index < olr_count && !olr_last_wait && (beginning <= 0 || olr_random % 100 < olr_offer_percent)) begin
                 olr_tvalid <= 1'b1;
                 olr_tlast <= olr_lines[olr_index][130];
                 olr_tuser <= olr_lines[olr_index][129:128];
@@ -682,6 +692,7 @@ module yucay_gemv_tb;
 
             // weights and records wait 40 cycles for the configuration
             act_hold = 1'b1;
+            olr_last_with_wgt = 1'b1;
             start_case("sequence", 8);
             fork
                 play_to_end();
@@ -702,6 +713,17 @@ module yucay_gemv_tb;
                 if (point > 0) start_case("reset_pre", 0);
                 reach_reset_point(point);
                 start_case("reset_post", reset_lengths[point]);
+                play_to_end();
+            end
+
+            // one-cycle resets inside a drain, one at each cycle of a result beat. res_tready
+            // stays high there, so that the drain runs at one beat every 4 cycles.
+            res_ready_percent = 100;
+            for (int phase = 0; phase < 4; phase++) begin
+                start_case("reset_pre", 0);
+                reach_reset_point(2);
+                repeat (phase) @(negedge core_clk);
+                start_case("reset_post", 1);
                 play_to_end();
             end
         end else begin

@@ -197,6 +197,15 @@ class Case:
     def add_activation_beats(self, beats):
         self.act.append(beats)
 
+    def add_rejected(self, rows, columns, group):
+        # the sender still supplies both streams, which are taken and discarded
+        self.act.append(make_beats([configuration_beat(rows, columns, group)], [1], [0]))
+        self.wgt.append(make_beats(random_words(self.rng, (3, 32)), [1, 0, 0], [0, 0, 1]))
+        records = np.zeros(8, dtype=np.uint16)
+        records[0:3] = random_fp16(self.rng, 1, 14, 16)[0], 3, 5
+        records[4:7] = random_fp16(self.rng, 1, 14, 16)[0], 9, 12
+        self.olr.append(make_beats([records], [3], [1]))
+
     def streams(self):
         act = join_beats(self.act)
         wgt = join_beats(self.wgt)
@@ -278,6 +287,17 @@ def case_hazards():
 
     case.add(ordinary_tile(rng, 2048, 64, 64, 655, row_choices=np.arange(0, 2048, 8)))
 
+    # three quarters of the records go to bank 3 and the rest to the other banks
+    tile = ordinary_tile(rng, 512, 256, 64)
+    crowded = np.arange(3, 512, 8)
+    others = np.setdiff1d(np.arange(512), crowded)
+    rows = np.concatenate([rng.choice(crowded, 900), rng.choice(others, 300)])
+    columns = rng.integers(0, 256, rows.size)
+    order = np.lexsort((rng.random(rows.size), columns))
+    values = random_fp16(rng, rows.size, 8, 20)
+    tile.records = [(int(rows[k]), int(columns[k]), int(values[k])) for k in order]
+    case.add(tile)
+
     # every row carries both halves of its accumulator word
     tile = ordinary_tile(rng, 256, 64, 64)
     rows = np.concatenate([np.arange(256)] * 3)
@@ -289,12 +309,25 @@ def case_hazards():
     return case
 
 
+def spread_group_exponents(rng, tile):
+    # neighbouring groups never share their largest exponent, and the last group's is its own
+    groups = tile.columns // tile.group
+    highest = 4 + np.cumsum(rng.integers(1, 19, groups)) % 19
+    highest[-1] = 23
+    for g, top in enumerate(highest):
+        block = random_fp16(rng, tile.group, top - 4, top)
+        block[rng.integers(0, tile.group)] = (int(top) << 10) | int(rng.integers(0, 1024))
+        tile.activations[g * tile.group:(g + 1) * tile.group] = block
+
+
 def case_dimensions():
     case = Case("dimensions")
     rng = case.rng
     for group in model.GROUP_SIZES:
         for rows, columns in ((16, group), (2048, group), (16, 8192)):
             tile = ordinary_tile(rng, rows, columns, group, 6)
+            if columns == 8192:
+                spread_group_exponents(rng, tile)
             tile.records = sorted(tile.records + [(0, 0, ONE), (rows - 1, columns - 1, 0xC000)],
                                   key=lambda record: record[1])
             case.add(tile)
@@ -311,7 +344,23 @@ def case_sequence():
     # c = g, so the next tile's first activations hit the group exponent of the last group
     case.add(ordinary_tile(rng, 1024, 64, 64, 40))
     case.add(ordinary_tile(rng, 16, 64, 64, 4, activation_range=(2, 8)))
+
+    # the last outlier beat carries two records of one row in the last row block, and the
+    # next configuration waits while that row is still being updated
+    case.add(last_beat_tile(rng))
+    case.add(ordinary_tile(rng, 16, 64, 64, 4))
     return case
+
+
+def last_beat_tile(rng):
+    tile = ordinary_tile(rng, 32, 128, 64, 12)
+    row = 29
+    records = [record for record in tile.records if record[1] < 126]
+    records = records[:len(records) // 2 * 2]
+    values = random_fp16(rng, 2, 12, 18)
+    tile.records = records + [(row, 126, int(values[0])), (row, 127, int(values[1]))]
+    tile.weights[row, 126:] = 0
+    return tile
 
 
 def case_reset_pre():
@@ -339,10 +388,17 @@ def case_errors():
         data = random_words(rng, (2, width))
         return make_beats(data, [0, 0], [0, 1])
 
+    # c of 16384 is a multiple of g beyond 8192, taken in cycle 0 with the next configuration behind it
+    case.add_rejected(32, 16384, 64)
+    case.add(legal())
+
     # illegal configuration, with the weight and outlier streams that the sender still supplies
     rejected = ordinary_tile(rng, 32, 128, 32, 6)
     rejected.configuration_filler = int(rng.integers(0, 1 << 62))
     case.add(rejected, exact=False)
+    case.add(legal())
+
+    case.add_rejected(16, 40960, 256)
     case.add(legal())
 
     # activation beat where a configuration is expected
@@ -503,6 +559,45 @@ def special_activation_tile(rng, specials):
     return tile
 
 
+def lane_special_tile(rng):
+    tile = ordinary_tile(rng, 16, 64, 64)
+    tile.activations[:2] = ONE
+
+    # both records of a beat sit on neighbouring banks, so the two adders take them together
+    first = [0x7C00, 0x7C00, 0x7E00, 0x7E00, 0x7C00, 0xFC00, 0x7E00, 0x7C00]
+    second = [0xFC00, 0xFC00, 0x7C00, 0xFC00, 0x7C00, 0x7C00, 0x4000, 0xFC00]
+    records = []
+    for column, values in enumerate((first + first, second + second)):
+        records += [(row, column, value) for row, value in enumerate(values)]
+    tile.records = records
+    tile.weights[:, :2] = 0
+    return tile
+
+
+def zero_product_tile(rng):
+    tile = ordinary_tile(rng, 16, 64, 64)
+    tile.activations[:4] = 0x0000, 0x8000, ONE, 0xBC00
+    tile.weights[:, :4] = 0
+    tile.weights[8:] = 0
+
+    # products of +0 and -0, alone and after a sum that is nonzero or cancelled to +0
+    updates = {
+        0: [(0x8000, 2), (0x8000, 2), (0x0000, 3)],
+        1: [(0x4000, 0), (0x4000, 1)],
+        2: [(0x3C00, 2), (0x0000, 2), (0x8000, 3)],
+        3: [(0x3C00, 2), (0x3C00, 3), (0x8000, 2)],
+        8: [(0x8000, 2), (0x8000, 3), (0x8000, 2)],
+        9: [(0x4400, 2), (0xC400, 2), (0x8000, 2), (0x0000, 3)],
+        10: [(0x5000, 0)],
+        11: [(0xC000, 2), (0x8000, 3), (0x4000, 2)],
+    }
+    records = []
+    for row, entries in updates.items():
+        records += [(row, column, value) for value, column in entries]
+    tile.records = sorted(records, key=lambda record: record[1])
+    return tile
+
+
 def case_special():
     case = Case("special")
     rng = case.rng
@@ -517,6 +612,12 @@ def case_special():
     case.add(special_activation_tile(rng, {5: 0x7C00}))
     case.add(special_activation_tile(rng, {20: 0xFC00, 100: 0xFE7F}))
     case.add(ordinary_tile(rng, 16, 128, 64, 4))
+
+    tile = lane_special_tile(rng)
+    results = model.compute_tile(tile.activations, tile.weights, tile.scales, tile.records, tile.group)
+    assert all(results[row] in (0x7E00, 0x7C00, 0xFC00) for row in range(16))
+    case.add(tile)
+    case.add(zero_product_tile(rng))
     return case
 
 

@@ -1,5 +1,5 @@
 module yucay_gemv #(
-    parameter LANE_COLUMNS = 8
+    parameter LANE_COLUMNS = 4
 ) (
     input          core_clk,
     input          core_rst_n,

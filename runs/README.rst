@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run that decided something. WNS and TNS are setup at the slow corner (SS,
+0.63 V, 100 C) in the functional mode, hold is the worst hold slack at the fast corner, and
+area is the standard-cell area without the macros unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis, LANE_COLUMNS = 8
+     - cff9e25
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 11,156
+     - trial_synthesis.rst
+   * - trial synthesis, LANE_COLUMNS = 4
+     - cff9e25
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 10,107
+     - trial_synthesis.rst

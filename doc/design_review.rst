@@ -1,8 +1,9 @@
 Yucay-GEMV design review
 ========================
 
-The table keeps the faults found when the plan was reviewed (DR1 to DR10) and when its later
-changes were reviewed (SR1 to SR5). Each row gives the failing case, its severity, the fix now
+The table keeps the faults found when the plan was reviewed (DR1 to DR10), those found in a
+second review of the plan (SR1 to SR5), and the changes of the architecture made since, which
+were reviewed the same way (CH1). Each row gives the failing case, its severity, the fix now
 in Yucay-GEMV specification and the test or run that covers it.
 
 .. list-table::
@@ -134,3 +135,13 @@ in Yucay-GEMV specification and the test or run that covers it.
        every tile.
      - ``test=errors`` (an illegal configuration followed by a legal tile), ``make model``
        (``models/stream_protocol.m``)
+   * - CH1
+     - The outlier product was formed ahead of the bank queues, so a queue entry had to be
+       reserved two cycles before the record reached it. With four entries a bank the path
+       sustained 1.84 records a cycle, close to the minimum of 1.8.
+     - medium
+     - The product is formed in the adder lane after the queue head is granted, while the bank
+       is read. A queue entry holds the value, the activation and the row address. Record
+       order per row is unchanged, since the queue is still in record order.
+     - ``test=burst`` (1.966 records a cycle), ``test=hazards``, ``make model``
+       (``models/rmw_pipeline.m``, which models the gather and product as one pipe register)

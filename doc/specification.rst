@@ -124,8 +124,14 @@ pipe 1, and the two pipes advance together. Each pipe has four steps.
    that is not valid passes as a bubble, and a record at or beyond either limit is dropped and
    sets error bit 1.
 2. The gather stage obtains the activation word that holds the record's column.
-3. The product stage forms the FP16 product of value and activation, which is exact in FP32.
-4. The product, with the row's bank and address, enters the queue of bank r mod 8.
+3. The record's value, its activation and the row's address enter the queue of bank r mod 8.
+4. When the queue head is granted, its adder lane forms the FP16 product of value and
+   activation, which is exact in FP32, while the bank is read.
+
+The product is formed after the queue rather than before it, so that a queue entry is claimed
+only when the record reaches the queue. With the product ahead of the queue, an entry had to be
+reserved two cycles early and the queues of four entries sustained 1.84 records a cycle in the
+unit's own simulation; with the product behind it they sustain 1.96 (bench run test=burst).
 
 The outlier unit keeps the last activation word that it gathered, together with its word
 address. A record whose column lies in that word takes the word from this cache without a bank
@@ -133,7 +139,7 @@ read. Two records of one beat that need one word share one read. A read of a ban
 sweep holds in that cycle waits one cycle. The cache is cleared when a tile's configuration is
 taken, because the next tile's activations are written into the banks during the drain.
 
-Each bank queue holds four products in record order, so that the short runs of records on one
+Each bank queue holds four records in record order, so that the short runs of records on one
 bank that random rows give do not stop the pipes. A record whose queue is full stops both pipes,
 and ``olr_tready`` falls when the skid buffer fills. All updates of one row go through the queue
 of its bank, so updates to that row keep record order, while queues of other banks go on past a
@@ -576,14 +582,17 @@ um). The outline is fixed at RTL freeze from the measured synthesis area by the 
 LANE_COLUMNS
 ~~~~~~~~~~~~
 
-The first synthesis counts the cells at ``LANE_COLUMNS`` = 8, and the count at 4 follows from
-the share of the lanes in it. The value whose count comes nearer 50,000 cells is kept. Values
-from 5 to 7 are not supported, because a beat of 16 columns, a word of 4 and a group of 64 do
-not divide into them.
+The first synthesis counts the cells at both values, and the value whose count comes nearer
+50,000 cells is kept. The trial synthesis gave 87,250 cells at 8 and 78,583 at 4, so
+``LANE_COLUMNS`` is 4 (runs/trial_synthesis.rst). Values from 5 to 7 are not supported, because
+a beat of 16 columns, a word of 4 and a group of 64 do not divide into them.
 
-At 4 each beat, weight or scale, takes 4 cycles, so the 1024 by 1024 tile takes 4 x 8,448 =
-33,792 cycles of stream plus the tail. The goal is scaled to 8 columns (the tile time times
-``LANE_COLUMNS`` / 8), so the limit at 4 is 34,200 cycles, which leaves 408 cycles for the tail.
+At 4 a weight beat takes 4 cycles of the lanes. The pseudo-channel delivers a beat every two
+cycles, faster than the lanes take weight beats, so a scale beat is taken from the skid buffer
+in one cycle while the lanes still work on the previous weight beat. The 1024 by 1024 tile then
+takes 4 x 8,192 = 32,768 cycles of stream plus the tail. The goal is scaled to 8 columns (the
+tile time times ``LANE_COLUMNS`` / 8), so the limit at 4 is 34,200 cycles. The bench measures
+32,808 cycles (bench run test=workload).
 
 Room for the ECO
 ----------------

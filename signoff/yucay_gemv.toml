@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
@@ -24,3 +24,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL holds the scan ports with scan_out tied low"
+
+# the project's own checks, each shown to fail on a bad input
+[[fault]]
+name = "model_cancel_sign"
+patch = "tests/faults/cancel_sign.patch"
+command = "python3 -m pytest -q tests/test_model.py"
+says = "failed"
+
+[[fault]]
+name = "pipeline_model_row_check"
+patch = "tests/faults/dense_row_check.patch"
+command = "make model"
+says = "rmw_pipeline: FAIL, error found"
+
+[[fault]]
+name = "floorplan_notch_and_bank"
+build = "openroad -exit -no_init flow/faults/cell_in_notch.tcl"
+needs = ["build/flow/3_2_detail_place.odb"]
+command = "make check-floorplan"
+says = "lies in the notch"

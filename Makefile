@@ -1,0 +1,8 @@
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
+include models/model.mk
+include ci.mk
+
+.PHONY: all
+all: place

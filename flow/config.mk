@@ -1,0 +1,61 @@
+export DESIGN_NAME = yucay_gemv
+export DESIGN_NICKNAME = yucay_gemv
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/flow/yucay_gemv.sdc
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# synthesis
+# LVT comes first because the first Vt gives the flops and the clock buffers.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 0
+
+# corners of the own stages
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+# The outline is sized for CELL_AREA_UM2 at CORE_UTILIZATION over the L.
+# Until RTL freeze it holds the first estimate, and from then on the
+# standard-cell area of the scan netlist without taps.
+export CELL_AREA_UM2 = 9000
+export CORE_UTILIZATION = 0.53
+# placed growth over it that taps and repair may add
+export UTILIZATION_GROWTH = 0.10
+export OUTLINE_ASPECT = 1.5
+export CORE_MARGIN_UM = 2.16
+export NOTCH_WIDTH = 0.40
+export NOTCH_HEIGHT = 0.45
+
+# macros
+export MACRO_CHANNEL_UM = 10
+export MACRO_HALO_UM = 1.0
+export LEFT_STRIP_UM = 30
+
+# pins
+export PIN_LENGTH_UM = 0.24
+export PIN_CORNER_UM = 2.0
+
+# taps
+export TAP_DISTANCE_UM = 25
+
+# power grid
+export MESH_PITCH_UM = 20
+export MESH_WIDTH_UM = 2.0
+export MESH_OFFSET_UM = 4.0
+
+# placement
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = 8
+export DROP_STAGE_WIDTH_UM = 15
+export DROP_STAGE_DENSITY = 40
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -4,11 +4,6 @@ create_clock -name core_clk -period 1250 [get_ports core_clk]
 # the functional and the shift paths together and fixes hold on both.
 source [file join [file dirname [info script]] .. constraints common.sdc]
 
-# scan_en changes only between shift and capture, and the chains shift at
-# 100 MHz, so it has one shift period (8 cycles) to settle.
-set_multicycle_path -setup 8 -from [get_ports scan_en]
-set_multicycle_path -hold 7 -from [get_ports scan_en]
-
 # Repair builds trees for scan_en and the reset with this fanout limit, which
 # the sign-off modes leave to the Liberty.
 set_max_fanout 24 [current_design]

@@ -46,4 +46,4 @@ IMAGE_STAGE ?= 3_2_detail_place
 image: $(IMAGE_STAGE)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def IMAGE_STAGE=$(IMAGE_STAGE)
 	mkdir -p runs
-	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_DIR)/$(IMAGE_STAGE).def runs/$(IMAGE_STAGE).png 1200 820
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_DIR)/$(IMAGE_STAGE).def runs/$(IMAGE_STAGE).png 900 615

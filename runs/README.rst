@@ -38,3 +38,23 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - none
      - 10,107
      - trial_synthesis.rst
+   * - placement, electrical repair only
+     - 0cdb9d3
+     - detailed placement
+     - -0.473
+     - -196.0
+     - -0.012
+     - not routed
+     - not run
+     - 11,956
+     - placement_trial.rst
+   * - placement with timing repair
+     - e7a4568
+     - detailed placement
+     - -0.007
+     - -0.037
+     - -0.012
+     - not routed
+     - not run
+     - 11,686
+     - placement_trial.rst

@@ -1,0 +1,89 @@
+# Yucay-GEMV
+
+Yucay-GEMV is a dense-plus-sparse quantized GEMV engine for one decode slot of an LLM
+inference accelerator. It multiplies an FP16 activation vector by a tile of INT4 weights with
+FP16 group scales, adds a sparse set of FP16 outlier weights, and streams the FP16 result
+vector out. It is one flat ASAP7 block, `yucay_gemv`, clocked by `core_clk` at 800 MHz, with
+16 `fakeram_256x64` macros (8 activation banks, 8 accumulator banks) on an L-shaped outline
+whose notch at the top right holds the weight-fetch block.
+
+![placed layout](runs/3_2_detail_place.png)
+
+The design is not signed off. Its figures below come from the trial netlist: RTL, testbench
+and the flow through placement.
+
+## Targets and measured results
+
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz (1.25 ns) | WNS -7.2 ps after detailed placement, ideal clocks, placement-estimated wires; no clock tree yet | runs/placement_trial.rst | e7a4568 |
+| hold at FF, 8 ps uncertainty | no miss | -12.1 ps before any hold repair (repair comes with the clock tree) | runs/placement_trial.rst | e7a4568 |
+| modes, port budgets, drivers, loads, derates | func and shift; 500 ps notch edges, 625 ps left and bottom | `signoff run --early` passes lock, taps, sdc, constrained, exceptions in both modes | build of e7a4568 | e7a4568 |
+| tile time, 1024 x 1024, G = 128, scaled to 8 columns | at most 17,100 cycles | 16,404 (32,808 cycles at LANE_COLUMNS = 4) | bench run test=workload | 0cdb9d3 |
+| outlier records on random rows with the dense sweep running | at least 1.8 a cycle | 1.966 | bench run test=burst | 0cdb9d3 |
+| results bit-exact to the reference model | every bench run | 12 of 12 runs pass | signoff bench | 0cdb9d3 |
+| coverage of lines and branches | at least 90% | 100% lines (820 of 820), 99.8% branches (454 of 455) | signoff coverage | 0cdb9d3 |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | signoff mutants | 0cdb9d3 |
+| cells | about 50,000 (ceiling 100,000) | 78,583 after synthesis, 81,452 placed | runs/trial_synthesis.rst | 0cdb9d3 |
+| SLVT share | at most 35% of cells | 16.8% placed | runs/placement_trial.rst | e7a4568 |
+| starting utilization | 53%, fixing the outline at RTL freeze | 60.7% over the L, on the plan's first area estimate; the outline is not yet derived | runs/placement_trial.rst | e7a4568 |
+| signals on M1 to M7, M8 and M9 power only | as stated | routing layers set; held by flow/check_floorplan.tcl on the placed design | make check-floorplan | e7a4568 |
+| static IR drop | at most 2% a rail | not run | | |
+| DRC, LVS, routing, antennas | clean | not run: the design is not routed yet | | |
+
+## Status
+
+Closed: the specification (doc/), the bit-exact reference model and its generated cases, the
+Murphi models of the stream protocol and of the accumulator pipeline, the full-size RTL at
+LANE_COLUMNS = 4, the self-checking testbench (12 runs, mutants and coverage in CI), the
+constraints of both modes, and the flow through detailed placement with the L floorplan,
+macro and pin placement by query, the M1 to M9 power grid, taps and scan chains.
+
+Open:
+- clock tree, hold repair, routing, fill and GDS, and the whole sign-off run in both modes;
+- static IR drop with the bump-grid sources, DRC and LVS;
+- the outline derived from the measured area at RTL freeze (the floorplan still uses the plan's
+  first estimate of 9,000 um2 of cells, against about 11,400 um2 measured after the scan swap);
+- the own checks of the first full pass (four-state simulation, scan shift through every chain,
+  SLVT share, clock skew and insertion delay), spare cells beside the drop stage, and the ECO;
+- surviving mutants that no port-level test can see, listed in runs/ and in the closing notes
+  of the bench: the zero-sign and hidden-bit terms of the outlier adders, the dense scale
+  unit's block count, and two orders that the specification leaves free.
+
+Figures come from the commits named in the table. `signoff run` has been run with `--only`
+and `--early` so far, never whole, so the design is not signed off.
+
+## Documents
+
+- `doc/specification.rst`: the plan, with units, memories, clocking, floorplan and the derived
+  sizes and margins.
+- `doc/interface.rst`: what is seen at every port, the exact arithmetic, errors and reset.
+- `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
+- `doc/models.rst`: the Murphi models of the stream protocol and the accumulator pipeline.
+- `runs/`: the table of runs and a record of each run that decided something.
+
+## Building and testing
+
+The test command, which CI runs (`.ci/run`), is
+
+    make ci
+
+It runs the reference model's tests, the sign-off function checks on the RTL
+(`signoff run signoff/yucay_gemv.toml --only lock,design,bench,coverage,mutants`), the flow
+through global placement, `signoff run --early` on the placed database, and the floorplan and
+scan checks on the placed design, and ends with a line `ci: N passed, M failed`.
+
+Other targets: `make synth`, `make floorplan`, `make place` (each stage saves its database
+under `build/flow/`, and is redone when its inputs' content changes), `make image` (the layout
+picture), `make model` (the Murphi models, outside CI), and `python3 tests/gen_cases.py`
+(regenerates the bench cases in `tests/cases/` from the reference model). `build/` may be a
+link to a cache folder; it is never committed.
+
+## Tools
+
+- `signoff`, the installed sign-off command, which judges the design. Only its SIGNOFF PASS
+  counts as signed off.
+- OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, for synthesis; OpenROAD for the
+  project's own stages; Yosys, Verilator and KLayout (through `$PYTHON_EXE`).
+- Python 3 with numpy and pytest, for the reference model and its tests.
+- Rumur (Debian package `rumur`) and a C compiler, for `make model`.

@@ -69,3 +69,14 @@ Other figures: 78,583 cells after synthesis, 81,452 placed plus 7,220 taps and e
 utilization over the L, which still takes the plan's first estimate of 9,000 um2 of cell area
 (core 264.3 by 176.0 um). signoff run --early passed lock, taps, sdc, constrained and
 exceptions on this database. Not checked here: the clock tree, routing, IR drop and DRC.
+
+scan_en in the flow
+-------------------
+
+The flow's constraints leave scan_en free, so that repair sees the shift paths as well as the
+functional ones. With scan_en timed in one functional cycle, as a clean build in CI did for
+commit 2b088fa, the placed design missed setup by 82.4 ps with a TNS of -80.6 ns, almost all of
+it on the tree that feeds the 14,458 scan enables. The flow therefore times scan_en against one
+shift period (a multicycle path of 8). That holds because scan_en is constant in both sign-off
+modes and changes only when the tester switches between them, at the 10 ns shift period. The
+sign-off modes carry no such exception.

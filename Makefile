@@ -3,6 +3,7 @@
 include flow/flow.mk
 include models/model.mk
 include ci.mk
+include checks.mk
 
 .PHONY: all
 all: place

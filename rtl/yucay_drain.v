@@ -254,6 +254,13 @@ module yucay_drain (
     always @(posedge clock) begin
         if (output_load) begin
             res_tdata <= skid_valid ? skid_data : bus_data_2;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            res_tlast <= 1'b0;
+        end else if (output_load) begin
             res_tlast <= skid_valid ? skid_last : bus_last_2;
         end
     end

@@ -44,3 +44,23 @@ build = "openroad -exit -no_init flow/faults/cell_in_notch.tcl"
 needs = ["build/flow/3_2_detail_place.odb"]
 command = "make check-floorplan"
 says = "lies in the notch"
+
+[[fault]]
+name = "fourstate_lost_reset"
+patch = "tests/faults/drain_skid_reset.patch"
+command = "make fourstate"
+says = "fourstate: FAIL control output unknown"
+
+[[fault]]
+name = "scan_shift_open_chain"
+build = "openroad -exit -no_init flow/faults/broken_chain.tcl"
+needs = ["build/flow/3_2_detail_place.odb"]
+command = "make scan-shift"
+says = "scan: FAIL chain"
+
+[[fault]]
+name = "slvt_share_swapped"
+build = "openroad -exit -no_init flow/faults/slvt_everywhere.tcl"
+needs = ["build/flow/3_2_detail_place.odb"]
+command = "make slvt-share"
+says = "is above 35%"

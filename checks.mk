@@ -1,0 +1,51 @@
+CHECK_DIR = build/checks
+CHECK_DB ?= $(FLOW_DIR)/3_2_detail_place.odb
+CHECK_THREADS = 3
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# A check passes only on its final PASS line, and any other line in its
+# log that does not carry its own prefix fails it as well.
+verdict = awk -v prefix='$(1): ' 'index($$0, prefix) != 1 { print "unexpected line: " $$0; unexpected = 1 } \
+	{ last = $$0 } END { exit !(unexpected == 0 && index(last, prefix "PASS") == 1) }' $(2)
+
+# four-state simulation of the RTL
+FOURSTATE_CASE ?= tests/cases/reset_post
+
+.PHONY: fourstate
+fourstate:
+	mkdir -p $(CHECK_DIR)/fourstate
+	iverilog -g2005 -s fourstate_tb -o $(CHECK_DIR)/fourstate/fourstate.vvp \
+		tb/fourstate_tb.v $(RTL_FILES) tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v \
+		$(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(CHECK_DIR)/fourstate/compile.log 2>&1 \
+		|| { cat $(CHECK_DIR)/fourstate/compile.log; exit 1; }
+	vvp -n $(CHECK_DIR)/fourstate/fourstate.vvp +case=$(FOURSTATE_CASE) > $(CHECK_DIR)/fourstate/run.log 2>&1; \
+		cat $(CHECK_DIR)/fourstate/run.log
+	$(call verdict,fourstate,$(CHECK_DIR)/fourstate/run.log)
+
+# scan shift through every chain of the placed netlist
+# The kit has simulation models of its RVT cells only. The netlist is
+# simulated with every cell mapped to its RVT twin, which has the same
+# function.
+.PHONY: scan-shift
+scan-shift:
+	@test -f $(CHECK_DB) || { echo "scan: no database $(CHECK_DB)"; exit 1; }
+	mkdir -p $(CHECK_DIR)/scan
+	CHECK_DB=$(CHECK_DB) NETLIST=$(CHECK_DIR)/scan/yucay_gemv.v CHAIN_FILE=$(CHECK_DIR)/scan/chains.hex \
+		openroad -exit -no_init -threads $(CHECK_THREADS) flow/scripts/write_netlist.tcl
+	sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)(L|SL) /\1R /' $(CHECK_DIR)/scan/yucay_gemv.v > $(CHECK_DIR)/scan/yucay_gemv_rvt.v
+	iverilog -g2005 -s scan_shift_tb -o $(CHECK_DIR)/scan/scan_shift.vvp \
+		tb/scan_shift_tb.v $(CHECK_DIR)/scan/yucay_gemv_rvt.v tb/models/fakeram_256x64.v \
+		$(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) $(CELL_MODELS)/empty.v > $(CHECK_DIR)/scan/compile.log 2>&1 \
+		|| { cat $(CHECK_DIR)/scan/compile.log; exit 1; }
+	vvp -n $(CHECK_DIR)/scan/scan_shift.vvp +chains=$(CHECK_DIR)/scan/chains.hex > $(CHECK_DIR)/scan/run.log 2>&1; \
+		cat $(CHECK_DIR)/scan/run.log
+	$(call verdict,scan,$(CHECK_DIR)/scan/run.log)
+
+# SLVT share of the standard cells
+SLVT_SHARE_MAX = 35
+
+.PHONY: slvt-share
+slvt-share:
+	@test -f $(CHECK_DB) || { echo "slvt-share: no database $(CHECK_DB)"; exit 1; }
+	CHECK_DB=$(CHECK_DB) SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) \
+		openroad -exit -no_init -threads $(CHECK_THREADS) flow/check_slvt_share.tcl

@@ -68,10 +68,13 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It runs the reference model's tests, the sign-off function checks on the RTL
-(`signoff run signoff/yucay_gemv.toml --only lock,design,bench,coverage,mutants`), the flow
-through global placement, `signoff run --early` on the placed database, and the floorplan and
-scan checks on the placed design, and ends with a line `ci: N passed, M failed`.
+It runs the reference model's tests, the four-state simulation of the RTL (`make
+fourstate`), the sign-off function checks on the RTL (`signoff run signoff/yucay_gemv.toml
+--only lock,design,bench,coverage,mutants`), the flow through global and detailed placement,
+`signoff run --early` on the placed database, the floorplan and scan checks on the placed
+design (`make check-floorplan`) and the SLVT share (`make slvt-share`), and ends with a line
+`ci: N passed, M failed`. A clean run took 24 minutes on 15 cores. The scan shift simulation
+through every chain (`make scan-shift`, 3 minutes) runs outside CI.
 
 Other targets: `make synth`, `make floorplan`, `make place` (each stage saves its database
 under `build/flow/`, and is redone when its inputs' content changes), `make image` (the layout

@@ -28,6 +28,9 @@ and the flow through placement.
 | SLVT share | at most 35% of cells | 16.8% placed | runs/placement_trial.rst | e7a4568 |
 | starting utilization | 53%, fixing the outline at RTL freeze | 60.7% over the L, on the plan's first area estimate; the outline is not yet derived | runs/placement_trial.rst | e7a4568 |
 | signals on M1 to M7, M8 and M9 power only | as stated | routing layers set; held by flow/check_floorplan.tcl on the placed design | make check-floorplan | e7a4568 |
+| SLVT share, own check | at most 35% of cells | 16.8% (13,673 of 81,452) | make slvt-share | 03e042f |
+| no control output unknown after reset | as stated | passes: 400 idle cycles and a short tile in Icarus | make fourstate | 03e042f |
+| scan chains, 8 of about equal length | every flop on a chain | 8 chains of 1,808 flops (the last 1,802), a pattern flushed through each | make scan-shift | 03e042f |
 | static IR drop | at most 2% a rail | not run | | |
 | DRC, LVS, routing, antennas | clean | not run: the design is not routed yet | | |
 
@@ -44,11 +47,16 @@ Open:
 - static IR drop with the bump-grid sources, DRC and LVS;
 - the outline derived from the measured area at RTL freeze (the floorplan still uses the plan's
   first estimate of 9,000 um2 of cells, against about 11,400 um2 measured after the scan swap);
-- the own checks of the first full pass (four-state simulation, scan shift through every chain,
-  SLVT share, clock skew and insertion delay), spare cells beside the drop stage, and the ECO;
-- surviving mutants that no port-level test can see, listed in runs/ and in the closing notes
-  of the bench: the zero-sign and hidden-bit terms of the outlier adders, the dense scale
-  unit's block count, and two orders that the specification leaves free.
+- the clock skew and insertion delay report over registers and SRAM clock pins, which comes with
+  the clock tree, spare cells beside the drop stage, and the ECO (the four-state simulation, the
+  scan shift through every chain and the SLVT share have landed and pass on the placed design);
+- six surviving mutants, within the bars, for which no port-level test has been found: the
+  hidden-bit term of outlier adder 0 and the zero-sign register of outlier adder 1 (the outlier
+  sum starts at +0 and never becomes -0, and a +0 turned into 2^-126 is rounded away), the dense
+  scale unit's block count and its last-group flag stuck at 1 (extra write-backs of a partial
+  row sum that the full sum then replaces), the gather arbiter's alternation (an order that the
+  specification leaves free) and one term of the ingress weight-valid logic that is equivalent
+  in every reachable state.
 
 Figures come from the commits named in the table. `signoff run` has been run with `--only`
 and `--early` so far, never whole, so the design is not signed off.

@@ -25,7 +25,6 @@ and the flow through placement.
 | coverage of lines and branches | at least 90% | 100% lines (820 of 820), 99.8% branches (454 of 455) | signoff coverage | 0cdb9d3 |
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | signoff mutants | 0cdb9d3 |
 | cells | about 50,000 (ceiling 100,000) | 78,583 after synthesis, 81,452 placed | runs/trial_synthesis.rst | 0cdb9d3 |
-| SLVT share | at most 35% of cells | 16.8% placed | runs/placement_trial.rst | e7a4568 |
 | starting utilization | 53%, fixing the outline at RTL freeze | 60.7% over the L, on the plan's first area estimate; the outline is not yet derived | runs/placement_trial.rst | e7a4568 |
 | signals on M1 to M7, M8 and M9 power only | as stated | routing layers set; held by flow/check_floorplan.tcl on the placed design | make check-floorplan | e7a4568 |
 | SLVT share, own check | at most 35% of cells | 16.8% (13,673 of 81,452) | make slvt-share | 03e042f |

@@ -80,7 +80,7 @@ fourstate`), the sign-off function checks on the RTL (`signoff run signoff/yucay
 --only lock,design,bench,coverage,mutants`), the flow through global and detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan checks on the placed
 design (`make check-floorplan`) and the SLVT share (`make slvt-share`), and ends with a line
-`ci: N passed, M failed`. A clean run took 24 minutes on 15 cores. The scan shift simulation
+`ci: N passed, M failed`. A clean run took 16 to 24 minutes on 15 cores. The scan shift simulation
 through every chain (`make scan-shift`, 3 minutes) runs outside CI.
 
 Other targets: `make synth`, `make floorplan`, `make place` (each stage saves its database

@@ -58,3 +58,13 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - not run
      - 11,686
      - placement_trial.rst
+   * - clean CI build, placement
+     - 10df709
+     - detailed placement
+     - -0.005
+     - -0.054
+     - -0.012
+     - not routed
+     - not run
+     - 11,913
+     - placement_trial.rst

@@ -16,7 +16,7 @@ and the flow through placement.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz (1.25 ns) | WNS -7.2 ps after detailed placement, ideal clocks, placement-estimated wires; no clock tree yet | runs/placement_trial.rst | e7a4568 |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz (1.25 ns) | WNS -5.0 ps, TNS -54 ps after detailed placement, ideal clocks, placement-estimated wires; no clock tree yet | clean CI build (runs/README.rst) | 10df709 |
 | hold at FF, 8 ps uncertainty | no miss | -12.1 ps before any hold repair (repair comes with the clock tree) | runs/placement_trial.rst | e7a4568 |
 | modes, port budgets, drivers, loads, derates | func and shift; 500 ps notch edges, 625 ps left and bottom | `signoff run --early` passes lock, taps, sdc, constrained, exceptions in both modes | build of e7a4568 | e7a4568 |
 | tile time, 1024 x 1024, G = 128, scaled to 8 columns | at most 17,100 cycles | 16,404 (32,808 cycles at LANE_COLUMNS = 4) | bench run test=workload | 0cdb9d3 |

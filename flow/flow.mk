@@ -81,5 +81,8 @@ place: $(3_2_detail_place_STAMP)
 
 # floorplan and scan targets on the placed design
 .PHONY: check-floorplan
-check-floorplan: place
+# It reads the placed database as it is and does not rebuild it, so that a
+# damaged database fails here instead of being placed again.
+check-floorplan:
+	@test -f $(FLOW_DIR)/3_2_detail_place.odb || { echo "FAIL: no placed database in $(FLOW_DIR)"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

@@ -608,4 +608,7 @@ configuration.
 Implementation status
 ---------------------
 
-The figures of synthesis and placement are recorded in runs/.
+The RTL is complete at full size and has been taken through detailed placement. The figures of
+synthesis and placement are recorded in runs/. The RTL is not frozen yet, so the outline still
+rests on the first estimate of 9,000 um2 of cell area, against about 11,400 um2 measured after
+the scan swap. The clock tree, routing and sign-off of the layout are still to come.

@@ -59,3 +59,20 @@ export DROP_STAGE_WIDTH_UM = 15
 export DROP_STAGE_DENSITY = 40
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+# A cluster of 20 flops within 40 um loads a BUFx12 leaf with about 9 fF of
+# clock pins, chosen to stay well inside the 60 ps clock slew limit.
+export CTS_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_WIRE_LAYER = M5
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export SETUP_SLACK_MARGIN_PS = 0
+# Hold is repaired on estimated wires, which extraction moves by a few ps,
+# so repair aims 10 ps above zero.
+export HOLD_SLACK_MARGIN_PS = 10
+
+# global routing
+export MIN_CLOCK_ROUTING_LAYER = M4
+export M2_ROUTING_ADJUSTMENT = 0.5
+export UPPER_ROUTING_ADJUSTMENT = 0.25

@@ -75,9 +75,14 @@ $(eval $(call stage,2_6_scan,scan.tcl,2_5_pdn,))
 $(eval $(call stage,3_1_global_place,global_place.tcl,2_6_scan,PLACE_DENSITY MACRO_CHANNEL_UM DROP_STAGE_WIDTH_UM DROP_STAGE_DENSITY SCAN_CHAINS MACRO_HALO_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,flow/scripts/load.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 $(eval $(call stage,3_2_detail_place,detail_place.tcl,3_1_global_place,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,flow/scripts/load.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 
-.PHONY: floorplan place
+$(eval $(call stage,4_1_cts,cts.tcl,3_2_detail_place,CTS_BUFFER CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN_PS HOLD_SLACK_MARGIN_PS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,flow/scripts/load.tcl flow/scripts/clock_report.tcl flow/yucay_gemv.sdc constraints/common.sdc))
+$(eval $(call stage,5_1_global_route,global_route.tcl,4_1_cts,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER M2_ROUTING_ADJUSTMENT UPPER_ROUTING_ADJUSTMENT SETUP_SLACK_MARGIN_PS HOLD_SLACK_MARGIN_PS DONT_USE_CELLS,flow/scripts/load.tcl flow/scripts/clock_report.tcl flow/yucay_gemv.sdc constraints/common.sdc))
+
+.PHONY: floorplan place cts route
 floorplan: $(2_6_scan_STAMP)
 place: $(3_2_detail_place_STAMP)
+cts: $(4_1_cts_STAMP)
+route: $(5_1_global_route_STAMP)
 
 # floorplan and scan targets on the placed design
 .PHONY: check-floorplan

@@ -68,3 +68,13 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - not run
      - 11,913
      - placement_trial.rst
+   * - clock tree, first pass
+     - e7a4568 (placed database), stage scripts of this commit
+     - 4_1_cts
+     - -0.042
+     - -3.33
+     - -0.036
+     - not routed
+     - not run
+     - 13,353
+     - clock_tree_first_pass.rst

@@ -1,0 +1,58 @@
+set input 4_1_cts.odb
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+# routing layers
+# M8 and M9 carry only the power mesh. The clock keeps to M4 and above,
+# where its wires are as low in resistance as the tree was built for.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# M2 gives up half its capacity to pin access, because the ASAP7 cells'
+# pins lie on M1 and every connection leaves them through M2. M3 to M7 keep
+# the platform's 25% for the detailed router.
+set_global_routing_layer_adjustment M2 $::env(M2_ROUTING_ADJUSTMENT)
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ROUTING_ADJUSTMENT)
+
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+global_route -congestion_iterations 50 \
+    -congestion_report_file $reports/5_1_congestion.rpt \
+    -verbose
+
+# repair on routed wires
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -skip_last_gasp -max_passes 10 \
+    -setup_margin $::env(SETUP_SLACK_MARGIN_PS) \
+    -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
+global_connect
+
+# reroute what repair changed
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental \
+    -congestion_report_file $reports/5_1_congestion_incremental.rpt
+
+# The ASAP7 technology LEF has no antenna rules and the platform no diode
+# cell, so there is no antenna repair.
+
+write_db $::env(FLOW_DIR)/5_1_global_route.odb
+
+# reports
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_setup_slow.rpt
+report_checks -path_delay max -corner fast -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_setup_fast.rpt
+report_checks -path_delay min -corner slow -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_hold_slow.rpt
+report_checks -path_delay min -corner fast -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end
+set clock_report $reports/5_1_clock.rpt
+source [file join [file dirname [info script]] clock_report.tcl]

@@ -17,7 +17,7 @@ and the flow through placement.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core_clk at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz (1.25 ns) | WNS -5.0 ps, TNS -54 ps after detailed placement, ideal clocks, placement-estimated wires; no clock tree yet | clean CI build (runs/README.rst) | 10df709 |
-| hold at FF, 8 ps uncertainty | no miss | -12.1 ps before any hold repair (repair comes with the clock tree) | runs/placement_trial.rst | e7a4568 |
+| hold at FF, 8 ps uncertainty | no miss | -12.1 ps at placement before any hold repair; -29.0 ps at FF and -35.8 ps at SS after the first clock tree and hold repair | runs/clock_tree_first_pass.rst | e7a4568 placed, stage of this README's commit |
 | modes, port budgets, drivers, loads, derates | func and shift; 500 ps notch edges, 625 ps left and bottom | `signoff run --early` passes lock, taps, sdc, constrained, exceptions in both modes | build of e7a4568 | e7a4568 |
 | tile time, 1024 x 1024, G = 128, scaled to 8 columns | at most 17,100 cycles | 16,404 (32,808 cycles at LANE_COLUMNS = 4) | bench run test=workload | 0cdb9d3 |
 | outlier records on random rows with the dense sweep running | at least 1.8 a cycle | 1.966 | bench run test=burst | 0cdb9d3 |
@@ -42,7 +42,12 @@ constraints of both modes, and the flow through detailed placement with the L fl
 macro and pin placement by query, the M1 to M9 power grid, taps and scan chains.
 
 Open:
-- clock tree, hold repair, routing, fill and GDS, and the whole sign-off run in both modes;
+- the clock tree: a first pass (stage 4_1_cts, runs/clock_tree_first_pass.rst) left setup at
+  -41.7 ps and hold at -35.8 ps, because the tree builder delays the ungated register tree
+  behind seven buffers to match the 209 clock gates, a balance that holds only at the slow
+  corner (flop skew 130 ps slow, 82 ps fast); the SRAM clock pins sit 0 to 56 ps after the
+  flops' mean. The global route stage (5_1_global_route) is written but has not been run;
+- routing, fill and GDS, and the whole sign-off run in both modes;
 - static IR drop with the bump-grid sources, DRC and LVS;
 - the outline derived from the measured area at RTL freeze (the floorplan still uses the plan's
   first estimate of 9,000 um2 of cells, against about 11,400 um2 measured after the scan swap);

@@ -43,7 +43,8 @@ ci:
 # layout picture of a stage, for the README and runs/
 IMAGE_STAGE ?= 3_2_detail_place
 .PHONY: image
-image: $(IMAGE_STAGE)
+image:
+	@test -f $(FLOW_DIR)/$(IMAGE_STAGE).odb || { echo "no database $(FLOW_DIR)/$(IMAGE_STAGE).odb"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def IMAGE_STAGE=$(IMAGE_STAGE)
 	mkdir -p runs
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_DIR)/$(IMAGE_STAGE).def runs/$(IMAGE_STAGE).png 900 615

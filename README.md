@@ -17,7 +17,7 @@ and the flow through placement.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core_clk at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz (1.25 ns) | WNS -5.0 ps, TNS -54 ps after detailed placement, ideal clocks, placement-estimated wires; no clock tree yet | clean CI build (runs/README.rst) | 10df709 |
-| hold at FF, 8 ps uncertainty | no miss | -12.1 ps at placement before any hold repair; -29.0 ps at FF and -35.8 ps at SS after the first clock tree and hold repair | runs/clock_tree_first_pass.rst | e7a4568 placed, stage of this README's commit |
+| hold at FF, 8 ps uncertainty | no miss | -12.1 ps at placement before any hold repair; -29.0 ps at FF and -35.8 ps at SS after the first clock tree and hold repair | runs/clock_tree_first_pass.rst | 6174def (stage), on the e7a4568 placement |
 | modes, port budgets, drivers, loads, derates | func and shift; 500 ps notch edges, 625 ps left and bottom | `signoff run --early` passes lock, taps, sdc, constrained, exceptions in both modes | build of e7a4568 | e7a4568 |
 | tile time, 1024 x 1024, G = 128, scaled to 8 columns | at most 17,100 cycles | 16,404 (32,808 cycles at LANE_COLUMNS = 4) | bench run test=workload | 0cdb9d3 |
 | outlier records on random rows with the dense sweep running | at least 1.8 a cycle | 1.966 | bench run test=burst | 0cdb9d3 |
@@ -51,9 +51,11 @@ Open:
 - static IR drop with the bump-grid sources, DRC and LVS;
 - the outline derived from the measured area at RTL freeze (the floorplan still uses the plan's
   first estimate of 9,000 um2 of cells, against about 11,400 um2 measured after the scan swap);
-- the clock skew and insertion delay report over registers and SRAM clock pins, which comes with
-  the clock tree, spare cells beside the drop stage, and the ECO (the four-state simulation, the
-  scan shift through every chain and the SLVT share have landed and pass on the placed design);
+- spare cells beside the drop stage, and the ECO (the four-state simulation, the scan shift
+  through every chain, the SLVT share and the clock report over flops and SRAM clock pins have
+  landed);
+- the flow's own constraints time scan_en against one shift period (a multicycle path of 8,
+  reasoned in flow/yucay_gemv.sdc); no testbench assertion covers that protocol yet;
 - six surviving mutants, within the bars, for which no port-level test has been found: the
   hidden-bit term of outlier adder 0 and the zero-sign register of outlier adder 1 (the outlier
   sum starts at +0 and never becomes -0, and a +0 turned into 2^-126 is rounded away), the dense

@@ -195,7 +195,8 @@ is legal anywhere in the stream. Record 0 of a beat comes before record 1 in rec
 
 A record whose column is at or beyond C, or whose row is at or beyond 2048, is dropped and sets
 error bit 1. A record whose row is at or beyond R but below 2048 is applied to its
-accumulator word, which the drain does not read and the drain sweep clears.
+accumulator word, which the drain does not read and the drain sweep clears. The ECO design
+drops such a record instead and sets error bit 2 (Errors, ECO design).
 
 Result beats
 ~~~~~~~~~~~~
@@ -351,8 +352,9 @@ the event. A beat that is already waiting on the port with ``res_tready`` low ke
      - an outlier record whose column is at or beyond C, or whose row is at or beyond 2048
      - The record is dropped. The tile goes on.
    * - 2
-     - reserved, always 0
-     -
+     - in the frozen design, nothing: the bit is always 0. In the ECO design, an outlier record
+       whose row is at or beyond R and below 2048
+     - The record is dropped. The tile goes on.
    * - 3
      - an illegal configuration; an activation beat where a configuration beat is expected; an
        ``act_tlast`` before the last activation beat (early) or missing from it (late); a
@@ -378,6 +380,68 @@ An error of a tile's configuration, weight stream, outlier stream or first C/16 
 beats shows on every result beat of that tile and of every later tile. A beat discarded after a
 late ``act_tlast`` sets bit 3 when it is discarded, which can fall during that tile's drain, so
 the bit is then certain only from the next tile's result beats on.
+
+ECO design
+~~~~~~~~~~
+
+The ECO design is a variant of the engine that drops the outlier records on rows that the tile
+does not use. Everything else at the ports is as given in this document. A valid record is
+checked against C, R and 2048 in one step, and the table gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row of the record
+     - Column of the record
+     - Record
+     - Bit 1
+     - Bit 2
+   * - below R
+     - below C
+     - added to the row's outlier sum
+     - unchanged
+     - unchanged
+   * - below R
+     - at or beyond C
+     - dropped
+     - set
+     - unchanged
+   * - R to 2047
+     - below C
+     - dropped
+     - unchanged
+     - set
+   * - R to 2047
+     - at or beyond C
+     - dropped
+     - set
+     - set
+   * - 2048 or above
+     - any
+     - dropped
+     - set
+     - unchanged
+
+A row at or beyond 2048 is also at or beyond R, but it sets bit 1 alone, exactly as in the frozen
+design. With R = 2048 no record sets bit 2.
+
+A dropped record never reaches an accumulator word, so the results of the tile are those of the
+same tile without it. The records that are kept are added in record order, so two records on
+one row are added in stream order whether or not dropped records lie between them, in the same
+beat or in other beats. A beat whose two records are both dropped is legal, and so is such a
+beat with ``olr_tlast`` high.
+
+The drain starts only after every record of the tile has been checked, so bit 2 is on every
+result beat of the tile that holds the record, from its first beat, and on every beat of the
+tiles after it. While no result beat waits on the port (``res_tvalid`` low, or ``res_tready``
+high), ``res_tuser`` follows the error register. Let cycle t be the cycle at whose end the
+record's beat is taken. Bit 2 is then high on ``res_tuser`` from cycle t+4 at the earliest. It
+rises in cycle t+4 exactly when the beat enters an empty outlier skid buffer while the outlier
+pipes hold no record, as the first outlier beat after a reset does.
+
+Reset clears bit 2 together with the other error bits. It is 0 from cycle 0 after any reset,
+one of a single cycle included, and a record whose beat was taken before the reset sets nothing
+afterwards, because that beat is lost with the tile.
 
 Reset
 -----

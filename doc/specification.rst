@@ -617,6 +617,44 @@ AO22) with their inputs tied low, and one scan flop with D tied low that is stit
 chain like any other flop. The flow configuration lists them with this reason (flow/config.mk,
 placement settings).
 
+ECO design
+----------
+
+The ECO design is a variant of the design above, made after the frozen design has signed off.
+It drops every outlier record whose row is at or beyond the tile's row count R, so that no
+record can reach an accumulator word that the drain does not read, and it reports such a record
+in error bit 2 of ``res_tuser``. Ports, stream formats, the tile sequence, the arithmetic, the
+outline, the pins, the macros and the power grid are those of the frozen design, and the same
+limits hold. What the ECO design shows at the ports is given in Yucay-GEMV interface, section
+Errors.
+
+The change is confined to the drop stage of the outlier unit. Each of the two pipes compares
+all 16 bits of its record's row with R from the configuration register, beside the comparisons
+with C and 2048 that the frozen design already makes. A valid record whose row is at or beyond
+R loses its keep flag and passes the rest of the pipe as a bubble, like a record that is not
+valid. It requests no gather, enters no bank queue and updates no accumulator word. The drop
+stage does not reorder the records it keeps, so the records that follow a dropped one keep
+their record order, on its row and on every other.
+
+A record whose row is at or beyond R and below 2048 sets a one-bit sticky register in the drop
+stage at the end of the cycle in which it leaves that stage. Only reset clears the register.
+The drain copies it into bit 2 of the ``res_tuser`` register under the same load condition as
+the other bits, so bit 2 follows the same rules of timing and stability on the port as bits 0, 1
+and 3. A row at or beyond 2048 keeps setting bit 1 alone, because such a record cannot belong to
+any tile and is an outlier stream error in the frozen design too. Bit 2 thus marks only records
+that a tile with a larger R would have used.
+
+The change adds one comparator of 16 bits against 12 for each pipe, a few gates for the drop
+and error terms, the sticky register and the bit 2 flop of ``res_tuser``, which the frozen
+design holds at zero. R and the register's output are new connections between units. No port of
+``yucay_gemv`` is added. The spare cells and the low placement density beside the drop stage
+(Room for the ECO) are there for this logic.
+
+The frozen design's RTL, testbench and scripts stay unchanged, so that its database can always
+be rebuilt. The ECO's changes to the RTL and to the testbench are kept as patches that are
+applied to a copy of the tree, and the ECO design has its own sign-off configuration with the
+same limits and a list of what must stay as in the frozen layout.
+
 Implementation status
 ---------------------
 

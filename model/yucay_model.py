@@ -14,6 +14,7 @@ GROUP_SIZES = (64, 128, 256)
 
 WEIGHT_ERROR = 1 << 0
 OUTLIER_ERROR = 1 << 1
+ROW_ERROR = 1 << 2
 ACTIVATION_ERROR = 1 << 3
 
 
@@ -268,8 +269,9 @@ def weight_beat_nibbles(words):
 
 
 class StreamModel:
-    def __init__(self, streams):
+    def __init__(self, streams, eco=False):
         self.streams = streams
+        self.eco = eco
         self.wgt_index = 0
         self.olr_index = 0
 
@@ -400,8 +402,13 @@ class StreamModel:
                 if not (int(s.olr_user[index]) >> i) & 1:
                     continue
                 value, column, row = (int(word) for word in s.olr_data[index, 4 * i:4 * i + 3])
-                if column >= tile.columns or row >= MAX_ROWS:
+                outside = column >= tile.columns or row >= MAX_ROWS
+                unused = self.eco and tile.rows <= row < MAX_ROWS
+                if outside:
                     tile.bits_own |= OUTLIER_ERROR
+                if unused:
+                    tile.bits_own |= ROW_ERROR
+                if outside or unused:
                     tile.dropped_records += 1
                 else:
                     records.append((row, column, value))
@@ -451,6 +458,6 @@ def result_beats(tiles, trailing_bits=0):
     return beats
 
 
-def run(streams):
-    tiles, trailing_bits = StreamModel(streams).run()
+def run(streams, eco=False):
+    tiles, trailing_bits = StreamModel(streams, eco).run()
     return result_beats(tiles, trailing_bits), tiles

@@ -27,6 +27,11 @@ SEEDS = {
     "errors": 1108,
     "overwrite": 1109,
     "special": 1110,
+    "eco_rows_a": 1201,
+    "eco_rows_b": 1202,
+    "eco_both": 1203,
+    "eco_order": 1204,
+    "eco_first": 1205,
 }
 
 ONE = 0x3C00
@@ -621,6 +626,129 @@ def case_special():
     return case
 
 
+# cases of the ECO design
+
+def with_records(tile, extra):
+    tile.records = sorted(tile.records + extra, key=lambda record: record[1])
+    for row, column, _ in extra:
+        if row < tile.rows and column < tile.columns:
+            tile.weights[row, column] = 0
+    return tile
+
+
+def case_eco_overwrite():
+    # the stimulus of overwrite, whose first tile has records on rows 80 to 127 at R = 64
+    case = case_overwrite()
+    case.name = "eco_overwrite"
+    return case
+
+
+def case_eco_rows_a():
+    case = Case("eco_rows_a")
+    rng = case.rng
+    case.add(with_records(ordinary_tile(rng, 2048, 64, 64, 6), [(2047, 3, 0x4A00), (2048, 7, 0x4A00), (65535, 9, 0xCA00)]))
+    case.add(with_records(ordinary_tile(rng, 16, 64, 64, 4), [(15, 1, 0x4600), (2048, 2, 0x4600), (65535, 60, 0x4600)]))
+
+    # a tile that sets no bit keeps the tuser check on the tile before the next new bit
+    case.add(ordinary_tile(rng, 16, 64, 64, 2))
+    case.add(with_records(ordinary_tile(rng, 16, 128, 64, 4), [(15, 5, 0x4400), (16, 6, 0x4400)]))
+    case.add(ordinary_tile(rng, 32, 128, 64, 6))
+    return case
+
+
+def case_eco_rows_b():
+    case = Case("eco_rows_b")
+    rng = case.rng
+    case.add(with_records(ordinary_tile(rng, 16, 64, 64, 4), [(15, 11, 0x4800), (2047, 12, 0x4800)]))
+    case.add(with_records(ordinary_tile(rng, 2048, 64, 64, 6), [(2047, 40, 0xC800)]))
+    return case
+
+
+def case_eco_both():
+    case = Case("eco_both")
+    rng = case.rng
+    case.add(with_records(ordinary_tile(rng, 32, 128, 64, 6), [(31, 127, 0x4C00), (35, 128, 0x4C00)]))
+    return case
+
+
+def paired_beats(pairs):
+    data = []
+    user = []
+    for pair in pairs:
+        words = np.zeros(8, dtype=np.uint16)
+        flags = 0
+        for i, record in enumerate(pair):
+            if record is not None:
+                row, column, value = record
+                words[4 * i:4 * i + 3] = value, column, row
+                flags |= 1 << i
+        data.append(words)
+        user.append(flags)
+    last = np.zeros(len(data))
+    last[-1] = 1
+    return make_beats(np.array(data), user, last)
+
+
+def dropped_between_tile(rng):
+    # on each row, 2^24 - 2^24 + 3 gives 3 in record order and 4 if the last two trade places
+    tile = ordinary_tile(rng, 64, 256, 64, activation_range=(12, 16), scale_range=(5, 9))
+    layouts = [
+        lambda a, b, c, x, y: [(a, b), (x, c)],
+        lambda a, b, c, x, y: [(a, None), (b, x), (c, None)],
+        lambda a, b, c, x, y: [(a, b), (x, y), (c, None)],
+        lambda a, b, c, x, y: [(None, a), (b, x), (y, c)],
+        lambda a, b, c, x, y: [(a, x), (b, y), (c, x)],
+    ]
+    pairs = []
+    kept = []
+    for n, layout in enumerate(layouts):
+        row = 9 * n + 4
+        big = 16 * n + 2
+        one = 16 * n + 3
+        tile.activations[big] = 0x7000
+        tile.activations[one] = ONE
+        tile.weights[row, [big, one]] = 0
+        a, b, c = (row, big, 0x6800), (row, big, 0xE800), (row, one, 0x4200)
+        x = (row + 64, big, 0x6800)
+        y = (2047 - n, one, 0x4200)
+        pairs += layout(a, b, c, x, y)
+        kept += [a, b, c]
+
+    tile.records = kept
+    swapped = [record for k in range(0, len(kept), 3) for record in (kept[k], kept[k + 2], kept[k + 1])]
+    exact = model.compute_tile(tile.activations, tile.weights, tile.scales, kept, tile.group)
+    other = model.compute_tile(tile.activations, tile.weights, tile.scales, swapped, tile.group)
+    assert all(exact[9 * n + 4] != other[9 * n + 4] for n in range(len(layouts)))
+    return tile, paired_beats(pairs)
+
+
+def case_eco_order():
+    case = Case("eco_order")
+    rng = case.rng
+    tile, olr = dropped_between_tile(rng)
+    case.add(tile, olr=olr)
+    case.add(ordinary_tile(rng, 16, 64, 64, 2))
+
+    # a quarter of the records fall on rows from R to 2047 and a few beyond 2047
+    tile = ordinary_tile(rng, 128, 512, 128, 240)
+    rows = np.concatenate([rng.integers(128, 2048, 76), rng.integers(2048, 1 << 16, 4)])
+    columns = rng.integers(0, 512, rows.size)
+    values = random_fp16(rng, rows.size, 8, 20)
+    with_records(tile, [(int(r), int(c), int(v)) for r, c, v in zip(rows, columns, values)])
+    case.add(tile, olr=outlier_beats(tile.records, rng, filler=True, empty_every=7))
+    return case
+
+
+def case_eco_first():
+    # the first outlier beat after reset drops a record in each pipe
+    case = Case("eco_first")
+    rng = case.rng
+    tile = ordinary_tile(rng, 64, 256, 64, 20)
+    tile.records = [(64, 0, 0x4000), (2047, 1, 0x4000)] + tile.records
+    case.add(tile)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "burst": case_burst,
@@ -632,6 +760,15 @@ CASES = {
     "errors": case_errors,
     "overwrite": case_overwrite,
     "special": case_special,
+}
+
+ECO_CASES = {
+    "eco_overwrite": case_eco_overwrite,
+    "eco_rows_a": case_eco_rows_a,
+    "eco_rows_b": case_eco_rows_b,
+    "eco_both": case_eco_both,
+    "eco_order": case_eco_order,
+    "eco_first": case_eco_first,
 }
 
 
@@ -670,9 +807,9 @@ def check_tiles(case, tiles):
                 raise SystemExit(f"{case.name}: tile {n} differs between the streams and the arrays")
 
 
-def write_case(case, output):
+def write_case(case, output, eco=False):
     streams = case.streams()
-    beats, tiles = model.run(streams)
+    beats, tiles = model.run(streams, eco)
     check_tiles(case, tiles)
 
     lines = case_lines(streams, beats)
@@ -725,15 +862,17 @@ def read_case(folder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", metavar="case", help=", ".join(CASES))
+    parser.add_argument("cases", nargs="*", metavar="case", help=", ".join(list(CASES) + list(ECO_CASES)))
+    parser.add_argument("--eco", action="store_true", help="the ECO design's cases, from the model with its ECO option")
     parser.add_argument("--output", type=Path, default=CASES_DIR)
     args = parser.parse_args()
-    unknown = set(args.cases) - set(CASES)
+    chosen = ECO_CASES if args.eco else CASES
+    unknown = set(args.cases) - set(chosen)
     if unknown:
         parser.error(f"unknown case {', '.join(sorted(unknown))}")
 
-    for name in args.cases or CASES:
-        write_case(CASES[name](), args.output)
+    for name in args.cases or chosen:
+        write_case(chosen[name](), args.output, args.eco)
 
     total = sum(path.stat().st_size for path in args.output.rglob("*.hex"))
     if total > TOTAL_SIZE_LIMIT:

@@ -337,6 +337,69 @@ def test_late_act_tlast_is_certain_from_the_next_tile():
         (0, False, True), (model.ACTIVATION_ERROR, True, True)]
 
 
+# ECO design
+
+def eco_rows_tile(rng):
+    tile = gen_cases.ordinary_tile(rng, 32, 128, 64, 8)
+    extra = [(31, 2, 0x4000), (40, 3, 0x4000), (33, 128, 0x4000), (2047, 4, 0x4000), (2048, 5, 0x4000),
+             (65535, 6, 0x4000), (5, 200, 0x4000)]
+    return gen_cases.with_records(tile, extra)
+
+
+def test_eco_option_is_off_by_default():
+    tile = eco_rows_tile(np.random.default_rng(29))
+    beats, tiles = model.run(single_tile_streams(tile))
+    assert tiles[0].dropped_records == 4
+    assert all(beat.user == model.OUTLIER_ERROR for beat in beats)
+
+
+def test_eco_drops_rows_at_or_beyond_r():
+    tile = eco_rows_tile(np.random.default_rng(29))
+    beats, tiles = model.run(single_tile_streams(tile), eco=True)
+    assert tiles[0].dropped_records == 6
+    assert all(beat.user == model.OUTLIER_ERROR | model.ROW_ERROR and beat.check_data for beat in beats)
+
+    kept = [record for record in tile.records if record[0] < tile.rows and record[1] < tile.columns]
+    expected = model.compute_tile(tile.activations, tile.weights, tile.scales, kept, tile.group)
+    assert_same_bits(np.concatenate([b.data for b in beats]), expected, "tile without the dropped records")
+
+
+@pytest.mark.parametrize("rows, bits", [(15, 0), (16, model.ROW_ERROR), (2047, model.ROW_ERROR),
+                                        (2048, model.OUTLIER_ERROR), (65535, model.OUTLIER_ERROR)])
+def test_eco_error_bit_of_one_row(rows, bits):
+    tile = gen_cases.ordinary_tile(np.random.default_rng(31), 16, 64, 64, 2)
+    gen_cases.with_records(tile, [(rows, 10, 0x4000)])
+    beats, _ = model.run(single_tile_streams(tile), eco=True)
+    assert [beat.user for beat in beats] == [bits]
+
+
+def test_eco_at_2048_rows_sets_no_row_error():
+    tile = gen_cases.ordinary_tile(np.random.default_rng(37), 2048, 64, 64, 4)
+    gen_cases.with_records(tile, [(2047, 1, 0x4000), (2048, 2, 0x4000), (65535, 3, 0x4000)])
+    beats, tiles = model.run(single_tile_streams(tile), eco=True)
+    assert tiles[0].dropped_records == 2
+    assert all(beat.user == model.OUTLIER_ERROR for beat in beats)
+
+
+def test_eco_keeps_record_order_around_dropped_records():
+    tile, olr = gen_cases.dropped_between_tile(np.random.default_rng(41))
+    beats, tiles = model.run(single_tile_streams(tile, olr=olr), eco=True)
+    assert tiles[0].dropped_records == 9
+    expected = model.compute_tile(tile.activations, tile.weights, tile.scales, tile.records, tile.group)
+    assert_same_bits(np.concatenate([b.data for b in beats]), expected, "rows around dropped records")
+    assert all(beat.user == model.ROW_ERROR for beat in beats)
+
+
+def test_eco_row_error_is_sticky_across_tiles():
+    rng = np.random.default_rng(43)
+    first = gen_cases.with_records(gen_cases.ordinary_tile(rng, 16, 64, 64, 2), [(100, 5, 0x4000)])
+    case = gen_cases.Case("stream test", seed=0)
+    case.add(first)
+    case.add(gen_cases.ordinary_tile(rng, 16, 64, 64, 2))
+    beats, _ = model.run(case.streams(), eco=True)
+    assert [beat.user for beat in beats] == [model.ROW_ERROR, model.ROW_ERROR]
+
+
 # case files
 
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
@@ -353,6 +416,26 @@ def test_case_files_match_model(name):
     folder = gen_cases.CASES_DIR / name
     streams, flags, data, counts = gen_cases.read_case(folder)
     beats, _ = model.run(streams)
+
+    assert counts == [len(streams.act_last), len(streams.wgt_last), len(streams.olr_last), len(beats)]
+    expected = [beat.check_user << 6 | beat.check_data << 5 | beat.last << 4 | beat.user for beat in beats]
+    assert_same_bits(flags, expected, f"{name} result flags")
+    assert_same_bits(data, np.array([beat.data for beat in beats]), f"{name} result data")
+
+
+@pytest.mark.parametrize("name", list(gen_cases.ECO_CASES))
+def test_eco_case_files_are_current(name):
+    case = gen_cases.ECO_CASES[name]()
+    streams = case.streams()
+    lines = gen_cases.case_lines(streams, model.run(streams, eco=True)[0])
+    for stream, text in lines.items():
+        assert gen_cases.read_hex(gen_cases.CASES_DIR / name / f"{stream}.hex") == text, f"{name} {stream}.hex"
+
+
+@pytest.mark.parametrize("name", list(gen_cases.ECO_CASES))
+def test_eco_case_files_match_model(name):
+    streams, flags, data, counts = gen_cases.read_case(gen_cases.CASES_DIR / name)
+    beats, _ = model.run(streams, eco=True)
 
     assert counts == [len(streams.act_last), len(streams.wgt_last), len(streams.olr_last), len(beats)]
     expected = [beat.check_user << 6 | beat.check_data << 5 | beat.last << 4 | beat.user for beat in beats]

@@ -426,7 +426,8 @@ A row at or beyond 2048 is also at or beyond R, but it sets bit 1 alone, exactly
 design. With R = 2048 no record sets bit 2.
 
 A dropped record never reaches an accumulator word, so the results of the tile are those of the
-same tile without it. The records that are kept are added in record order, so two records on
+same tile without it. It reads no activation either, so a run of dropped records is taken at
+two records a cycle, one beat in every cycle in which the sender offers one. The records that are kept are added in record order, so two records on
 one row are added in stream order whether or not dropped records lie between them, in the same
 beat or in other beats. A beat whose two records are both dropped is legal, and so is such a
 beat with ``olr_tlast`` high.

@@ -32,6 +32,7 @@ SEEDS = {
     "eco_both": 1203,
     "eco_order": 1204,
     "eco_first": 1205,
+    "eco_flood": 1206,
 }
 
 ONE = 0x3C00
@@ -749,6 +750,19 @@ def case_eco_first():
     return case
 
 
+def case_eco_flood():
+    # 1000 records on bank 0 that the ECO design drops, which would take 2000 cycles of that bank
+    case = Case("eco_flood")
+    rng = case.rng
+    tile = ordinary_tile(rng, 16, 64, 64, 4)
+    rows = 16 + 8 * rng.integers(0, 254, 1000)
+    columns = np.sort(rng.integers(0, 64, rows.size))
+    values = random_fp16(rng, rows.size, 8, 20)
+    with_records(tile, [(int(r), int(c), int(v)) for r, c, v in zip(rows, columns, values)])
+    case.add(tile)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "burst": case_burst,
@@ -769,6 +783,7 @@ ECO_CASES = {
     "eco_both": case_eco_both,
     "eco_order": case_eco_order,
     "eco_first": case_eco_first,
+    "eco_flood": case_eco_flood,
 }
 
 

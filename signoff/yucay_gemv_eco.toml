@@ -31,13 +31,16 @@ what = "unread_input"
 names = ["olr_tdata[48]", "olr_tdata[49]", "olr_tdata[50]", "olr_tdata[51]", "olr_tdata[52]", "olr_tdata[53]", "olr_tdata[54]", "olr_tdata[55]", "olr_tdata[56]", "olr_tdata[57]", "olr_tdata[58]", "olr_tdata[59]", "olr_tdata[60]", "olr_tdata[61]", "olr_tdata[62]", "olr_tdata[63]", "olr_tdata[112]", "olr_tdata[113]", "olr_tdata[114]", "olr_tdata[115]", "olr_tdata[116]", "olr_tdata[117]", "olr_tdata[118]", "olr_tdata[119]", "olr_tdata[120]", "olr_tdata[121]", "olr_tdata[122]", "olr_tdata[123]", "olr_tdata[124]", "olr_tdata[125]", "olr_tdata[126]", "olr_tdata[127]"]
 reason = "bits 63 to 48 of each outlier record are zero and ignored (interface, Outlier records)"
 
-# The ECO is made on the frozen design's final database. Pins, their order on each edge
-# and the outline are fixed by the neighbours and the floorplan, and no cell of the frozen
-# placement may move, so that the change lands in the spare cells and free sites beside the
-# drop stage. M8 and M9 hold only the power mesh under the bumps, which the ECO must not touch.
+# the ECO is made on the frozen design's final database
 [frozen]
 start = "build/flow/final.odb"
+
+# pins and their order on each edge are agreed with the neighbours, and the outline is fixed
+# since RTL freeze; no placed cell may move, so the change lands in the spare cells and the
+# free sites beside the drop stage
 keep = ["pins", "pin_order", "outline", "placement"]
+
+# M8 and M9 carry only the power mesh under the bump sites
 layers = ["M8", "M9"]
 
 [[fault]]

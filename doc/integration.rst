@@ -60,10 +60,10 @@ The abstract writer obstructs the whole bounding box on every layer, the notch i
 view script replaces each of those obstructions by two overlapping rectangles, the lower band
 (275.67 by 103.68 um) and the left arm (167.13 by 185.22 um), and reads the abstract back. It
 stops when an obstruction or a pin reaches into the notch or when a port has no pin, and it
-does stop on the abstract as the writer gives it. The technology LEF has no OVERLAP layer, so ``SIZE`` stays the bounding box. The supply pins are
-the block's vertical M9 straps, cut back to the L (33 VDD and 34 VSS shapes). They are 1.6 um
-wide, the VDD straps start at x = 9.36 um and repeat every 8 um, and each VSS strap lies 4 um
-to the right of a VDD strap.
+does stop on the abstract as the writer gives it. The technology LEF has no OVERLAP layer, so
+``SIZE`` stays the bounding box. The supply pins are the block's vertical M9 straps, cut back
+to the L (33 VDD and 34 VSS shapes). They are 1.6 um wide, the VDD straps start at x = 9.36 um
+and repeat every 8 um, and each VSS strap lies 4 um to the right of a VDD strap.
 
 Outline and pins
 ----------------
@@ -304,7 +304,7 @@ VDD and VSS reach the block only through its M9 straps. The bumps stand on a 40 
 16 um pads, VDD and VSS alternating in a checkerboard, and each pad covers two M9 straps of
 its own net. flow/scripts/power_sources.py places that grid at the offset that feeds the most
 bumps and writes the sign-off sources of the IR analysis (signoff/yucay_gemv.sources.toml),
-four points on each strap under each pad. On the current build the first site, a VDD bump,
+four points on each strap under each pad. On the build at commit 84a81d2 the first site, a VDD bump,
 lies at (17, 12.5) um from the die's lower-left corner, and 15 VDD and 14 VSS sites fall on the
 L, none in the notch. The block must therefore be placed so that a package VDD site lies at
 (17, 12.5) um from its lower-left corner, or the sources must be written again for the top's
@@ -329,7 +329,7 @@ Scan
 ----
 
 Every flop is a scan flop on one of 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. On the
-current build the chains hold 14,470 flops, 1,809 on chains 0 to 6 and 1,807 on chain 7. The
+build at commit 84a81d2 the chains hold 14,470 flops, 1,809 on chains 0 to 6 and 1,807 on chain 7. The
 scan flop has only an inverting output, so each chain inverts from stage to stage, and with
 an odd length every chain returns the complement of the bit shifted in.
 
@@ -337,15 +337,16 @@ In the shift mode ``scan_en`` is held high, the clock gates stay open and ``core
 100 MHz (constraints/shift.sdc), so a full load of the longest chain takes 1,809 cycles,
 18.09 us. After every change of ``scan_en``, at least 8 ``core_clk`` cycles must pass before
 the next rising edge whose capture the test relies on, and no change may fall on a rising
-edge (Yucay-GEMV interface, section Ports). The scan shift simulation of the final netlist
-shifts a pattern through every chain.
+edge (Yucay-GEMV interface, section Ports). The shift mode keeps the port delays of Port
+timing against its 10 ns period. The scan shift simulation of the final netlist shifts a
+pattern through every chain.
 
 ECO
 ---
 
-After the frozen design signs off, one ECO drops every outlier record whose row is at or
-beyond the configured row count R and below 2048, and sets error bit 2 of ``res_tuser``, which
-the frozen design keeps at 0. Yucay-GEMV interface, section ECO design, gives the behaviour at
+The ECO design drops every outlier record whose row is at or beyond the configured row count
+R and below 2048, and sets error bit 2 of ``res_tuser``, which the frozen design keeps at 0. It
+is taken through layout once the frozen design signs off. Yucay-GEMV interface, section ECO design, gives the behaviour at
 the ports. The change lies in the outlier unit beside the accumulator banks, and the outline,
 pins, macros and power grid stay as they are, under the same limits. Its views are built with
 ``make views VIEWS_FLOW_DIR=build/eco/flow``, and ``make pin-order-check

@@ -1,4 +1,3 @@
-# usage: tclsh views_sdc.tcl FUNC_SDC OUTPUT
 lassign $argv func_sdc output
 set common_sdc [file join [file dirname $func_sdc] common.sdc]
 

@@ -383,11 +383,11 @@ pipelines, the outlier pipes and the drain while those are idle.
 Floorplan
 ---------
 
-The outline is an L in a 3:2 bounding box. The core is 271.35 by 180.90 um, and its top-right
-corner of 0.4 W by 0.45 H, 108.54 by 81.54 um, is a notch left free for the weight-fetch block
-beside the HBM PHY. The core L covers 40,237 um2. The die adds a margin of 2.16 um on every
-side, so it is 275.67 by 185.22 um with the same notch, and its L covers 42,209 um2. The outline
-was fixed at RTL freeze from the measured synthesis area (see Area and outline below).
+The outline is the die, an L in a 3:2 bounding box of 277.83 by 185.22 um. Its top-right corner
+of 0.4 W by 0.45 H, 111.13 by 83.43 um, is a notch left free for the weight-fetch block beside
+the HBM PHY. The core is the die L inset by a margin of 2.16 um, so it has the same notch and
+covers 40,206 um2. The outline was fixed at RTL freeze from the measured synthesis area (see
+Area and outline below).
 
 .. list-table::
    :header-rows: 1
@@ -573,15 +573,21 @@ Infinities and NaNs arrive only from the inputs and pass as flags.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The synthesis netlist at RTL freeze has 21,334.56 um2 of cell area, of which the macros take
-16 x 16.72 x 42 = 11,235.84 um2 and the standard cells 10,098.72 um2. At 53% starting
-utilization the core L covers 21,334.56 / 0.53 = 40,254 um2. The L is 1 - 0.4 x 0.45 = 0.82 of
-its bounding box, and with W = 1.5 H this gives 1.23 H^2 = 40,254 um2, so H = 180.91 um and
-W = 271.36 um. The floorplan rounds the width to whole sites (0.054 um) and the height to pairs
-of rows (0.54 um), which gives the core of 271.35 by 180.90 um and an L of 40,237 um2. The notch
-is 108.54 by 81.54 um. The lower band is 0.55 H, 99.36 um high, which holds two rows of upright
-macros (84 um). The first estimate before synthesis was 9,000 um2 of standard cells, which gave
-a core of about 264 by 176 um.
+The outline is the die, an L whose bounding box is 3:2, less a notch at the top right of 40% of
+the box's width by 45% of its height. The synthesis netlist at RTL freeze has 21,334.56 um2 of
+cell area, of which the macros take 16 x 16.72 x 42 = 11,235.84 um2 and the standard cells
+10,098.72 um2. At 53% starting utilization that is 40,254 um2. The core height is set as if
+that area filled an L of 0.82 of a 3:2 box, 1.23 h^2 = 40,254 um2, so h = 180.91 um, which
+rounds to 180.90 um on pairs of rows (0.54 um). The die is 2.16 um higher on each side, so
+H = 185.22 um, and W = 1.5 H = 277.83 um, a whole number of sites (0.054 um). The notch is
+0.4 W = 111.13 um wide and 0.45 H = 83.35 um high, which rounds to 83.43 um on rows (0.27 um).
+The die box covers 51,460 um2 at a ratio of 1.500.
+
+The core is the die L inset by the 2.16 um margin, so its notch is as large as the die's and the
+core L covers 273.51 x 180.90 - 111.13 x 83.43 = 40,206 um2. The frozen cell area fills it to
+53.06%. The lower band of the core is 99.63 um high and holds two rows of upright macros (84 um).
+The first estimate before synthesis was 9,000 um2 of standard cells, which gave a box of about
+264 by 176 um.
 
 The flow keeps the standard-cell area of the freeze as a fixed setting (``CELL_AREA_UM2`` in
 flow/config.mk), so that a later change keeps the outline. The scan swap, the clock tree and

@@ -31,13 +31,21 @@ set corners [lsort -unique $corners]
 check {[llength $corners] == 6} "die outline has [llength $corners] corners, not an L"
 lassign [notch_corner [$block getDieAreaPolygon]] die_arm die_band
 lassign [notch_corner [$block getCoreAreaPolygon]] core_arm core_band
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set notch_width [expr {([$die xMax] - $die_arm) / double([$die dx])}]
+set notch_height [expr {([$die yMax] - $die_band) / double([$die dy])}]
+check {abs($die_width / $die_height - $::env(OUTLINE_ASPECT)) <= 0.005} [format "die box %.2f by %.2f um is not %s to 1" $die_width $die_height $::env(OUTLINE_ASPECT)]
+check {abs($notch_width - $::env(NOTCH_WIDTH)) <= 0.005} [format "notch is %.3f of the die's width" $notch_width]
+check {abs($notch_height - $::env(NOTCH_HEIGHT)) <= 0.005} [format "notch is %.3f of the die's height" $notch_height]
+
+# core L: the die L inset by the margin
+set margin [expr {round($::env(CORE_MARGIN_UM) * $dbu)}]
+check {[$core xMin] - [$die xMin] == $margin && [$core yMin] - [$die yMin] == $margin &&
+       [$die xMax] - [$core xMax] == $margin && [$die yMax] - [$core yMax] == $margin &&
+       $die_arm - $core_arm == $margin && $die_band - $core_band == $margin} "core L is not the die L inset by the margin"
 set width [um [$core dx]]
 set height [um [$core dy]]
-set notch_width [expr {([$core xMax] - $core_arm) / double([$core dx])}]
-set notch_height [expr {([$core yMax] - $core_band) / double([$core dy])}]
-check {abs($width / $height - $::env(OUTLINE_ASPECT)) < 0.01} [format "core box %.2f by %.2f um is not %s to 1" $width $height $::env(OUTLINE_ASPECT)]
-check {abs($notch_width - $::env(NOTCH_WIDTH)) < 0.01} [format "notch is %.3f of the width" $notch_width]
-check {abs($notch_height - $::env(NOTCH_HEIGHT)) < 0.01} [format "notch is %.3f of the height" $notch_height]
 set l_area [expr {$width * $height - [um [expr {[$core xMax] - $core_arm}]] * [um [expr {[$core yMax] - $core_band}]]}]
 
 # utilization over the L

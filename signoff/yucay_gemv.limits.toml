@@ -61,3 +61,16 @@ macro_mw.fakeram_256x64 = 1.5
 figure = "tile_cycles_at_8_columns"
 value = "bench_tile_cycles * bench_lane_columns * 0.125"
 max = 17100
+
+# outline at RTL freeze: die box 277.83 x 185.22 um (3:2), notch of 40% x 45% at the top right,
+# core L at 53% starting utilization of the frozen synthesis area (21,334.56 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 51400
+max = 51520
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.495
+max = 1.505

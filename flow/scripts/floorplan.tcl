@@ -13,8 +13,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The core L holds the cell and macro area at the starting utilization. Its
-# bounding box has the outline's aspect ratio, less the notch at the top right.
+# The core's height comes from the cell and macro area at the starting
+# utilization, as if the notch took its share of the core box. The die is that
+# height plus the margins, its box is OUTLINE_ASPECT times as wide, and the
+# notch is its set share of the die box at the top right. The core is the die
+# L inset by the margin.
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -25,41 +28,41 @@ foreach inst [$block getInsts] {
 set l_area [expr {($::env(CELL_AREA_UM2) + $macro_area) / $::env(CORE_UTILIZATION)}]
 set box_area [expr {$l_area / (1.0 - $::env(NOTCH_WIDTH) * $::env(NOTCH_HEIGHT))}]
 set core_height [expr {sqrt($box_area / $::env(OUTLINE_ASPECT))}]
-set core_width [expr {$core_height * $::env(OUTLINE_ASPECT)}]
 
-# Sizes snap to whole sites across and to pairs of rows up, so that the rails
-# alternate the same way in both arms.
+# Heights snap to pairs of rows and widths to whole sites, so that the rails
+# alternate the same way in both arms. The notch snaps to the nearest site
+# and row.
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} break
 }
 set step_x [expr {double([$site getWidth]) / $dbu}]
-set step_y [expr {2.0 * [$site getHeight] / $dbu}]
+set row [expr {double([$site getHeight]) / $dbu}]
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }
-set core_width [snap $core_width $step_x]
-set core_height [snap $core_height $step_y]
-set arm_width [snap [expr {$core_width * (1.0 - $::env(NOTCH_WIDTH))}] $step_x]
-set band_height [snap [expr {$core_height * (1.0 - $::env(NOTCH_HEIGHT))}] $step_y]
+set margin $::env(CORE_MARGIN_UM)
+set core_height [snap $core_height [expr {2 * $row}]]
+set die_height [expr {$core_height + 2 * $margin}]
+set die_width [snap [expr {$die_height * $::env(OUTLINE_ASPECT)}] $step_x]
+set notch_width [snap [expr {$die_width * $::env(NOTCH_WIDTH)}] $step_x]
+set notch_height [snap [expr {$die_height * $::env(NOTCH_HEIGHT)}] $row]
+set die_arm [expr {$die_width - $notch_width}]
+set die_band [expr {$die_height - $notch_height}]
+set die [list 0 0 $die_width 0 $die_width $die_band $die_arm $die_band $die_arm $die_height 0 $die_height]
 
 # The core sits one margin inside the die, so that the rails at its edge stay
 # inside the die and out of the notch. The margin is a whole number of rows
 # and of M4 tracks.
-set margin $::env(CORE_MARGIN_UM)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_arm [expr {$arm_width + 2 * $margin}]
-set die_band [expr {$band_height + 2 * $margin}]
-set die [list 0 0 $die_width 0 $die_width $die_band $die_arm $die_band $die_arm $die_height 0 $die_height]
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
-set core_arm [expr {$margin + $arm_width}]
-set core_band [expr {$margin + $band_height}]
+set core_right [expr {$die_width - $margin}]
+set core_top [expr {$die_height - $margin}]
+set core_arm [expr {$die_arm - $margin}]
+set core_band [expr {$die_band - $margin}]
 set core [list $margin $margin $core_right $margin $core_right $core_band $core_arm $core_band $core_arm $core_top $margin $core_top]
-puts [format "outline: core %.3f x %.3f um, notch from x %.3f y %.3f, L of %.0f um2" \
-    $core_width $core_height $arm_width $band_height \
-    [expr {$core_width * $core_height - ($core_width - $arm_width) * ($core_height - $band_height)}]]
+set core_l [expr {($core_right - $margin) * ($core_top - $margin) - $notch_width * $notch_height}]
+puts [format "outline: die %.3f x %.3f um, notch %.3f x %.3f um, core L of %.0f um2 at %.2f%%" \
+    $die_width $die_height $notch_width $notch_height $core_l \
+    [expr {100.0 * ($::env(CELL_AREA_UM2) + $macro_area) / $core_l}]]
 
 initialize_floorplan -die_area $die -core_area $core -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)

@@ -1,6 +1,45 @@
 set input 3_1_global_place.odb
 source [file join [file dirname [info script]] load.tcl]
 
+# synthesis buffer chains
+# ABC buffers a register's high fanout as a chain, each buffer driving ten
+# loads and the next buffer. A chain of four or more is taken out and repair
+# buffers the net again as a tree. On the fenced placement this took setup
+# from -67.7 to -15.9 ps (the drain's half select had a chain of nine).
+proc register_chains {block depth} {
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set net [$output getNet]
+            set chain {}
+            while {[llength $chain] <= 200} {
+                set next ""
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {[$load isInputSignal] && $next eq "" && [string match BUF* [[$cell getMaster] getName]] &&
+                        [string match _* [$cell getName]] && ![$cell isDoNotTouch]} {
+                        set next $cell
+                    }
+                }
+                if {$next eq ""} break
+                lappend chain [$next getName]
+                set net [[$next findITerm Y] getNet]
+            }
+            if {[llength $chain] >= $depth} {
+                lappend chains {*}$chain
+            }
+        }
+    }
+    return [lsort -unique $chains]
+}
+set chains [register_chains [ord::get_db_block] 4]
+puts "chains: [llength $chains] buffers taken out"
+if {[llength $chains]} {
+    remove_buffers {*}$chains
+}
+
 # electrical repair
 # Ports get buffers, and slew, capacitance and fanout are repaired on the
 # placed wires. scan_en and the reset reach every flop, so they get trees here.
@@ -16,6 +55,7 @@ repair_timing -setup -skip_last_gasp -max_passes 20 -sequence "unbuffer,sizeup,s
 global_connect
 
 # legalization
+join_drain_fence [ord::get_db_block]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+join_drain_fence [ord::get_db_block]
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

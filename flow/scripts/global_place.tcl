@@ -49,6 +49,18 @@ limit_density $drop_left $acc_bottom $drop_right $acc_top $::env(DROP_STAGE_DENS
 
 global_placement -density $::env(PLACE_DENSITY)
 
+# drain fence
+set drain [drain_members $block]
+pull_into_fence $block $drain
+foreach inst $drain {
+    $inst setPlacementStatus FIRM
+}
+global_placement -density $::env(PLACE_DENSITY)
+foreach inst $drain {
+    $inst setPlacementStatus PLACED
+}
+create_drain_fence $block $drain
+
 # spare cells
 # Groups of spare gates stand in the drop stage's strip, spread evenly up
 # it, for the ECO that the architecture plans there. Each group has a tie

@@ -23,7 +23,11 @@ global_route -congestion_iterations 50 \
     -verbose
 
 # repair on routed wires
+# The incremental round opens before repair, since the router only tracks
+# changes made after it opens. Opened after repair, as in the first full
+# pass, setup went from -19 ps after repair to -149 ps on the new routes.
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -max_passes 10 \
     -setup_margin $::env(SETUP_SLACK_MARGIN_PS) \
@@ -32,7 +36,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
 global_connect
 
 # reroute what repair changed
-global_route -start_incremental
+join_drain_fence [ord::get_db_block]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \

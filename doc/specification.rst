@@ -12,7 +12,8 @@ them.
 
 The design is one flat block, ``yucay_gemv``, in ASAP7. It has one clock, ``core_clk``, at 800
 MHz, and a synchronous active-low reset, ``core_rst_n``. It contains 16 ``fakeram_256x64``
-macros and about 50,000 standard cells. There are two modes.
+macros and about 78,600 standard cells at ``LANE_COLUMNS`` = 4 (see Size below). There are two
+modes.
 
 .. list-table::
    :header-rows: 1
@@ -553,6 +554,26 @@ width plus half the height of the group.
 Each FP32 add has two stages, as given in Accumulator update ordering. A lane has two stages,
 the products with the carry-save tree and then the carry-propagate add with the group sum.
 
+Clock tree
+~~~~~~~~~~
+
+Every clock gate is cloned by location so that each clone drives at most 20 flops within 40 um
+(half-perimeter), beside them, and every gate and clone takes the ``ICGx4_ASAP7_75t_L`` cell. The tree on ``core_clk`` is built to the clones' clock pins and to
+clusters of at most 20 ungated flops, each behind a leaf buffer. A gated flop therefore stands
+one gate below the tree, where an ungated flop stands one leaf buffer below it. Each leaf whose
+flops come early against the latest leaf then gets delay cells ahead of its driver, as many as
+its lag is worth in cells, so that every leaf ends within half a cell's delay of the latest. The
+SRAM clock pins each get a buffer of their own, hung on the register tree at the level that
+brings them nearest the flops' mean.
+
+The bars follow from the budgets. Skew across the flops is held to 5% of the period (62.5 ps)
+at SS and at FF, because the 40 ps setup uncertainty and the hold margin leave no more for
+skew. Each SRAM clock pin must be within the same 5% of the flops' mean, the window that
+sign-off allows registers on port paths. The mean insertion delay is held to 50% of the period
+(625 ps), so that the 5% derate on two branches that share no part of the tree stays within
+the skew bar. The clock pins' slew is held to 60 ps at TT by the sign-off limits. The flow
+checks these bars on the extracted layout (``make check-clock``).
+
 Arithmetic widths
 ~~~~~~~~~~~~~~~~~
 
@@ -601,6 +622,49 @@ The first synthesis counts the cells at both values, and the value whose count c
 50,000 cells is kept. The trial synthesis gave 87,250 cells at 8 and 78,583 at 4, so
 ``LANE_COLUMNS`` is 4 (runs/trial_synthesis.rst). Values from 5 to 7 are not supported, because
 a beat of 16 columns, a word of 4 and a group of 64 do not divide into them.
+
+Size
+~~~~
+
+The requirements estimated about 50,000 standard cells. The frozen RTL synthesizes flat to
+78,556 standard cells with 14,458 flops at ``LANE_COLUMNS`` = 4, so the estimate was about 36%
+low. Most of the difference is in the outlier unit, whose two record pipes carry FP16 products,
+FP32 adders and the bank queues, and in the drain, whose four FP32 adders and result buffers hold
+about 2,000 flops. The count by unit comes from a synthesis that keeps each unit apart
+(runs/cell_count.rst, 2% above the flat count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Logic cells
+   * - ingress
+     - 3,466
+     - 7,370
+   * - activation buffer
+     - 1,507
+     - 5,415
+   * - 8 dense lanes
+     - 1,160
+     - 10,396
+   * - dense scale unit
+     - 1,140
+     - 5,140
+   * - outlier unit
+     - 3,271
+     - 20,725
+   * - accumulator banks
+     - 2,029
+     - 5,491
+   * - drain
+     - 1,959
+     - 11,085
+   * - total
+     - 14,533
+     - 65,624
+
+Logic cells include the 209 clock gates. The totals include the top level's one flop and two cells.
 
 At 4 a weight beat takes 4 cycles of the lanes. The pseudo-channel delivers a beat every two
 cycles, faster than the lanes take weight beats, so a scale beat is taken from the skid buffer

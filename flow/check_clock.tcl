@@ -20,8 +20,8 @@ source [file join [file dirname [info script]] scripts clock_report.tcl]
 # An SRAM clocked apart from the flops around it takes its hold or setup
 # margin from the paths to and from its pins, so each must stand within 5%
 # of the period of the flops' mean, the window that sign-off allows
-# registers on port paths. Skew across the flops and the mean insertion
-# delay are held to 10% and 40% of the period.
+# registers on port paths. Skew across the flops is held to the same 5%, and
+# the mean insertion delay to 50% of the period.
 set period [expr {[get_property [get_clocks core_clk] period] * 1.0}]
 set failures 0
 proc check {condition message} {
@@ -38,8 +38,8 @@ foreach corner {slow fast} {
     }
     set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
     set flops_mean [dict get $mean $corner flops]
-    check {$skew <= 0.10 * $period} [format "flop skew %.1f ps at the %s corner" $skew $corner]
-    check {$flops_mean <= 0.40 * $period} [format "mean insertion delay %.1f ps at the %s corner" $flops_mean $corner]
+    check {$skew <= 0.05 * $period} [format "flop skew %.1f ps at the %s corner" $skew $corner]
+    check {$flops_mean <= 0.50 * $period} [format "mean insertion delay %.1f ps at the %s corner" $flops_mean $corner]
     foreach pin [dict get $sinks srams] {
         set name [get_full_name $pin]
         set offset [expr {[dict get $arrival_of $corner $name] - $flops_mean}]

@@ -75,13 +75,21 @@ export MAX_ROUTING_LAYER = M7
 # A cluster of 20 flops within 40 um loads a BUFx12 leaf with about 9 fF of
 # clock pins, chosen to stay well inside the 60 ps clock slew limit.
 export CTS_BUFFER = BUFx12_ASAP7_75t_L
-export CTS_WIRE_LAYER = M5
+# clock wire per um, in kohm and fF, from the routed layers' mix
+export CTS_WIRE_RESISTANCE = 0.0330
+export CTS_WIRE_CAPACITANCE = 0.172
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 # Clock gates are cloned down to the cluster size, each clone beside its
 # flops, so that gated and ungated flops sit at the same depth of the tree.
 export CTS_GATE_FANOUT = 20
-export CTS_GATE_CELL = ICGx3_ASAP7_75t_L
+export CTS_GATE_CELL = ICGx4_ASAP7_75t_L
+# Leaves early against the latest leaf get delay cells ahead of their driver,
+# and SRAM clock pins off the flops' mean are moved (runs/clock_tree.rst).
+# One BUFx2 ahead of a leaf added about 35 ps at the slow corner.
+export CTS_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CTS_DELAY_PS = 35
+export CTS_BALANCE_PASSES = 6
 export SETUP_SLACK_MARGIN_PS = 0
 # Hold is repaired on estimated wires, which extraction moves by a few ps,
 # so repair aims 10 ps above zero.

@@ -89,16 +89,18 @@ foreach gate $gates {
     }
 }
 global_connect
+join_drain_fence [ord::get_db_block]
 detailed_placement
 puts "cts: [llength $gates] clock gates, $clones clones added"
 
 # clock tree
-# The tree is routed on M4 to M7, so its wires are estimated as M5 rather
-# than with the platform's clock figure of 51 ohm/um.
+# On the routed layout of the first full pass, clock wires lay 28% on M2,
+# 37% on M3, 18% on M4, 12% on M5 and 4% on M6, 33 ohm/um and 0.172 fF/um
+# in the mix, against the 19 ohm/um of M5 that the tree was built for.
 # Only core_clk gets a tree. The gates' own nets are left as they are, since
 # each clone already drives its flops from beside them, and the gates are
 # clustered like the flops.
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_wire_rc -clock -resistance $::env(CTS_WIRE_RESISTANCE) -capacitance $::env(CTS_WIRE_CAPACITANCE)
 clock_tree_synthesis \
     -clk_nets core_clk \
     -buf_list $::env(CTS_BUFFER) \
@@ -164,6 +166,7 @@ foreach pin $sram_clocks {
     puts [format "cts: %s beside leaf %s, %.1f um apart" $pin_name [$nearest getName] [expr {$best_distance / double($dbu)}]]
     incr index
 }
+join_drain_fence [ord::get_db_block]
 detailed_placement
 
 # scan chains in tree order
@@ -196,6 +199,11 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/flow/yucay_gemv.sdc
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# The register nearest the mean, which port delays count from, has moved.
+read_sdc $::env(PROJECT_ROOT)/flow/yucay_gemv.sdc
+
 # setup repair
 repair_design
 repair_timing -setup -skip_last_gasp -max_passes 20 \
@@ -207,6 +215,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
 global_connect
 
 # legalization
+join_drain_fence [ord::get_db_block]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -107,3 +107,6 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # Hold is repaired on extracted wires here, so a few ps of margin cover the
 # wires that the round itself changes.
 export ECO_HOLD_MARGIN_PS = 5
+# clock leaves further than this from the leaves' mean on extracted wires
+# lose or gain delay cells
+export CLOCK_TRIM_PS = 20

@@ -85,7 +85,7 @@ $(eval $(call stage,5_2_detail_route,detail_route.tcl,5_1_global_route,MIN_ROUTI
 # repair round on the routed database
 # Slew, setup and hold are repaired once more on extracted wires, and only
 # the nets of new, moved or resized cells are routed again.
-$(eval $(call stage,5_3_eco,eco.tcl,5_2_detail_route,SETUP_SLACK_MARGIN_PS ECO_HOLD_MARGIN_PS DETAILED_ROUTE_END_ITERATION DONT_USE_CELLS,flow/scripts/load.tcl flow/scripts/fence.tcl flow/yucay_gemv.sdc constraints/common.sdc))
+$(eval $(call stage,5_3_eco,eco.tcl,5_2_detail_route,SETUP_SLACK_MARGIN_PS ECO_HOLD_MARGIN_PS CLOCK_TRIM_PS CTS_DELAY_PS CTS_DELAY_CELL DETAILED_ROUTE_END_ITERATION DONT_USE_CELLS,flow/scripts/load.tcl flow/scripts/fence.tcl flow/scripts/clock_trim.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 $(eval $(call stage,6_1_fill,fill.tcl,5_3_eco,,flow/scripts/load.tcl flow/scripts/fence.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 $(eval $(call stage,final,final.tcl,6_1_fill,,flow/scripts/load.tcl flow/scripts/fence.tcl flow/scripts/clock_report.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 

@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
 # repaired first. Only the cells that repair adds or resizes move in
 # legalization, so that the routed neighbourhood stays as it is.
 global_route -start_incremental
+source [file join [file dirname [info script]] clock_trim.tcl]
+set trimmed [trim_clock_leaves]
 repair_design
 repair_timing -setup -skip_last_gasp -max_passes 10 \
     -setup_margin $::env(SETUP_SLACK_MARGIN_PS) \
@@ -61,6 +63,12 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
         }
+    }
+}
+foreach name $trimmed {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
     }
 }
 dict for {name net} $touched {

@@ -2,6 +2,63 @@ set input 4_1_cts.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
+# test enables of the clock gates
+# Repair leaves the nets to the gates' SE pins alone, and each clone hangs on
+# its gate's net, so one buffer drove up to 23 SE pins across a unit (439 ps
+# slew at the clock tree stage). The pins are split by location into groups
+# of five within 20 um, each behind a buffer of its own.
+proc split_pins {pins limit span} {
+    set xs [lmap pin $pins {lindex $pin 0}]
+    set ys [lmap pin $pins {lindex $pin 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $limit && $width + $height <= $span} {
+        return [list $pins]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $pins]
+    set half [expr {[llength $pins] / 2}]
+    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_pins [lrange $sorted $half end] $limit $span]]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set enable_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} {
+        dict set enable_nets [$net getName] $net
+    }
+}
+set index 0
+dict for {name net} $enable_nets {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend pins [list $x $y "[[$iterm getInst] getName]/SE"]
+        }
+    }
+    if {[llength $pins] <= 5} continue
+    foreach group [split_pins $pins 5 [expr {20 * $dbu}]] {
+        set xs [lmap pin $group {lindex $pin 0}]
+        set ys [lmap pin $group {lindex $pin 1}]
+        set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0 / $dbu}]
+        set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+            -load_pins [get_pins [lmap pin $group {lindex $pin 2}]] \
+            -location [list $x $y] \
+            -buffer_name test_enable_buffer_$index \
+            -net_name test_enable_$index
+        incr index
+    }
+}
+puts "test enables: $index buffers on [dict size $enable_nets] nets"
+global_connect
+join_drain_fence $block
+detailed_placement
+
 # routing layers
 # M8 and M9 carry only the power mesh. The clock keeps to M4 and above,
 # where its wires are as low in resistance as the tree was built for.

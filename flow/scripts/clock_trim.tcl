@@ -1,0 +1,96 @@
+# clock leaf trim on extracted wires
+# Legalization after the tree spreads the chains of delay cells, whose delay
+# then grows with their wires: at global route the flop skew at SS was
+# 128.6 ps against 54.0 ps at the tree stage. Each leaf whose extracted
+# arrival is off the leaves' mean by more than CLOCK_TRIM_PS loses or gains
+# whole delay cells, as many as its offset is worth. The nets of the cells
+# that go or come are returned for routing again.
+proc trim_arrival {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[lindex [$path tag] 1] ne $corner} continue
+        set arrival [expr {[$path arrival] * 1e12}]
+        if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+    $paths finish
+    return $latest
+}
+
+proc trim_input {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+    error "[$inst getName] has no clock input"
+}
+
+proc trim_clock_leaves {} {
+    set block [ord::get_db_block]
+    set step $::env(CTS_DELAY_PS)
+    sta::worst_slack_cmd max
+
+    # leaf means at the slow corner
+    set leaves {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]] || [$master isBlock]} continue
+        set arrival [trim_arrival $pin slow]
+        if {$arrival eq ""} { error "[get_full_name $pin] has no clock arrival" }
+        dict lappend leaves [[$inst findITerm CLK] getNet] $arrival
+    }
+    set sum 0.0
+    dict for {net arrivals} $leaves {
+        dict set average $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set sum [expr {$sum + [dict get $average $net]}]
+    }
+    set centre [expr {$sum / [dict size $average]}]
+
+    set touched {}
+    set removed 0
+    set added 0
+    set index 0
+    dict for {net mean} $average {
+        set offset [expr {$mean - $centre}]
+        if {abs($offset) <= $::env(CLOCK_TRIM_PS)} continue
+        set count [expr {int(round(abs($offset) / $step))}]
+        set driver [[$net getFirstOutput] getInst]
+        for {set n 0} {$n < $count} {incr n} {
+            set input [trim_input $driver]
+            set parent [$input getNet]
+            if {$offset > 0} {
+                # the delay cell just ahead of the driver goes, if there is one
+                set source [$parent getFirstOutput]
+                if {$source eq "NULL"} break
+                set cell [$source getInst]
+                if {![string match clock_delay_* [$cell getName]] || [llength [$parent getITerms]] != 2} break
+                set upper [[$cell findITerm A] getNet]
+                $input disconnect
+                [$cell findITerm A] disconnect
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $parent
+                $input connect $upper
+                dict set touched [$upper getName] 1
+                incr removed
+            } else {
+                set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_CELL)] clock_trim_[incr index]]
+                set new [odb::dbNet_create $block clock_trim_$index]
+                $new setSigType CLOCK
+                $input disconnect
+                $input connect $new
+                [$cell findITerm A] connect $parent
+                [$cell findITerm Y] connect $new
+                $cell setLocation {*}[$driver getLocation]
+                $cell setPlacementStatus PLACED
+                dict set touched [$parent getName] 1
+                dict set touched [$new getName] 1
+                incr added
+            }
+        }
+    }
+    puts [format "clock trim: leaves' mean %.1f ps, %d delay cells removed, %d added" $centre $removed $added]
+    return [dict keys $touched]
+}

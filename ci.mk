@@ -22,7 +22,7 @@ ci:
 	@mkdir -p build/ci; \
 	{ $(MAKE) --no-print-directory signoff-function > build/ci/function.log 2>&1; echo $$? > build/ci/function.status; } & \
 	passed=0; failed=0; \
-	for step in model-test fourstate place signoff-early check-floorplan slvt-share; do \
+	for step in model-test fourstate place signoff-early check-floorplan slvt-share pin-order-check; do \
 	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else \

@@ -22,3 +22,62 @@ eco-bench: eco-tree
 .PHONY: eco-function
 eco-function: eco-tree
 	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants -j $(ECO_JOBS) --out $(ECO_DIR)/signoff/function
+
+# layout of the eco design
+ECO_FLOW ?= $(ECO_DIR)/flow
+ECO_FROZEN_DB ?= build/flow/final.odb
+ECO_FROZEN_SPEF ?= $(basename $(ECO_FROZEN_DB)).spef
+ECO_THREADS ?= 4
+
+# synthesis of the patched RTL
+# The tree's own flow makes it, so the settings and the cells kept out of
+# synthesis are exactly those of the frozen design.
+.PHONY: eco-synth
+eco-synth: eco-tree
+	$(MAKE) -C $(ECO_TREE) --no-print-directory synth FLOW_DIR=$(abspath $(ECO_FLOW)) NUM_CORES=$(ECO_THREADS)
+
+# registers that the patch changes
+# Synthesis restructures logic far from the patch, so the netlists alone
+# differ at thousands of registers. The RTL of both trees is compared by
+# proof, register by register, and the layout stage copies only the cones
+# of the registers listed here and of those that synthesis adds.
+ECO_CHANGED = $(ECO_FLOW)/eco_changed.txt
+
+# The proof takes minutes, so it is skipped while both trees and the script
+# hash as before.
+.PHONY: eco-compare
+eco-compare: eco-tree
+	mkdir -p $(ECO_FLOW)
+	hash=$$(cat rtl/*.v $(ECO_TREE)/rtl/*.v eco/scripts/eco_compare.tcl | sha1sum); \
+	if [ -f $(ECO_CHANGED) ] && [ "$$hash" = "$$(cat $(ECO_CHANGED).hash 2>/dev/null)" ]; then exit 0; fi; \
+	rm -f $(ECO_CHANGED) $(ECO_CHANGED).hash; \
+	ECO_CHANGED=$(ECO_CHANGED) ECO_FROZEN_RTL='rtl/*.v' ECO_RTL='$(ECO_TREE)/rtl/*.v' DESIGN_NAME=yucay_gemv \
+		ECO_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+		$(TIME) yosys -q -l $(ECO_FLOW)/eco_compare.log -c eco/scripts/eco_compare.tcl && \
+	echo "$$hash" > $(ECO_CHANGED).hash
+	cat $(ECO_CHANGED)
+
+# layout stage on the frozen database
+# The patch is made in one openroad session: cone copy onto the spares,
+# legalization of new cells in the drop stage's strip, incremental routing,
+# fill, extraction and the final views. The GDS is streamed from the final
+# DEF in the ECO folder by the same rule as the frozen design's.
+ECO_ORFS = $(ORFS) FLOW_DIR=$(abspath $(ECO_FLOW)) WORK_HOME=$(abspath $(ECO_FLOW))/orfs NUM_CORES=$(ECO_THREADS)
+
+.PHONY: eco-layout
+eco-layout: eco-synth eco-compare
+	@test -f $(ECO_FROZEN_DB) || { echo "no frozen database $(ECO_FROZEN_DB)"; exit 1; }
+	rm -f $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
+	$(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout \
+		ECO_FROZEN_DB=$(abspath $(ECO_FROZEN_DB)) ECO_FROZEN_SPEF=$(abspath $(ECO_FROZEN_SPEF)) \
+		ECO_NETLIST=$(abspath $(ECO_FLOW))/1_synth.v ECO_CHANGED=$(abspath $(ECO_CHANGED)) \
+		ECO_SCAN_PORTS='scan_out*'
+	@test -f $(ECO_FLOW)/final.odb
+	$(MAKE) --no-print-directory eco-gds
+
+.PHONY: eco-gds
+eco-gds:
+	ln -sfn final.def $(ECO_FLOW)/6_final.def
+	$(TIME) $(ECO_ORFS) RESULTS_DIR=$(abspath $(ECO_FLOW)) do-klayout_tech do-klayout do-gds-merged
+	mv $(ECO_FLOW)/6_1_merged.gds $(ECO_FLOW)/final.gds
+	rm -f $(ECO_FLOW)/6_final.def

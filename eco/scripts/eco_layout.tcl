@@ -1,0 +1,883 @@
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_FROZEN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/flow/yucay_gemv.sdc
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+interp recursionlimit {} 20000
+
+# timing of the frozen layout
+if {[file exists $::env(ECO_FROZEN_SPEF)]} {
+    read_spef -corner slow $::env(ECO_FROZEN_SPEF)
+    read_spef -corner fast $::env(ECO_FROZEN_SPEF)
+    puts "eco: frozen layout"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# drop stage strip
+# The same box as the placement stage's low-density strip, left of the
+# accumulator banks.
+set halo [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
+set acc_left [[$block getDieArea] xMax]
+set acc_bottom [[$block getDieArea] yMax]
+set acc_top 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match *u_acc_banks* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set acc_left [expr {min($acc_left, [$box xMin])}]
+    set acc_bottom [expr {min($acc_bottom, [$box yMin])}]
+    set acc_top [expr {max($acc_top, [$box yMax])}]
+}
+set strip_right [expr {$acc_left - $halo}]
+set strip_left [expr {$strip_right - round($::env(DROP_STAGE_WIDTH_UM) * $dbu)}]
+set strip [list $strip_left $acc_bottom $strip_right $acc_top]
+
+# structural signatures
+# A net's signature names the function of its cone down to registers, macros,
+# ports and constants. Buffers and inverter pairs are looked through, drive
+# strength and Vt are ignored, and the inputs of commutative cells are sorted,
+# so that the sizing, buffering and pin swaps of the frozen layout's repair
+# rounds leave a signature as synthesis made it.
+set signatures {}
+set inverted {}
+
+proc intern {text} {
+    if {![dict exists $::signatures $text]} {
+        dict set ::signatures $text [dict size $::signatures]
+    }
+    return [dict get $::signatures $text]
+}
+
+proc cell_function {master} {
+    regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} $master {} function
+    return $function
+}
+
+proc gate_signature {function pin inputs} {
+    if {$function eq "INV"} {
+        set input [lindex $inputs 0 1]
+        if {[dict exists $::inverted $input]} {
+            return [dict get $::inverted $input]
+        }
+        set id [intern "INV($input)"]
+        dict set ::inverted $id $input
+        return $id
+    }
+    if {[regexp {^(N?AND|N?OR|XN?OR|MAJ)[0-9]*$} $function]} {
+        set groups [list [lsort -integer [lmap item $inputs {lindex $item 1}]]]
+    } elseif {[regexp {^(AOI?|OAI?)[0-9]+$} $function]} {
+        set grouped {}
+        foreach item [lsort -index 0 $inputs] {
+            regsub {[0-9]+$} [lindex $item 0] {} group
+            dict lappend grouped $group [lindex $item 1]
+        }
+        set groups [lsort [lmap members [dict values $grouped] {lsort -integer $members}]]
+    } else {
+        set groups [lmap item [lsort -index 0 $inputs] {lindex $item 1}]
+    }
+    return [intern "$function.$pin\($groups\)"]
+}
+
+proc is_buffer {function} {
+    return [regexp {^(BUF|HB[0-9])} $function]
+}
+
+# Registers and clock gates are told by name, since a master's sequential
+# flag depends on how its library was read.
+proc is_register {master} {
+    return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]}]
+}
+
+# frozen database
+proc db_signature {net} {
+    set id [$net getId]
+    if {[dict exists $::db_signature $id]} {
+        return [dict get $::db_signature $id]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set text "U:[$net getName]"
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set text "P:[$bterm getName]"
+            }
+        }
+        set signature [intern $text]
+    } else {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        set function [cell_function [$master getName]]
+        set pin [[$driver getMTerm] getName]
+        if {[is_register $master]} {
+            set signature [intern "R:[$inst getName]:$pin"]
+        } elseif {$function eq "TIELO"} {
+            set signature [intern 0]
+        } elseif {$function eq "TIEHI"} {
+            set signature [intern 1]
+        } else {
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set input [$iterm getNet]
+                if {$input eq "NULL"} {
+                    lappend inputs [list [[$iterm getMTerm] getName] [intern "U:[$inst getName]"]]
+                } else {
+                    lappend inputs [list [[$iterm getMTerm] getName] [db_signature $input]]
+                }
+            }
+            if {[is_buffer $function]} {
+                set signature [lindex $inputs 0 1]
+            } else {
+                set signature [gate_signature $function $pin $inputs]
+            }
+        }
+    }
+    dict set ::db_signature $id $signature
+    return $signature
+}
+
+set db_signature {}
+set db_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    dict lappend db_nets [db_signature $net] $net
+}
+puts "eco: [dict size $db_nets] distinct signatures over the frozen database"
+
+# new netlist
+# Instances are read from the synthesis netlist as master, name and pin
+# connections. Escaped names take the database's form.
+proc db_name {name} {
+    if {[string index $name 0] eq "\\"} {
+        set name [string map {\[ \\\[ \] \\\]} [string range $name 1 end]]
+    }
+    return $name
+}
+
+set new_master {}
+set new_pins {}
+set new_driver {}
+set new_ports {}
+set port_alias {}
+set file [open $::env(ECO_NETLIST)]
+set inst ""
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\S+);} $line -> direction - high low name]} {
+        if {$high eq ""} {
+            dict set new_ports $name $direction
+        } else {
+            for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+                dict set new_ports "$name\[$bit\]" $direction
+            }
+            if {$high == $low} {
+                dict set port_alias $name "$name\[$low\]"
+            }
+        }
+    } elseif {[regexp {^  (\w+) (\\\S+|\w+)\s+\($} $line -> master name]} {
+        set inst [db_name $name]
+        dict set new_master $inst $master
+        dict set new_pins $inst {}
+    } elseif {$inst ne "" && [regexp {^\s+\.(\w+)\((.*)\),?$} $line -> pin connection]} {
+        set connection [string trim $connection]
+        if {[string index $connection 0] eq "\{"} {
+            set bits [lmap bit [split [string trim $connection "{} "] ,] {string trim $bit}]
+            set index [llength $bits]
+            foreach bit $bits {
+                dict set new_pins $inst "$pin\[[incr index -1]\]" $bit
+            }
+        } else {
+            dict set new_pins $inst $pin $connection
+        }
+    } elseif {[string match "  );" $line]} {
+        set inst ""
+    }
+}
+close $file
+
+dict for {inst pins} $new_pins {
+    set master [$db findMaster [dict get $new_master $inst]]
+    if {$master eq "NULL"} {
+        error "no master [dict get $new_master $inst] for $inst"
+    }
+    dict for {pin net} $pins {
+        set mterm [$master findMTerm $pin]
+        if {$mterm eq "NULL"} {
+            error "no pin $pin on [$master getName]"
+        }
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            dict set new_driver $net [list $inst $pin]
+        }
+    }
+}
+puts "eco: [dict size $new_master] instances in the new netlist"
+
+proc new_signature {net} {
+    if {[dict exists $::new_signature $net]} {
+        return [dict get $::new_signature $net]
+    }
+    if {[regexp {^1'[bh]([01])$} $net -> value]} {
+        set signature [intern $value]
+    } elseif {![dict exists $::new_driver $net]} {
+        if {[dict exists $::port_alias $net]} {
+            set net [dict get $::port_alias $net]
+        }
+        if {[dict exists $::new_ports $net] && [dict get $::new_ports $net] eq "input"} {
+            set signature [intern "P:$net"]
+        } else {
+            set signature [intern "U:$net"]
+        }
+    } else {
+        lassign [dict get $::new_driver $net] inst pin
+        set master [$::db findMaster [dict get $::new_master $inst]]
+        set function [cell_function [$master getName]]
+        if {[is_register $master]} {
+            set signature [intern "R:$inst:$pin"]
+        } elseif {$function eq "TIELO"} {
+            set signature [intern 0]
+        } elseif {$function eq "TIEHI"} {
+            set signature [intern 1]
+        } else {
+            set inputs {}
+            dict for {input_pin input} [dict get $::new_pins $inst] {
+                if {[[$master findMTerm $input_pin] getIoType] ne "INPUT"} continue
+                lappend inputs [list $input_pin [new_signature $input]]
+            }
+            if {[is_buffer $function]} {
+                set signature [lindex $inputs 0 1]
+            } else {
+                set signature [gate_signature $function $pin $inputs]
+            }
+        }
+    }
+    dict set ::new_signature $net $signature
+    return $signature
+}
+set new_signature {}
+
+# changed registers and ports
+# Every data input of a register or macro and every output port is compared
+# by signature with its namesake in the database. A clock pin is compared by
+# the port that feeds it, since the tree lies between. Synthesis restructures
+# logic far from the patch, so a flop whose signature differs counts as
+# changed only if the RTL proof lists it, and a macro or clock gate pin only
+# if the proof left any such pin unproven.
+proc is_clock_pin {mterm} {
+    return [expr {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK clk}}]
+}
+
+proc register_key {name} {
+    regsub {\$.*$} [string map {\\[ [ \\] ]} $name] {} key
+    return $key
+}
+
+set proved_changed {}
+set signals_changed {}
+set file [open $::env(ECO_CHANGED)]
+foreach line [split [read $file] \n] {
+    if {[regexp {^register (\S+)$} $line -> name]} {
+        dict set proved_changed $name 1
+    } elseif {[regexp {^signal (\S+)$} $line -> name]} {
+        dict set signals_changed $name 1
+    }
+}
+close $file
+puts "eco: the RTL proof lists [dict size $proved_changed] registers and [dict size $signals_changed] other signals"
+
+# Registers that synthesis left unnamed are paired in order with the
+# unnamed registers of the database that the new netlist lacks.
+set unnamed_new {}
+dict for {inst master} $new_master {
+    if {[regexp {^_[0-9]+_$} $inst] && [is_register [$db findMaster $master]] && [$block findInst $inst] eq "NULL"} {
+        lappend unnamed_new $inst
+    }
+}
+set unnamed_frozen {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^_[0-9]+_$} $name] || ![is_register [$inst getMaster]]} continue
+    if {![dict exists $new_master $name] || ![is_register [$db findMaster [dict get $new_master $name]]]} {
+        lappend unnamed_frozen $name
+    }
+}
+
+# Gate names are free to change, so a gate of the new netlist that holds the
+# name of a paired register is renamed first.
+proc rename_new {from to} {
+    dict set ::new_master $to [dict get $::new_master $from]
+    dict set ::new_pins $to [dict get $::new_pins $from]
+    dict unset ::new_master $from
+    dict unset ::new_pins $from
+    dict for {net driver} $::new_driver {
+        if {[lindex $driver 0] eq $from} {
+            dict set ::new_driver $net [list $to [lindex $driver 1]]
+        }
+    }
+}
+set register_alias {}
+if {[llength $unnamed_new] == [llength $unnamed_frozen]} {
+    foreach new [lsort $unnamed_new] frozen [lsort $unnamed_frozen] {
+        dict set register_alias $new $frozen
+        puts "eco: unnamed register $new of the new netlist taken as $frozen"
+    }
+} elseif {[llength $unnamed_new]} {
+    error "unnamed registers [lsort $unnamed_new] cannot be paired with [lsort $unnamed_frozen]"
+}
+dict for {new frozen} $register_alias {
+    if {[dict exists $new_master $frozen]} {
+        rename_new $frozen ${frozen}_gate
+    }
+    rename_new $new $frozen
+}
+
+set changed {}
+set new_registers {}
+set checked 0
+set restructured 0
+dict for {inst pins} $new_pins {
+    set master [$db findMaster [dict get $new_master $inst]]
+    if {![is_register $master]} continue
+    set frozen [$block findInst $inst]
+    if {$frozen eq "NULL"} {
+        if {![regexp {^DFF} [$master getName]]} {
+            error "$inst is a new [$master getName], which has no spare"
+        }
+        set clock [dict get $pins CLK]
+        if {[dict exists $new_driver $clock] || ![dict exists $new_ports $clock]} {
+            error "$inst is clocked by $clock, not by a clock port"
+        }
+        lappend new_registers $inst
+        continue
+    }
+    dict for {pin net} $pins {
+        set mterm [$master findMTerm $pin]
+        if {[$mterm getIoType] ne "INPUT" || [is_clock_pin $mterm]} continue
+        incr checked
+        set iterm [$frozen findITerm $pin]
+        set frozen_net [$iterm getNet]
+        if {$frozen_net ne "NULL" && [db_signature $frozen_net] == [new_signature $net]} continue
+        if {[regexp {^DFF} [$master getName]]} {
+            set proved [dict exists $proved_changed [register_key $inst]]
+        } else {
+            set proved [expr {[dict size $signals_changed] > 0}]
+        }
+        if {$proved} {
+            lappend changed [list $iterm $net]
+        } else {
+            incr restructured
+        }
+    }
+}
+# An output port counts as changed where its cone in the new netlist reads
+# a new or changed register.
+proc reaches_changed {net} {
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen $net] || ![dict exists $::new_driver $net]} continue
+        dict set seen $net 1
+        set inst [lindex [dict get $::new_driver $net] 0]
+        set master [$::db findMaster [dict get $::new_master $inst]]
+        if {[is_register $master]} {
+            if {[$::block findInst $inst] eq "NULL" || [dict exists $::proved_changed [register_key $inst]]} {
+                return 1
+            }
+            continue
+        }
+        lappend pending {*}[dict values [dict get $::new_pins $inst]]
+    }
+    return 0
+}
+
+# Scan outputs are tied low in the netlist and end the chains in the layout.
+dict for {port direction} $new_ports {
+    if {$direction ne "output" || [string match $::env(ECO_SCAN_PORTS) $port]} continue
+    incr checked
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "no port $port in the frozen database"
+    }
+    if {[db_signature [$bterm getNet]] == [new_signature $port]} continue
+    if {[dict exists $signals_changed $port] || [reaches_changed $port]} {
+        lappend changed [list $bterm $port]
+    } else {
+        incr restructured
+    }
+}
+set removed_registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_register $master]} continue
+    if {[string match spare_* [$inst getName]] || [string match ICG* [$master getName]]} continue
+    if {![dict exists $new_master [$inst getName]]} {
+        lappend removed_registers [$inst getName]
+    }
+}
+puts "eco: $checked register inputs and output ports compared, $restructured restructured by synthesis alone"
+foreach item $changed {
+    lassign $item term net
+    if {[string match *BTerm* $term]} {
+        puts "eco: changed port [$term getName]"
+    } else {
+        puts "eco: changed [[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+}
+foreach inst $new_registers {
+    puts "eco: new register $inst"
+}
+foreach name [lrange $removed_registers 0 19] {
+    puts "eco: register $name is not in the new netlist"
+}
+if {[llength $removed_registers]} {
+    puts "eco: [llength $removed_registers] registers of the frozen database are not in the new netlist"
+}
+
+# incremental routing
+# The router only tracks changes made after it opens, so it opens before
+# the first edit.
+global_route -start_incremental
+
+# spares
+set spares {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_[0-9]+$} [$inst getName]]} {
+        dict lappend spares [cell_function [[$inst getMaster] getName]] $inst
+    } elseif {[regexp {^spare_flop_[0-9]+$} [$inst getName]]} {
+        dict lappend spares FLOP $inst
+    }
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc take_spare {function place} {
+    if {![dict exists $::spares $function]} {
+        return NULL
+    }
+    set best NULL
+    foreach inst [dict get $::spares $function] {
+        if {$best eq "NULL" || [distance [$inst getLocation] $place] < [distance [$best getLocation] $place]} {
+            set best $inst
+        }
+    }
+    if {$best ne "NULL"} {
+        dict set ::spares $function [lsearch -all -inline -not -exact [dict get $::spares $function] $best]
+    }
+    return $best
+}
+
+proc into_strip {place} {
+    lassign $::strip x0 y0 x1 y1
+    lassign $place x y
+    return [list [expr {min(max($x, $x0), $x1 - 1)}] [expr {min(max($y, $y0), $y1 - 1)}]]
+}
+
+proc driver_place {net} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        return [[$driver getInst] getLocation]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+    return {0 0}
+}
+
+set touched {}
+set added {}
+set reused {}
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched [$net getName] $net
+    }
+}
+
+# Each spare or new cell takes over an input by disconnecting it from its tie
+# or old net first.
+proc connect_pin {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    touch $net
+}
+
+# new registers
+# Each takes the spare flop nearest to the database drivers of its cone. A
+# spare flop is already on a scan chain and on the clock tree.
+proc cone_place {net} {
+    set places {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending] && [llength $places] < 32} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        set signature [new_signature $net]
+        if {[dict exists $::db_nets $signature]} {
+            lappend places [driver_place [lindex [dict get $::db_nets $signature] 0]]
+            continue
+        }
+        if {![dict exists $::new_driver $net]} continue
+        lassign [dict get $::new_driver $net] inst
+        if {[is_register [$::db findMaster [dict get $::new_master $inst]]]} continue
+        foreach {pin input} [dict get $::new_pins $inst] {
+            lappend pending $input
+        }
+    }
+    if {![llength $places]} {
+        return [list [lindex $::strip 0] [lindex $::strip 1]]
+    }
+    set x 0
+    set y 0
+    foreach place $places {
+        set x [expr {$x + [lindex $place 0]}]
+        set y [expr {$y + [lindex $place 1]}]
+    }
+    return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
+}
+
+set built {}
+set register_cells {}
+foreach name $new_registers {
+    set pins [dict get $new_pins $name]
+    set place [cone_place [dict get $pins D]]
+    set flop [take_spare FLOP $place]
+    if {$flop eq "NULL"} {
+        error "no spare flop is left for $name"
+    }
+    $flop setDoNotTouch 0
+    lappend reused $flop
+    dict set register_cells $name $flop
+    dict for {pin net} $pins {
+        set mterm [[$db findMaster [dict get $new_master $name]] findMTerm $pin]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            set output [[$flop findITerm $pin] getNet]
+            if {$output eq "NULL"} {
+                set output [odb::dbNet_create $block eco_net_[dict size $built]]
+                [$flop findITerm $pin] connect $output
+            }
+            dict set built $net $output
+            touch $output
+        }
+    }
+    puts "eco: $name on [$flop getName]"
+}
+
+# cone copy
+# A net whose signature exists in the database is taken from there, from
+# the driver nearest to the cell that reads it. Any other net is built from
+# its driver in the new netlist, on a spare of the same function or else on
+# a new cell in the strip. Buffers of the new netlist are left out.
+proc build_net {net place} {
+    if {[dict exists $::built $net]} {
+        return [dict get $::built $net]
+    }
+    set signature [new_signature $net]
+    if {[dict exists $::db_nets $signature]} {
+        set best NULL
+        foreach candidate [dict get $::db_nets $signature] {
+            if {$best eq "NULL" || [distance [driver_place $candidate] $place] < [distance [driver_place $best] $place]} {
+                set best $candidate
+            }
+        }
+        dict set ::built $net $best
+        return $best
+    }
+    if {![dict exists $::new_driver $net]} {
+        error "net $net of the new netlist has no driver and no match in the database"
+    }
+    lassign [dict get $::new_driver $net] name output_pin
+    set master [$::db findMaster [dict get $::new_master $name]]
+    if {[is_register $master]} {
+        error "$name drives $net but is neither in the database nor a new register"
+    }
+    set function [cell_function [$master getName]]
+    set pins [dict get $::new_pins $name]
+    if {[is_buffer $function]} {
+        set result [build_net [dict get $pins A] $place]
+        dict set ::built $net $result
+        return $result
+    }
+
+    set inst [take_spare $function [into_strip $place]]
+    if {$inst eq "NULL"} {
+        set inst [odb::dbInst_create $::block $master eco_cell_[llength $::added]]
+        lassign [into_strip $place] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend ::added $inst
+    } else {
+        $inst setDoNotTouch 0
+        lappend ::reused $inst
+    }
+    set output [odb::dbNet_create $::block eco_net_[dict size $::built]]
+    dict set ::built $net $output
+    connect_pin [$inst findITerm $output_pin] $output
+    dict for {pin input} $pins {
+        if {$pin eq $output_pin} continue
+        connect_pin [$inst findITerm $pin] [build_net $input [$inst getLocation]]
+    }
+    return $output
+}
+
+# The endpoint keeps the buffers that serve it alone (port and hold
+# buffers), and the new cone drives the first of them.
+proc rewire_point {term} {
+    set net [$term getNet]
+    set point $term
+    while {$net ne "NULL"} {
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        set driver [$net getFirstOutput]
+        if {$loads != 1 || $driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![is_buffer [cell_function [[$inst getMaster] getName]]] || [$inst isDoNotTouch]} break
+        set point [$inst findITerm A]
+        set net [$point getNet]
+    }
+    return $point
+}
+
+set old_nets {}
+foreach name $new_registers {
+    set flop [dict get $register_cells $name]
+    set net [build_net [dict get $new_pins $name D] [$flop getLocation]]
+    connect_pin [$flop findITerm D] $net
+}
+foreach item $changed {
+    lassign $item term new_net
+    set point [rewire_point $term]
+    if {[string match *BTerm* $point]} {
+        set place [driver_place [$point getNet]]
+    } else {
+        set place [[$point getInst] getLocation]
+    }
+    set net [build_net $new_net $place]
+    set old [$point getNet]
+    lappend old_nets $old
+    touch $old
+    $point disconnect
+    $point connect $net
+    touch $net
+}
+
+# dead gates
+# Gates left without a load are removed back through their cones. Registers,
+# macros, spares and cells marked dont_touch stay.
+set swept {}
+proc sweep {net} {
+    if {$net eq "NULL" || [$net isSpecial]} return
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        incr loads -1
+    }
+    if {$loads > 0} return
+    if {$driver eq "NULL"} {
+        dict unset ::touched [$net getName]
+        odb::dbNet_destroy $net
+        return
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[is_register $master] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} return
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    lappend ::swept "[$inst getName] [$master getName]"
+    dict unset ::touched [$net getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        touch $input
+        sweep $input
+    }
+}
+foreach net $old_nets {
+    sweep $net
+}
+
+# supplies of the cells that changed hands
+# global_connect skips cells marked dont_touch, and the spares that were
+# taken have lost the mark.
+global_connect
+
+# legalization
+# Fillers in the strip make room, and every cell of the frozen layout is
+# locked, so that only the new cells move. Fillers that no new cell covers
+# then return under their own names and places.
+set fillers {}
+lassign $strip x0 y0 x1 y1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend fillers [list [$inst getName] [$inst getMaster] [$inst getOrient] [$inst getLocation] [$inst getPlacementStatus]]
+        odb::dbInst_destroy $inst
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst in $added} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set covered {}
+foreach inst $added {
+    set box [$inst getBBox]
+    lappend covered [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set filler_removed 0
+foreach filler $fillers {
+    lassign $filler name master orient location status
+    lassign $location x y
+    set x_end [expr {$x + [$master getWidth]}]
+    set y_end [expr {$y + [$master getHeight]}]
+    set free 1
+    foreach box $covered {
+        lassign $box bx0 by0 bx1 by1
+        if {$x_end > $bx0 && $x < $bx1 && $y_end > $by0 && $y < $by1} {
+            set free 0
+            break
+        }
+    }
+    if {$free} {
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+    } else {
+        incr filler_removed
+    }
+}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+
+# nets to route again
+set rerouted 0
+dict for {name net} $touched {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+
+set summary [open $reports/eco_summary.txt w]
+foreach channel [list stdout $summary] {
+    puts $channel "changed register inputs and ports: [llength $changed]"
+    puts $channel "new registers: [llength $new_registers]"
+    puts $channel "spares reused: [llength $reused]"
+    puts $channel "cells added: [llength $added]"
+    puts $channel "cells removed: [llength $swept]"
+    puts $channel "fillers removed under new cells: $filler_removed"
+    puts $channel "nets rerouted: $rerouted"
+    if {[llength $added] == 0 && [llength $swept] == 0} {
+        puts $channel "metal-only: yes"
+    } else {
+        puts $channel "metal-only: no"
+    }
+}
+foreach inst $reused {
+    puts $summary "reused [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst $added {
+    puts $summary "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach item $swept {
+    puts $summary "removed $item"
+}
+foreach inst $added {
+    set kinds([cell_function [[$inst getMaster] getName]]) 1
+}
+puts $summary "functions without a spare: [lsort [array names kinds]]"
+close $summary
+
+# routing
+# The frozen database keeps the guides of every net, and the detailed router
+# takes a net with guides as one to route again. Only the touched nets keep
+# theirs, so that every other net keeps its wires and the router's memory
+# stays that of a small change.
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]]} {
+        $net clearGuides
+    }
+}
+detailed_route \
+    -output_drc $reports/eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1
+if {![design_is_routed]} {
+    error "nets are left unrouted"
+}
+
+# fill
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# hand-off views
+write_db $::env(FLOW_DIR)/final.odb
+write_def $::env(FLOW_DIR)/final.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $::env(FLOW_DIR)/final.v
+write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $::env(FLOW_DIR)/final_pg.v
+
+# extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(FLOW_DIR)/final.spef
+read_spef -corner slow $::env(FLOW_DIR)/final.spef
+read_spef -corner fast $::env(FLOW_DIR)/final.spef
+
+# reports
+puts "eco: eco layout"
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_setup_slow.rpt
+report_checks -path_delay min -corner fast -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_hold_fast.rpt
+set eco_pins {}
+foreach inst [concat $reused $added] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend eco_pins [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+report_checks -path_delay max -corner slow -through [get_pins $eco_pins] -fields {slew cap fanout} -digits 1 > $reports/eco_setup_through_patch.rpt
+report_checks -path_delay min -corner fast -through [get_pins $eco_pins] -fields {slew cap fanout} -digits 1 > $reports/eco_hold_through_patch.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -81,3 +81,10 @@ eco-gds:
 	$(TIME) $(ECO_ORFS) RESULTS_DIR=$(abspath $(ECO_FLOW)) do-klayout_tech do-klayout do-gds-merged
 	mv $(ECO_FLOW)/6_1_merged.gds $(ECO_FLOW)/final.gds
 	rm -f $(ECO_FLOW)/6_final.def
+
+# picture of the patch: spares taken in the first highlight colour, new cells
+# in the second
+.PHONY: eco-image
+eco-image:
+	cd $(ECO_FLOW) && FLOW_DIR=$(abspath $(ECO_FLOW)) ECO_IMAGE=$(abspath $(ECO_FLOW))/eco_cells.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(PROJECT_ROOT)/eco/scripts/eco_image.tcl

@@ -565,7 +565,11 @@ foreach name $new_registers {
     if {$flop eq "NULL"} {
         error "no spare flop is left for $name"
     }
+    # The flop takes the register's name, since the equivalence check pairs
+    # registers by name and leaves like registers under other names undecided.
     $flop setDoNotTouch 0
+    puts "eco: $name on [$flop getName]"
+    $flop rename $name
     lappend reused $flop
     dict set register_cells $name $flop
     dict for {pin net} $pins {
@@ -580,7 +584,6 @@ foreach name $new_registers {
             touch $output
         }
     }
-    puts "eco: $name on [$flop getName]"
 }
 
 # cone copy
@@ -845,6 +848,19 @@ if {![design_is_routed]} {
 }
 
 # fill
+# The placer keeps its picture of the rows from its last run, from before the
+# fillers came back, so a locked run renews it ahead of filling the gaps.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -874,10 +890,10 @@ set eco_pins {}
 foreach inst [concat $reused $added] {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
-            lappend eco_pins [$inst getName]/[[$iterm getMTerm] getName]
+            lappend eco_pins {*}[get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         }
     }
 }
-report_checks -path_delay max -corner slow -through [get_pins $eco_pins] -fields {slew cap fanout} -digits 1 > $reports/eco_setup_through_patch.rpt
-report_checks -path_delay min -corner fast -through [get_pins $eco_pins] -fields {slew cap fanout} -digits 1 > $reports/eco_hold_through_patch.rpt
+report_checks -path_delay max -corner slow -through $eco_pins -fields {slew cap fanout} -digits 1 > $reports/eco_setup_through_patch.rpt
+report_checks -path_delay min -corner fast -through $eco_pins -fields {slew cap fanout} -digits 1 > $reports/eco_hold_through_patch.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators

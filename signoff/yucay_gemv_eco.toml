@@ -2,6 +2,10 @@ include = ["signoff/yucay_gemv.limits.toml", "signoff/yucay_gemv.sources.toml"]
 design = "eco/design.json"
 patience = 4
 
+# the frozen database that the layout stage starts from (make ECO_FROZEN_DB)
+[vars]
+frozen_db = "build/flow/final.odb"
+
 # the patched RTL and testbench stand in build/eco/tree (make -f eco/eco.mk eco-tree)
 [files]
 synth = "build/eco/flow/1_synth.v"
@@ -33,7 +37,7 @@ reason = "bits 63 to 48 of each outlier record are zero and ignored (interface, 
 
 # the ECO is made on the frozen design's final database
 [frozen]
-start = "build/flow/final.odb"
+start = "$frozen_db"
 
 # pins and their order on each edge are agreed with the neighbours, and the outline is fixed
 # since RTL freeze; no placed cell may move, so the change lands in the spare cells and the
@@ -43,8 +47,44 @@ keep = ["pins", "pin_order", "outline", "placement"]
 # M8 and M9 carry only the power mesh under the bump sites
 layers = ["M8", "M9"]
 
+# The layout stage removes the gates of the replaced cones that no longer drive a load, and
+# each spare flop that it takes is renamed to the register it becomes. The gate names are those
+# of the development run on the build of commit 84a81d2, as the stage lists them in
+# reports/eco_summary.txt, and are written again from the run on the signed-off database.
+except = ["spare_flop_*", "_100821_", "_100842_", "_100844_", "_134578_", "_134580_", "_134581_", "_136352__1"]
+reason = "dead gates of the replaced keep-flag cones and the tie of res_tuser bit 2 are removed, and the spare flops taken for new registers carry those registers' names"
+
+# size of the change
+# No cell of the frozen layout moves or changes size, since the stage locks them all and
+# repairs nothing.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# New cells stay within the 132 spare gates that the floorplan reserves beside the drop stage,
+# so that the strip at 40% density holds the patch and its own spares together.
+[[goal]]
+figure = "cells_added"
+max = 132
+
+# The removed cells are the dead gates of the two replaced keep-flag cones, the tie of
+# res_tuser bit 2 and the renamed spare flops, one for each new register.
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+# The patch's own nets, the spares' tie nets and the nets of the rewired registers number about
+# 300 at most; more means that the router has moved the wires of neighbouring nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 300
+
 [[fault]]
-name = "model_row_error_beyond_2048"
-patch = "eco/faults/row_error_beyond_2048.patch"
+name = "model_row_error_below_2048"
+patch = "eco/faults/row_error_below_2048.patch"
 command = "python3 -m pytest -q tests/test_model.py"
 says = "failed"

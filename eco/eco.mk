@@ -61,7 +61,10 @@ eco-compare: eco-tree
 # The patch is made in one openroad session: cone copy onto the spares,
 # legalization of new cells in the drop stage's strip, incremental routing,
 # fill, extraction and the final views. The GDS is streamed from the final
-# DEF in the ECO folder by the same rule as the frozen design's.
+# DEF in the ECO folder by the same rule as the frozen design's. Detailed
+# routing visits the whole die with the frozen wires loaded, however few nets
+# it routes, and passed 12 GB in its first iteration on this design, so the
+# stage needs the memory of a layout run.
 ECO_ORFS = $(ORFS) FLOW_DIR=$(abspath $(ECO_FLOW)) WORK_HOME=$(abspath $(ECO_FLOW))/orfs NUM_CORES=$(ECO_THREADS)
 
 .PHONY: eco-layout

@@ -50,10 +50,40 @@ image:
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_DIR)/$(IMAGE_STAGE).def runs/$(IMAGE_STAGE).png 900 615 \
 		$(if $(filter 5_2_detail_route final,$(IMAGE_STAGE)),routing)
 
+# the project's own checks on a final database
+# They cover what the sign-off command does not: the floorplan and scan
+# targets, the scan shift through every chain, the SLVT share and the clock
+# tree's skew and insertion. The four-state simulation runs on the RTL.
+OWN_FLOW ?= $(FLOW_DIR)
+OWN_TREE ?= .
+
+.PHONY: own-checks
+own-checks:
+	@failed=0; \
+	for step in "check-floorplan CHECK_DB=$(abspath $(OWN_FLOW))/final.odb" \
+	            "scan-shift SCAN_DB=$(abspath $(OWN_FLOW))/final.odb" \
+	            "slvt-share CHECK_DB=$(abspath $(OWN_FLOW))/final.odb" \
+	            "check-clock CHECK_DB=$(abspath $(OWN_FLOW))/final.odb"; do \
+	  if $(MAKE) --no-print-directory $$step > $(OWN_FLOW)/own_$${step%% *}.log 2>&1; then \
+	    echo "own: $${step%% *} passed"; else echo "own: $${step%% *} FAILED"; failed=1; fi; \
+	done; \
+	if $(MAKE) --no-print-directory -C $(OWN_TREE) fourstate > $(OWN_FLOW)/own_fourstate.log 2>&1; then \
+	  echo "own: fourstate passed"; else echo "own: fourstate FAILED"; failed=1; fi; \
+	exit $$failed
+
 # the whole sign-off on the layout
-# It rebuilds the flow to GDS from the committed files, writes the bump
-# sources of the final grid and records the run's figures in runs/.
+# It rebuilds the frozen design to GDS from the committed files, writes the
+# bump sources of the final grid and runs sign-off with its own checks. The
+# ECO is then made on the frozen final database and signed off with its own
+# configuration. Both designs are judged even when the first fails.
 .PHONY: signoff
 signoff: gds
 	$(MAKE) --no-print-directory power-sources
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if $(MAKE) --no-print-directory eco-layout; then \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	  $(MAKE) --no-print-directory own-checks OWN_FLOW=$(ECO_FLOW) OWN_TREE=$(ECO_TREE) || status=1; \
+	else status=1; fi; \
+	exit $$status

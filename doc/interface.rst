@@ -196,7 +196,8 @@ is legal anywhere in the stream. Record 0 of a beat comes before record 1 in rec
 A record whose column is at or beyond C, or whose row is at or beyond 2048, is dropped and sets
 error bit 1. A record whose row is at or beyond R but below 2048 is applied to its
 accumulator word, which the drain does not read and the drain sweep clears. The ECO design
-drops such a record instead and sets error bit 2 (Errors, ECO design).
+drops such a record instead. In the ECO design every record whose row is at or beyond R sets
+error bit 2, rows at or beyond 2048 included (Errors, ECO design).
 
 Result beats
 ~~~~~~~~~~~~
@@ -353,7 +354,7 @@ the event. A beat that is already waiting on the port with ``res_tready`` low ke
      - The record is dropped. The tile goes on.
    * - 2
      - in the frozen design, nothing: the bit is always 0. In the ECO design, an outlier record
-       whose row is at or beyond R and below 2048
+       whose row is at or beyond R
      - The record is dropped. The tile goes on.
    * - 3
      - an illegal configuration; an activation beat where a configuration beat is expected; an
@@ -420,10 +421,10 @@ checked against C, R and 2048 in one step, and the table gives the outcome.
      - any
      - dropped
      - set
-     - unchanged
+     - set
 
-A row at or beyond 2048 is also at or beyond R, but it sets bit 1 alone, exactly as in the frozen
-design. With R = 2048 no record sets bit 2.
+A row at or beyond 2048 is at or beyond every legal R. Such a record sets bit 2, and it sets
+bit 1 exactly as in the frozen design. With R = 2048 only rows at or beyond 2048 set bit 2.
 
 A dropped record never reaches an accumulator word, so the results of the tile are those of the
 same tile without it. It reads no activation either, so a run of dropped records is taken at

@@ -706,13 +706,15 @@ valid. It requests no gather, enters no bank queue and updates no accumulator wo
 stage does not reorder the records it keeps, so the records that follow a dropped one keep
 their record order, on its row and on every other.
 
-A record whose row is at or beyond R and below 2048 sets a one-bit sticky register in the drop
-stage at the end of the cycle in which it leaves that stage. Only reset clears the register.
-The drain copies it into bit 2 of the ``res_tuser`` register under the same load condition as
-the other bits, so bit 2 follows the same rules of timing and stability on the port as bits 0, 1
-and 3. A row at or beyond 2048 keeps setting bit 1 alone, because such a record cannot belong to
-any tile and is an outlier stream error in the frozen design too. Bit 2 thus marks only records
-that a tile with a larger R would have used.
+A valid record whose row is at or beyond R sets a one-bit sticky register in the drop stage at
+the end of the cycle in which it leaves that stage. Only reset clears the register. The drain
+copies it into bit 2 of the ``res_tuser`` register under the same load condition as the other
+bits, so bit 2 follows the same rules of timing and stability on the port as bits 0, 1 and 3.
+
+A row at or beyond 2048 is at or beyond every legal R, so such a record sets bit 2 as well. The
+comparison with 2048 still drops it and sets bit 1, exactly as in the frozen design. The error
+term of bit 2 is therefore the comparison with R alone, with no exception for rows at or beyond
+2048.
 
 The change adds one comparator of 16 bits against 12 for each pipe, a few gates for the drop
 and error terms, the sticky register and the bit 2 flop of ``res_tuser``, which the frozen

@@ -73,7 +73,7 @@
 -            assign drop_keep[pipe] = drop_user[pipe] & ~column_outside & ~row_outside;
 +            assign drop_keep[pipe] = drop_user[pipe] & ~column_outside & ~row_outside & ~row_outside_tile;
              assign drop_error[pipe] = drop_user[pipe] & (column_outside | row_outside);
-+            assign drop_row_error[pipe] = drop_user[pipe] & row_outside_tile & ~row_outside;
++            assign drop_row_error[pipe] = drop_user[pipe] & row_outside_tile;
          end
      endgenerate
  

@@ -11,7 +11,17 @@
  
              // the workload's weights come at the pseudo-channel rate, one beat every two cycles
              if (test_name == "workload") wgt_pace = 2;
-@@ -739,4 +741,6 @@
+@@ -688,7 +690,8 @@
+                      || test_name == "overwrite" || test_name == "errors") begin
+             random_gaps();
+             order_checks = test_name != "errors";
+-            start_case(test_name, 8);
++            // rows at or beyond 2048 in the errors case also set bit 2 here, so its eco copy is played
++            start_case(test_name == "errors" ? "eco_errors" : test_name, 8);
+             play_to_end();
+         end else if (test_name == "sequence") begin
+             act_offer_percent = 60;
+@@ -739,4 +742,6 @@
          finish_run();
      end
  

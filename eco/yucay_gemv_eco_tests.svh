@@ -40,7 +40,9 @@
     endtask
 
     task automatic run_eco();
-        string cases [5] = '{"eco_overwrite", "eco_rows_a", "eco_rows_b", "eco_both", "eco_order"};
+        string cases [9] = '{"eco_overwrite", "eco_row_16_at_16", "eco_row_2047_at_16", "eco_row_2048_at_16",
+                             "eco_row_65535_at_16", "eco_row_2048_at_2048", "eco_row_65535_at_2048", "eco_both",
+                             "eco_order"};
 
         random_gaps();
         foreach (cases[i]) begin

@@ -403,7 +403,7 @@ class StreamModel:
                     continue
                 value, column, row = (int(word) for word in s.olr_data[index, 4 * i:4 * i + 3])
                 outside = column >= tile.columns or row >= MAX_ROWS
-                unused = self.eco and tile.rows <= row < MAX_ROWS
+                unused = self.eco and tile.rows <= row
                 if outside:
                     tile.bits_own |= OUTLIER_ERROR
                 if unused:

@@ -3,6 +3,7 @@ import argparse
 import shutil
 import sys
 from dataclasses import dataclass
+from functools import partial
 from pathlib import Path
 
 import numpy as np
@@ -27,8 +28,12 @@ SEEDS = {
     "errors": 1108,
     "overwrite": 1109,
     "special": 1110,
-    "eco_rows_a": 1201,
-    "eco_rows_b": 1202,
+    "eco_row_16_at_16": 1201,
+    "eco_row_2047_at_16": 1202,
+    "eco_row_2048_at_16": 1207,
+    "eco_row_65535_at_16": 1208,
+    "eco_row_2048_at_2048": 1209,
+    "eco_row_65535_at_2048": 1210,
     "eco_both": 1203,
     "eco_order": 1204,
     "eco_first": 1205,
@@ -644,24 +649,22 @@ def case_eco_overwrite():
     return case
 
 
-def case_eco_rows_a():
-    case = Case("eco_rows_a")
-    rng = case.rng
-    case.add(with_records(ordinary_tile(rng, 2048, 64, 64, 6), [(2047, 3, 0x4A00), (2048, 7, 0x4A00), (65535, 9, 0xCA00)]))
-    case.add(with_records(ordinary_tile(rng, 16, 64, 64, 4), [(15, 1, 0x4600), (2048, 2, 0x4600), (65535, 60, 0x4600)]))
-
-    # a tile that sets no bit keeps the tuser check on the tile before the next new bit
-    case.add(ordinary_tile(rng, 16, 64, 64, 2))
-    case.add(with_records(ordinary_tile(rng, 16, 128, 64, 4), [(15, 5, 0x4400), (16, 6, 0x4400)]))
-    case.add(ordinary_tile(rng, 32, 128, 64, 6))
+def case_eco_errors():
+    # the stimulus of errors, whose rows 2048 and 65535 at R = 2048 also set bit 2
+    case = case_errors()
+    case.name = "eco_errors"
     return case
 
 
-def case_eco_rows_b():
-    case = Case("eco_rows_b")
+# the error bits are sticky, so each row gets a case of its own after a reset
+ECO_ROWS = [(16, 16), (2047, 16), (2048, 16), (65535, 16), (2048, 2048), (65535, 2048)]
+
+
+def case_eco_row(row, rows):
+    case = Case(f"eco_row_{row}_at_{rows}")
     rng = case.rng
-    case.add(with_records(ordinary_tile(rng, 16, 64, 64, 4), [(15, 11, 0x4800), (2047, 12, 0x4800)]))
-    case.add(with_records(ordinary_tile(rng, 2048, 64, 64, 6), [(2047, 40, 0xC800)]))
+    case.add(with_records(ordinary_tile(rng, rows, 64, 64, 4), [(rows - 1, 3, 0x4A00), (row, 7, 0x4A00)]))
+    case.add(with_records(ordinary_tile(rng, 16, 64, 64, 2), [(15, 1, 0x4600)]))
     return case
 
 
@@ -778,8 +781,8 @@ CASES = {
 
 ECO_CASES = {
     "eco_overwrite": case_eco_overwrite,
-    "eco_rows_a": case_eco_rows_a,
-    "eco_rows_b": case_eco_rows_b,
+    "eco_errors": case_eco_errors,
+    **{f"eco_row_{row}_at_{rows}": partial(case_eco_row, row, rows) for row, rows in ECO_ROWS},
     "eco_both": case_eco_both,
     "eco_order": case_eco_order,
     "eco_first": case_eco_first,

@@ -364,21 +364,18 @@ def test_eco_drops_rows_at_or_beyond_r():
     assert_same_bits(np.concatenate([b.data for b in beats]), expected, "tile without the dropped records")
 
 
-@pytest.mark.parametrize("rows, bits", [(15, 0), (16, model.ROW_ERROR), (2047, model.ROW_ERROR),
-                                        (2048, model.OUTLIER_ERROR), (65535, model.OUTLIER_ERROR)])
-def test_eco_error_bit_of_one_row(rows, bits):
-    tile = gen_cases.ordinary_tile(np.random.default_rng(31), 16, 64, 64, 2)
-    gen_cases.with_records(tile, [(rows, 10, 0x4000)])
-    beats, _ = model.run(single_tile_streams(tile), eco=True)
-    assert [beat.user for beat in beats] == [bits]
+BOTH_BITS = model.OUTLIER_ERROR | model.ROW_ERROR
 
 
-def test_eco_at_2048_rows_sets_no_row_error():
-    tile = gen_cases.ordinary_tile(np.random.default_rng(37), 2048, 64, 64, 4)
-    gen_cases.with_records(tile, [(2047, 1, 0x4000), (2048, 2, 0x4000), (65535, 3, 0x4000)])
+@pytest.mark.parametrize("tile_rows, row, bits", [
+    (16, 15, 0), (16, 16, model.ROW_ERROR), (16, 2047, model.ROW_ERROR), (16, 2048, BOTH_BITS), (16, 65535, BOTH_BITS),
+    (2048, 2047, 0), (2048, 2048, BOTH_BITS), (2048, 65535, BOTH_BITS)])
+def test_eco_error_bits_of_one_row(tile_rows, row, bits):
+    tile = gen_cases.ordinary_tile(np.random.default_rng(31), tile_rows, 64, 64, 2)
+    gen_cases.with_records(tile, [(row, 10, 0x4000)])
     beats, tiles = model.run(single_tile_streams(tile), eco=True)
-    assert tiles[0].dropped_records == 2
-    assert all(beat.user == model.OUTLIER_ERROR for beat in beats)
+    assert tiles[0].dropped_records == (row >= tile_rows)
+    assert all(beat.user == bits for beat in beats)
 
 
 def test_eco_keeps_record_order_around_dropped_records():

@@ -345,9 +345,9 @@ ECO
 ---
 
 The ECO design drops every outlier record whose row is at or beyond the configured row count
-R and below 2048, and sets error bit 2 of ``res_tuser``, which the frozen design keeps at 0. It
-is taken through layout once the frozen design signs off. Yucay-GEMV interface, section ECO design, gives the behaviour at
-the ports. The change lies in the outlier unit beside the accumulator banks, and the outline,
+R and sets the sticky error bit 2 of ``res_tuser``, which the frozen design keeps at 0. A row at
+or beyond 2048 also sets bit 1, as in the frozen design. The ECO is made on the frozen final
+database. Yucay-GEMV interface, section ECO design, gives the behaviour at the ports. The change lies in the outlier unit beside the accumulator banks, and the outline,
 pins, macros and power grid stay as they are, under the same limits. Its views are built with
 ``make views VIEWS_FLOW_DIR=build/eco/flow``, and ``make pin-order-check
 PIN_ORDER_DB=build/eco/flow/final.odb`` must pass against the same doc/pins.

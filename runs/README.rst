@@ -148,3 +148,43 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - drc and lvs passed
      - 12,530 (sign-off's count)
      - first_full_pass.rst, signoff_first_run.txt
+   * - placement, die box 3:2, drain fence, register chains kept
+     - 0da64b2 without its chain step
+     - detailed placement
+     - -0.068
+     - -0.49
+     - -0.011
+     - not routed
+     - not run
+     - 12,046
+     - placement_closure.rst
+   * - placement, drain fence, register chains rebuilt as trees
+     - 0da64b2
+     - detailed placement
+     - -0.018
+     - -0.072
+     - -0.011
+     - not routed
+     - not run
+     - 12,046
+     - placement_closure.rst
+   * - clock tree, leaf balancing with delay cells
+     - 791ee4b
+     - clock tree
+     - -0.009
+     - -0.096
+     - -0.015
+     - not routed
+     - not run
+     - 13,512
+     - clock_tree.rst
+   * - global route, test enables split, round opened before repair
+     - 7a97099
+     - global route
+     - -0.011
+     - -0.022
+     - -0.013
+     - none
+     - not run
+     - 13,632
+     - wire_estimates.rst, clock_tree.rst

@@ -7,15 +7,22 @@ vector out. It is one flat ASAP7 block, `yucay_gemv`, clocked by `core_clk` at 8
 16 `fakeram_256x64` macros (8 activation banks, 8 accumulator banks) on an L-shaped outline
 whose notch at the top right holds the weight-fetch block.
 
-![routed layout](runs/5_2_detail_route.png)
+![placed layout of the closure build](runs/3_2_detail_place.png)
 
-The design has been routed to GDS and taken through the whole sign-off run once, with
-`--record` (runs/signoff.csv). It is not signed off: the run ended SIGNOFF FAIL with 23 checks passed (drc, lvs and routing
-among them) and grid, ir, slack, clocks, electrical and faults failed. Every miss now stands in
-signoff/pending with its figure, and a second whole run on the same build, with the SLVT
-fault's build script fixed, ended SIGNOFF OPEN with 24 checks passed and its figures within 2%
-of the record (runs/signoff_open_run.txt). The layout figures below come from that run, on
-the build of commit 84a81d2 (runs/first_full_pass.rst).
+The design was routed to GDS and taken through the whole sign-off run once on the first
+outline (build of commit 84a81d2, runs/first_full_pass.rst). That run ended SIGNOFF FAIL with
+23 checks passed, drc, lvs and routing among them. The design is not signed off.
+
+The closure build started from the floorplan on the outline that the requirements fix (die box
+277.83 x 185.22 um at 3:2, notch 111.13 x 83.43 um; runs/outline.rst), with the drain's adder
+rows fenced beside the accumulator banks, register buffer chains rebuilt as trees, the clock
+tree's leaves balanced with delay cells, the test enables of the clock gates buffered by
+location and the incremental route opened before repair. Its stages, all on 8 threads, gave
+-18.1 ps setup at placement, -9.3 ps setup at the clock tree with a flop skew of 54.0 ps at SS
+and 79.6 ps at FF, and no overflow with -10.9 ps setup and -12.7 ps hold at global route
+(runs/placement_closure.rst, runs/clock_tree.rst, runs/wire_estimates.rst). Its detailed
+routing, the repair round on extracted wires (now part of the chain to GDS) and its whole
+sign-off run have not landed, so the table below still gives the first full pass.
 
 ## Targets and measured results
 
@@ -45,10 +52,10 @@ the build of commit 84a81d2 (runs/first_full_pass.rst).
 
 ## Status
 
-RTL freeze is declared at commit 03e042f, the last change of rtl/. The outline was derived
-from that netlist's synthesis area (21,334.56 um2 at 53%, core 271.35 x 180.90 um, die
-275.67 x 185.22 um; doc/specification.rst, Area and outline). From now on an RTL change needs
-a reason from a report, a review finding or a failing test.
+RTL freeze is declared at commit 03e042f, the last change of rtl/. The outline is derived
+from that netlist's synthesis area (21,334.56 um2 at 53%): die box 277.83 x 185.22 um at 3:2
+with a notch of 40% by 45% of it, core L 40,206 um2 (doc/specification.rst, Area and outline).
+From now on an RTL change needs a reason from a report, a review finding or a failing test.
 
 Closed: the specification (doc/), the bit-exact reference model and its generated cases, the
 Murphi models of the stream protocol and of the accumulator pipeline, the full-size RTL at
@@ -66,25 +73,24 @@ settling assertion), and SLVT share (its fault build stopped on a dont_touch spa
 run and was caught in the second). The clock skew and insertion check fails on the design
 itself.
 
-Open (signoff/pending has a row for each sign-off miss):
-- setup -154.8 ps and hold -40.2 ps after extraction, and 444 pins over the slew limit: the
-  repair round on the routed database (stage 5_3_eco, flow/scripts/eco.tcl) brought setup to
-  -48.8 ps in a dry run without its incremental routing, but it is not yet in the chain to GDS;
-- the routed clock tree: flop skew 138.5 ps at SS and 118.9 ps at FF, accumulator banks 2 and 3
-  clocked 76 to 78 ps after the flops' mean (make check-clock fails), and 118.9 ps of clock-pin
-  slew on 20 flops at TT; the skew lies inside the gate and register trees that the tree
-  builder makes (runs/clock_gate_cloning.rst);
-- the spare cells' 288 supply pins, fixed in flow/scripts/global_place.tcl after the run but not
-  rebuilt, which also stopped the ir check (1.39% on a copy with the pins connected);
-- the clock check's fault entry, which cannot show a catch while the design fails the check;
-- the ECO;
-- six surviving mutants, within the bars, for which no port-level test has been found: the
-  hidden-bit term of outlier adder 0 and the zero-sign register of outlier adder 1 (the outlier
-  sum starts at +0 and never becomes -0, and a +0 turned into 2^-126 is rounded away), the dense
-  scale unit's block count and its last-group flag stuck at 1 (extra write-backs of a partial
-  row sum that the full sum then replaces), the gather arbiter's alternation (an order that the
-  specification leaves free) and one term of the ingress weight-valid logic that is equivalent
-  in every reachable state.
+Open (signoff/pending has a row for each sign-off miss of the first full pass):
+- the closure build's detailed routing, repair round on extracted wires, GDS and whole sign-off
+  run, which will replace the first full pass's figures and pending rows;
+- the clock tree at FF: the leaves are balanced at SS, and the flop skew was 79.6 ps at FF at
+  the clock tree stage against the specification's 62.5 ps (runs/clock_tree.rst);
+- the wire estimates: setup read -9.3 ps at the clock tree stage and -106.7 ps on the global
+  routes before repair, more than the 30 ps aimed at (runs/wire_estimates.rst);
+- the ECO's layout on the signed-off database; its function is done and signed off at design,
+  bench and coverage (signoff/yucay_gemv_eco.toml, eco/), and its layout stage (make
+  eco-layout) was tried on the first full pass's database only (runs/eco.rst);
+- the hand-off views and pin-order files of the closure build (make views, make pin-order);
+  the pin-order files are already regenerated from its placement;
+- six surviving mutants, within the bars, that no check from the specification can catch
+  (runs/mutants.rst): four are equivalent in every reachable state at LANE_COLUMNS = 4 (the
+  hidden-bit term of outlier adder 0, the zero-sign register of outlier adder 1, the dense
+  scale unit's block count, and one term of the ingress weight-valid logic), and two change
+  only the cycles in which a stream is held, which the specification leaves free (the dense
+  scale unit's last-group flag and the gather arbiter's alternation).
 
 Figures come from the commits named in the table. Only a SIGNOFF PASS of `signoff run` counts
 as signed off.
@@ -108,14 +114,19 @@ It runs the reference model's tests, the four-state simulation of the RTL (`make
 fourstate`), the sign-off function checks on the RTL (`signoff run signoff/yucay_gemv.toml
 --only lock,design,bench,coverage,mutants`), the flow through global and detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan checks on the placed
-design (`make check-floorplan`) and the SLVT share (`make slvt-share`), and ends with a line
-`ci: N passed, M failed`. A clean run took 16 to 24 minutes on 15 cores. Routing and the whole
+design (`make check-floorplan`), the SLVT share (`make slvt-share`) and the pin-order files
+(`make pin-order-check`), and ends with a line `ci: N passed, M failed`. A clean run took 16 to 24 minutes on 15 cores. Routing and the whole
 sign-off run take about three hours and run outside CI (`make signoff`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`
-(global and detailed routing), `make 5_3_eco` (the repair round, not yet in the chain), `make gds` (fill,
+(global and detailed routing), `make 5_3_eco` (the repair round on extracted wires), `make gds` (fill,
 final views and the GDS), `make signoff` (the flow to GDS, the bump sources from the final
-grid, and the whole `signoff run signoff/yucay_gemv.toml --record`), `make check-clock` (skew
+grid, the whole `signoff run signoff/yucay_gemv.toml --record` and `make own-checks`, then the
+ECO on the frozen final database, `make eco-layout`, signed off with
+signoff/yucay_gemv_eco.toml), `make views` (GDS, LEF abstract, Liberty at SS, TT and FF,
+netlists, SPEF and mode SDCs in build/views), `make pin-order` and `make pin-order-check` (the
+pin lists of doc/pins), `make eco-bench` (the ECO design's testbench), `make unit-cells` (the
+cell count by unit), `make check-clock` (skew
 and insertion delay over the flops and SRAM clock pins of the extracted final database), `make
 scan-shift` (the scan shift simulation through every chain of the final netlist, 4 minutes),
 `make power-sources`, `make image` (the layout picture), `make model` (the Murphi models,

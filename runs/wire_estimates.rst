@@ -49,10 +49,18 @@ the gap.
 Repair order at global route
 ----------------------------
 
-The global route stage repaired setup from -81.0 to -19.1 ps on the global routes and then
-opened the router's incremental round, which only tracks changes made after it opens. The
-repaired nets were routed again only where legalization moved a cell, and the stage ended at
--149.1 ps. The round now opens before repair.
+The global route stage repaired setup from -81.0 to -19.1 ps on the global routes and only then
+opened the router's incremental round, which tracks the changes made after it opens. The stage
+ended at -149.1 ps on the new routes. The round now opens before repair. In the closure build
+the stage read -106.7 ps before repair, -0.5 ps after it and -10.9 ps on the routes of the
+incremental round::
+
+    0* | ... | -106.674 |   -37015.0 |    -5740.2 |    274 | u_outlier.g_lane\[0\].u_add.stage_small\[0\]
+    final | ... | -0.501 | ... |      1 | u_outlier.g_lane\[0\].u_add.stage_small\[0\]
+    worst slack max -10.9
+
+The placement estimates still read short: -9.3 ps at the clock tree stage against -106.7 ps on
+the global routes before repair, so the aim of 30 ps between the stages is missed there.
 
 Chains of delay cells
 ---------------------

@@ -86,9 +86,14 @@ export CTS_GATE_FANOUT = 20
 export CTS_GATE_CELL = ICGx4_ASAP7_75t_L
 # Leaves early against the latest leaf get delay cells ahead of their driver,
 # and SRAM clock pins off the flops' mean are moved (runs/clock_tree.rst).
-# One BUFx2 ahead of a leaf added about 35 ps at the slow corner.
-export CTS_DELAY_CELL = BUFx2_ASAP7_75t_L
-export CTS_DELAY_PS = 35
+# One BUFx2 ahead of a leaf added 13.7 to 18.5 ps at the slow corner, so the
+# leaves' spread of about 150 ps took 7,499 of them, in chains that crowded
+# detailed routing. A lag worth a whole HB4xp67 (about 55 ps in its Liberty
+# table at SS, with a small load) now takes those, and BUFx2 makes up the rest.
+export CTS_DELAY_CELL = HB4xp67_ASAP7_75t_L
+export CTS_DELAY_PS = 50
+export CTS_TRIM_CELL = BUFx2_ASAP7_75t_L
+export CTS_TRIM_DELAY_PS = 18
 export CTS_BALANCE_PASSES = 6
 export SETUP_SLACK_MARGIN_PS = 0
 # Hold is repaired on estimated wires, which extraction moves by a few ps,
@@ -102,6 +107,9 @@ export UPPER_ROUTING_ADJUSTMENT = 0.15
 
 # detailed routing
 export DETAILED_ROUTE_END_ITERATION = 64
+# Detailed routing runs alone, on more threads than the other stages; like
+# NUM_CORES, the count is a setting of the stage, since results depend on it.
+export DETAILED_ROUTE_THREADS = 12
 
 # repair on the routed database
 # Hold is repaired on extracted wires here, so a few ps of margin cover the

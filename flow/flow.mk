@@ -77,15 +77,15 @@ $(eval $(call stage,2_6_scan,scan.tcl,2_5_pdn,))
 $(eval $(call stage,3_1_global_place,global_place.tcl,2_6_scan,PLACE_DENSITY MACRO_CHANNEL_UM DROP_STAGE_WIDTH_UM DROP_STAGE_DENSITY SPARE_GROUPS SPARE_CELLS SPARE_VT SPARE_FLOP SCAN_CHAINS MACRO_HALO_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,flow/scripts/load.tcl flow/scripts/fence.tcl flow/scripts/scan_chains.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 $(eval $(call stage,3_2_detail_place,detail_place.tcl,3_1_global_place,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,flow/scripts/load.tcl flow/scripts/fence.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 
-$(eval $(call stage,4_1_cts,cts.tcl,3_2_detail_place,CTS_BUFFER CTS_WIRE_RESISTANCE CTS_WIRE_CAPACITANCE CTS_DELAY_CELL CTS_DELAY_PS CTS_BALANCE_PASSES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_FANOUT CTS_GATE_CELL SCAN_CHAINS SETUP_SLACK_MARGIN_PS HOLD_SLACK_MARGIN_PS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,flow/scripts/load.tcl flow/scripts/fence.tcl flow/scripts/scan_chains.tcl flow/scripts/clock_report.tcl flow/scripts/clock_balance.tcl flow/yucay_gemv.sdc constraints/common.sdc))
+$(eval $(call stage,4_1_cts,cts.tcl,3_2_detail_place,CTS_BUFFER CTS_WIRE_RESISTANCE CTS_WIRE_CAPACITANCE CTS_DELAY_CELL CTS_DELAY_PS CTS_TRIM_CELL CTS_TRIM_DELAY_PS CTS_BALANCE_PASSES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_FANOUT CTS_GATE_CELL SCAN_CHAINS SETUP_SLACK_MARGIN_PS HOLD_SLACK_MARGIN_PS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,flow/scripts/load.tcl flow/scripts/fence.tcl flow/scripts/scan_chains.tcl flow/scripts/clock_report.tcl flow/scripts/clock_balance.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 $(eval $(call stage,5_1_global_route,global_route.tcl,4_1_cts,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER M2_ROUTING_ADJUSTMENT UPPER_ROUTING_ADJUSTMENT SETUP_SLACK_MARGIN_PS HOLD_SLACK_MARGIN_PS DONT_USE_CELLS,flow/scripts/load.tcl flow/scripts/fence.tcl flow/scripts/clock_report.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 
-$(eval $(call stage,5_2_detail_route,detail_route.tcl,5_1_global_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION,flow/scripts/load.tcl flow/scripts/fence.tcl flow/yucay_gemv.sdc constraints/common.sdc))
+$(eval $(call stage,5_2_detail_route,detail_route.tcl,5_1_global_route,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_THREADS,flow/scripts/load.tcl flow/scripts/fence.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 
 # repair round on the routed database
 # Slew, setup and hold are repaired once more on extracted wires, and only
 # the nets of new, moved or resized cells are routed again.
-$(eval $(call stage,5_3_eco,eco.tcl,5_2_detail_route,SETUP_SLACK_MARGIN_PS ECO_HOLD_MARGIN_PS CLOCK_TRIM_PS CTS_DELAY_PS CTS_DELAY_CELL DETAILED_ROUTE_END_ITERATION DONT_USE_CELLS,flow/scripts/load.tcl flow/scripts/fence.tcl flow/scripts/clock_trim.tcl flow/yucay_gemv.sdc constraints/common.sdc))
+$(eval $(call stage,5_3_eco,eco.tcl,5_2_detail_route,SETUP_SLACK_MARGIN_PS ECO_HOLD_MARGIN_PS CLOCK_TRIM_PS CTS_DELAY_PS CTS_DELAY_CELL CTS_TRIM_CELL CTS_TRIM_DELAY_PS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_THREADS DONT_USE_CELLS,flow/scripts/load.tcl flow/scripts/fence.tcl flow/scripts/clock_trim.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 $(eval $(call stage,6_1_fill,fill.tcl,5_3_eco,,flow/scripts/load.tcl flow/scripts/fence.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 $(eval $(call stage,final,final.tcl,6_1_fill,,flow/scripts/load.tcl flow/scripts/fence.tcl flow/scripts/clock_report.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 

@@ -2,8 +2,12 @@
 # The tree builder balances the tree down to its leaf buffers and clock gate
 # clones, but a gate clone adds its own delay to its flops and the leaves far
 # from the root come late. Each leaf whose flops are early against the latest
-# leaf gets delay cells ahead of its driver, one a pass. An SRAM clock pin that
-# is late against the flops' mean is moved one level up the tree, and one that
+# leaf gets delay cells ahead of its driver, one round a pass. A lag worth at
+# least one coarse cell (CTS_DELAY_CELL, about CTS_DELAY_PS) takes coarse
+# cells, a smaller one fine cells (CTS_TRIM_CELL, about CTS_TRIM_DELAY_PS),
+# and the count is rounded down, so that no leaf overshoots the latest and
+# makes a new latest leaf for the others to chase. An SRAM clock pin that is
+# late against the flops' mean is moved one level up the tree, and one that
 # is early gets delay cells like a leaf.
 proc slow_arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
@@ -27,11 +31,11 @@ proc clock_input {inst} {
     error "[$inst getName] has no clock input"
 }
 
-proc delay_ahead {inst index} {
+proc delay_ahead {inst index master} {
     set input [clock_input $inst]
     lassign [$inst getLocation] x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) \
+    insert_buffer -buffer_cell $master \
         -load_pins [get_pins "[$inst getName]/[[$input getMTerm] getName]"] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clock_delay_$index \
@@ -39,10 +43,23 @@ proc delay_ahead {inst index} {
 }
 
 set block [ord::get_db_block]
-set cell_delay $::env(CTS_DELAY_PS)
+set coarse $::env(CTS_DELAY_CELL)
+set fine $::env(CTS_TRIM_CELL)
+set cell_delay [dict create $coarse $::env(CTS_DELAY_PS) $fine $::env(CTS_TRIM_DELAY_PS)]
 set inserted 0
+set used [dict create $coarse 0 $fine 0]
 set raised 0
 set delayed {}
+
+# the cells that a lag takes: coarse cells while the lag is worth one, else
+# fine ones, rounded down
+proc delay_cells {lag} {
+    upvar cell_delay cell_delay coarse coarse fine fine
+    set count [expr {int($lag / [dict get $cell_delay $coarse])}]
+    if {$count >= 1} { return [list $coarse $count] }
+    return [list $fine [expr {int($lag / [dict get $cell_delay $fine])}]]
+}
+
 for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -78,29 +95,33 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
         set earliest [expr {min($earliest, $average)}]
     }
 
-    # The delay that one cell added in the last pass, measured on the leaves
-    # that got cells, sets how many each early leaf gets now, so that no leaf
-    # ends more than half a cell's delay from the latest.
-    if {[dict size $delayed]} {
+    # The delay that one cell of each kind added in the last pass, measured
+    # on the leaves that got cells of that kind, is what the counts of this
+    # pass assume.
+    foreach kind [list $coarse $fine] {
         set gained 0.0
         set cells 0
         dict for {net entry} $delayed {
-            lassign $entry before count
+            lassign $entry before master count
+            if {$master ne $kind} continue
             set gained [expr {$gained + [dict get $leaf_mean $net] - $before}]
             incr cells $count
         }
-        set cell_delay [expr {max(5.0, $gained / $cells)}]
+        if {$cells} {
+            dict set cell_delay $kind [expr {max(5.0, $gained / $cells)}]
+        }
     }
     set delayed {}
     set changed 0
     dict for {net average} $leaf_mean {
-        set count [expr {int(round(($latest - $average) / $cell_delay))}]
+        lassign [delay_cells [expr {$latest - $average}]] master count
         if {$count < 1} continue
         set driver [[[$block findNet $net] getFirstOutput] getInst]
         for {set n 0} {$n < $count} {incr n} {
-            delay_ahead $driver [incr inserted]
+            delay_ahead $driver [incr inserted] $master
         }
-        dict set delayed $net [list $average $count]
+        dict incr used $master $count
+        dict set delayed $net [list $average $master $count]
         incr changed
     }
 
@@ -108,7 +129,7 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
     foreach sram $srams {
         lassign $sram inst arrival
         set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
-        if {$arrival - $flop_mean > $cell_delay} {
+        if {$arrival - $flop_mean > [dict get $cell_delay $fine]} {
             set input [clock_input $buffer]
             set upper [[[[$input getNet] getFirstOutput] getInst] getName]
             set parent [[clock_input [$block findInst $upper]] getNet]
@@ -116,16 +137,19 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
             $input connect $parent
             incr raised
             incr changed
-        } elseif {$flop_mean - $arrival > $cell_delay} {
-            set count [expr {int(round(($flop_mean - $arrival) / $cell_delay))}]
+        } else {
+            lassign [delay_cells [expr {$flop_mean - $arrival}]] master count
             for {set n 0} {$n < $count} {incr n} {
-                delay_ahead $buffer [incr inserted]
+                delay_ahead $buffer [incr inserted] $master
             }
-            incr changed
+            if {$count > 0} {
+                dict incr used $master $count
+                incr changed
+            }
         }
     }
-    puts [format "clock balance pass %d: flops mean %.1f ps, leaves from %.1f to %.1f ps, %.1f ps a cell, %d changes" \
-        $pass $flop_mean $earliest $latest $cell_delay $changed]
+    puts [format "clock balance pass %d: flops mean %.1f ps, leaves from %.1f to %.1f ps, %.1f ps a coarse cell, %.1f ps a fine cell, %d changes" \
+        $pass $flop_mean $earliest $latest [dict get $cell_delay $coarse] [dict get $cell_delay $fine] $changed]
     if {$changed == 0} break
 }
-puts "clock balance: $inserted delay cells, $raised SRAM clock buffers moved up"
+puts "clock balance: $inserted delay cells ([dict get $used $coarse] $coarse, [dict get $used $fine] $fine), $raised SRAM clock buffers moved up"

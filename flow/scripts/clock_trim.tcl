@@ -3,7 +3,10 @@
 # then grows with their wires: at global route the flop skew at SS was
 # 128.6 ps against 54.0 ps at the tree stage. Each leaf whose extracted
 # arrival is off the leaves' mean by more than CLOCK_TRIM_PS loses or gains
-# whole delay cells, as many as its offset is worth. The nets of the cells
+# whole delay cells, as many as its offset is worth: a late leaf loses the
+# cells just ahead of its driver while each one's delay (CTS_DELAY_PS for a
+# coarse cell, CTS_TRIM_DELAY_PS for a fine one) is at most the offset left
+# and half a cell, and an early leaf gains fine cells. The nets of the cells
 # that go or come are returned for routing again.
 proc trim_arrival {pin corner} {
     set vertex [lindex [$pin vertices] 0]
@@ -29,7 +32,8 @@ proc trim_input {inst} {
 
 proc trim_clock_leaves {} {
     set block [ord::get_db_block]
-    set step $::env(CTS_DELAY_PS)
+    set step [dict create $::env(CTS_DELAY_CELL) $::env(CTS_DELAY_PS) $::env(CTS_TRIM_CELL) $::env(CTS_TRIM_DELAY_PS)]
+    set fine_step $::env(CTS_TRIM_DELAY_PS)
     sta::worst_slack_cmd max
 
     # leaf means at the slow corner
@@ -56,17 +60,23 @@ proc trim_clock_leaves {} {
     dict for {net mean} $average {
         set offset [expr {$mean - $centre}]
         if {abs($offset) <= $::env(CLOCK_TRIM_PS)} continue
-        set count [expr {int(round(abs($offset) / $step))}]
+        set left [expr {abs($offset)}]
+        set count [expr {$offset > 0 ? 1000 : int(round($left / $fine_step))}]
         set driver [[$net getFirstOutput] getInst]
         for {set n 0} {$n < $count} {incr n} {
             set input [trim_input $driver]
             set parent [$input getNet]
             if {$offset > 0} {
                 # the delay cell just ahead of the driver goes, if there is one
+                # and its delay is worth the offset left
                 set source [$parent getFirstOutput]
                 if {$source eq "NULL"} break
                 set cell [$source getInst]
                 if {![string match clock_delay_* [$cell getName]] || [llength [$parent getITerms]] != 2} break
+                set master [[$cell getMaster] getName]
+                if {![dict exists $step $master]} break
+                if {[dict get $step $master] > $left + 0.5 * $fine_step} break
+                set left [expr {$left - [dict get $step $master]}]
                 set upper [[$cell findITerm A] getNet]
                 $input disconnect
                 [$cell findITerm A] disconnect
@@ -76,7 +86,7 @@ proc trim_clock_leaves {} {
                 dict set touched [$upper getName] 1
                 incr removed
             } else {
-                set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_CELL)] clock_trim_[incr index]]
+                set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TRIM_CELL)] clock_trim_[incr index]]
                 set new [odb::dbNet_create $block clock_trim_$index]
                 $new setSigType CLOCK
                 $input disconnect

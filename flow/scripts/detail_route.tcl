@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] load.tcl]
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
-# detailed routing
+# detailed routing, on its own thread count
+set_thread_count $::env(DETAILED_ROUTE_THREADS)
 detailed_route \
     -output_drc $reports/5_2_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \

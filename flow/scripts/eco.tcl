@@ -79,6 +79,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+set_thread_count $::env(DETAILED_ROUTE_THREADS)
 detailed_route \
     -output_drc $reports/5_3_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \

@@ -76,6 +76,13 @@ itself.
 Open (signoff/pending has a row for each sign-off miss of the first full pass):
 - the closure build's detailed routing, repair round on extracted wires, GDS and whole sign-off
   run, which will replace the first full pass's figures and pending rows;
+- the closure build's clock tree with the coarser delay cells: leaf balancing now takes an
+  HB4xp67 (about 55 ps at SS in its Liberty table) wherever a leaf's lag is worth one, and
+  BUFx2 only for the rest, with counts rounded down so that no leaf overshoots the latest;
+  the earlier balancing put 7,499 BUFx2 in chains, and that build's detailed routing still had
+  237 violations after 14 iterations and more than three hours. This change and the thread
+  count of detailed routing (12, alone on the machine) have not yet been run through the
+  clock tree stage, so no figure of theirs is given;
 - the clock tree at FF: the leaves are balanced at SS, and the flop skew was 79.6 ps at FF at
   the clock tree stage against the specification's 62.5 ps (runs/clock_tree.rst);
 - the wire estimates: setup read -9.3 ps at the clock tree stage and -106.7 ps on the global

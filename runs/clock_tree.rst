@@ -43,3 +43,25 @@ Balancing passes at the tree stage::
 Passes 5 and 6 added 933 cells without narrowing the leaves' spread, because a cell that
 overshoots makes a new latest leaf. A stop once the spread is within one cell would have saved
 them; it was not made, to keep the tree of this build.
+
+Coarse delay cells (commit 27a6175)
+-----------------------------------
+
+Leaf balancing now takes HB4xp67 where a leaf's lag is worth one and BUFx2 for the rest, with
+counts rounded down. The clock tree stage of that commit's build (8 threads, placement-estimated
+wires) gave, from its log and the own skew report::
+
+    clock balance pass 1: flops mean 420.1 ps, leaves from 338.9 to 486.2 ps, 50.0 ps a coarse cell, 18.0 ps a fine cell, 880 changes
+    clock balance pass 6: flops mean 576.4 ps, leaves from 566.8 to 585.2 ps, 70.3 ps a coarse cell, 18.5 ps a fine cell, 4 changes
+    clock balance: 5735 delay cells (1056 HB4xp67_ASAP7_75t_L, 4679 BUFx2_ASAP7_75t_L), 2 SRAM clock buffers moved up
+    corner sinks   count    min ps   mean ps    max ps   skew ps
+    slow   flops   14470     562.2     578.9     605.0      42.8
+    fast   flops   14470     325.1     352.1     374.4      49.3
+
+Flop skew is 42.8 ps at SS and 49.3 ps at FF, both within the 62.5 ps of the specification
+(79.6 ps at FF before); every SRAM clock pin lies within 18.2 ps of the flops' mean. Setup is
+-17.7 ps (TNS -37.8 ps) and hold -0.2 ps after repair, which inserted 9,581 hold buffers against
+7,989 before, so the hold buffer count did not fall. The latest leaf still moved from 486.2 to
+585.2 ps over the passes. Delay cells fell from 7,499 to 5,735. Global route, detailed routing,
+extraction and sign-off of this build have not been run to the end, so whether routing now
+converges is not known.

@@ -80,9 +80,10 @@ Open (signoff/pending has a row for each sign-off miss of the first full pass):
   HB4xp67 (about 55 ps at SS in its Liberty table) wherever a leaf's lag is worth one, and
   BUFx2 only for the rest, with counts rounded down so that no leaf overshoots the latest;
   the earlier balancing put 7,499 BUFx2 in chains, and that build's detailed routing still had
-  237 violations after 14 iterations and more than three hours. This change and the thread
-  count of detailed routing (12, alone on the machine) have not yet been run through the
-  clock tree stage, so no figure of theirs is given;
+  237 violations after 14 iterations and more than three hours. At the clock tree stage it gave
+  5,735 delay cells (1,056 HB4xp67), flop skew 42.8 ps at SS and 49.3 ps at FF, setup
+  -17.7 ps and 9,581 hold buffers (runs/clock_tree.rst, build of commit 27a6175); its routing
+  has not been run;
 - the clock tree at FF: the leaves are balanced at SS, and the flop skew was 79.6 ps at FF at
   the clock tree stage against the specification's 62.5 ps (runs/clock_tree.rst);
 - the wire estimates: setup read -9.3 ps at the clock tree stage and -106.7 ps on the global

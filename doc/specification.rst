@@ -457,7 +457,8 @@ banks to the left edge and is pipelined twice.
      - bottom edge
      - 585 ps
 
-Pins on the vertical edges are on M4 and M6, and pins on the horizontal edges are on M5 and M7.
+Pins on the vertical edges alternate between M4 and M6. Pins on the horizontal edges are on M5
+only, since their rows leave at least 0.78 um a pin.
 The weight pins are the densest, 516 on about 79 um, one per 0.153 um, which is about three M4
 tracks a pin. Each port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF in the
 constraints.

@@ -16,11 +16,17 @@ The six lines of mutants.csv::
     98,control,survived,,"rtl/yucay_act_buffer.v:89: the value after 'prefer_second <= ~prefer_second;' stuck at 0, in the logic of u_act_buffer.prefer_second"
     103,control,survived,,"rtl/yucay_ingress.v:499: u_ingress.config_take stuck at 0 in 'config_take | wgt_early', in the logic of u_ingress.weight_valid"
 
-None of them has a better test. Mutant 23 turned out to be equivalent in every reachable state at
-``LANE_COLUMNS`` = 4, like 22, 94 and 103. Mutants 31 and 98 do change what is seen at the ports,
-but only the cycles in which a stream is held, and the specification fixes no such cycle.
-A check written from the cycles that the RTL happens to give would not be a check of the
-specification, so none was added.
+Mutant 31 now has a test. ``test=burst`` plays a second burst on a tile of 64 rows at G = 64,
+which the unchanged RTL takes at 1.893 records a cycle and mutant 31 at 1.695, below the 1.8 of
+the specification (Dense scale unit, last-group flag, below). A rerun of the same command with
+that test passed the bench (15 of 15) and coverage (824 of 824 lines, 457 of 458 branches) and
+caught 28 of 30 and 17 of 20, with five survivors. The line of mutant 31 became::
+
+    31,all,caught,test=burst,rtl/yucay_dense_scale.v:94: u_dense_scale.entry_last stuck at 1
+
+Mutants 22, 23, 94 and 103 are equivalent in every reachable state at ``LANE_COLUMNS`` = 4.
+Mutant 98 changes only the cycles in which the outlier stream is held, in a case whose order the
+specification leaves free, and it has no test.
 
 Method
 ------
@@ -98,17 +104,86 @@ Dense scale unit, last-group flag (31)
 With the flag stuck at 1 every group ends a row block, so each group's partial dense sums are
 written back, and the row block's last group writes the full sums over them. The dense write-back
 replaces the high half of the word and keeps the low half, and it obeys the row check, so every
-result is still exact. The extra writes take two port cycles of every bank once a group, and a
-pending dense write holds back the outlier queue head of its bank. At the ports ``olr_tready``
-then falls in other cycles, or, when the records end before the weights, the last update is
-written a few cycles later and the drain, ``act_tready`` and the result beats follow later. The
-weight stream does not change, and neither does the tile time of ``test=workload``.
+result is still exact, and the tile time of ``test=workload`` does not change. The extra
+write-back reaches all eight banks at the row block's address once a group. Each bank holds its
+outlier queue head until that write is granted, and every update of a row in the block waits on
+the row check, so the cost grows as a tile has fewer row blocks.
 
-The specification fixes the outlier rate only from below, at 1.8 records a cycle on random rows
-while the dense sweep runs, and budgets the dense write-back at up to 2 port cycles in 10
-(Yucay-GEMV specification, Bank bandwidth). At ``LANE_COLUMNS`` = 4 the mutant writes back at
-most once in 16 cycles, the same rate as the unchanged design at C = G = 64, and both stay above
-1.8 (1.835 and 1.842). No port-level check from the specification separates them.
+The outlier target is 1.8 records a cycle on random rows with the dense sweep running
+(Yucay-GEMV specification, Outlier rate). That section now also states that the target applies,
+at ``LANE_COLUMNS`` = 4, to every tile of at least 64 rows whose records fall on random rows and
+columns and average at least one a column. The unchanged RTL can miss 1.8 outside these bounds.
+With fewer rows, random records often meet a row whose update is still in flight, and the
+requirements allow stalls on such hazards. With fewer records than columns, most records need a
+gather of their own, and each gather port has only four reads outstanding. Such a tile needs
+less than half a record a cycle to keep up with its sweep, which lasts at least 2C cycles at 64
+rows, so its records never set the tile time.
+
+The earlier argument compared the mutant with the unchanged design at C = G = 64, which writes
+back as often and gives 1.83 to 1.85 at R = 128 to 2048. That holds for large tiles only. At 64
+and 128 rows the mutant falls below 1.8, while the unchanged design stays above 1.85.
+
+The new case ``burst_64_rows`` comes from the case generator: R = 64, C = 8192, G = 64 and 12,288
+records on random rows and columns, 1.5 a column. ``test=burst`` plays it after ``burst``. It
+fails when the rate is below 1.8, and also when the records outlast the weight stream, because
+the rate would then not be measured with the dense sweep running. That second check was seen to
+fail on a scratch case at C = 1024, whose weights ended at cycle 2296 and its records at cycle
+6507. The run on mutant 31 gives::
+
+    burst_64_rows: 12288 records in cycles 518 to 7768, weight beats to cycle 16895
+    BENCH FAIL test=burst case burst_64_rows cycle 17977: outlier path sustained 1.695 records a cycle, below 1.8
+
+Mutants 31 and 98 were written by hand into copies of the RTL outside the work tree. Each burst
+below was made with the case generator's ``ordinary_tile`` and played as ``test=burst``, with
+``+cases`` naming its folder, on the unchanged RTL and on each copy. The figures are records a
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst
+     - unchanged RTL
+     - mutant 31
+     - mutant 98
+   * - ``burst`` (R = 512, C = 1024, G = 128)
+     - 1.966
+     - 1.909
+     - 1.966
+   * - ``burst_64_rows``
+     - 1.893
+     - 1.695
+     - 1.893
+   * - the same tile with seeds 1 to 8
+     - 1.880 to 1.914
+     - 1.686 to 1.727
+     - as unchanged
+   * - the same tile at ``LANE_COLUMNS`` = 8, seeds 1 and 2
+     - 1.892 and 1.912
+     - 1.452 and 1.449
+     - not run
+   * - R = 128, G = 64, 1 to 2 records a column, 6 bursts
+     - 1.884 to 1.944
+     - 1.762 to 1.790
+     - as unchanged
+   * - R = 256 to 2048, G = 64, 1 to 2 records a column, 24 bursts
+     - 1.882 to 2.000
+     - 1.804 to 1.896
+     - as unchanged
+   * - R = 64 to 2048, G = 64 to 256, 1 to 2 records a column, 99 bursts
+     - 1.853 to 2.000
+     - 1.682 to 1.984
+     - as unchanged
+   * - R = 16 and 32, C = 8192 and 4096, G = 64, 8,000 records
+     - 1.548 and 1.797
+     - 1.306 and 1.587
+     - not run
+   * - R = 64, 256 and 1024, G = 128, 0.6 records a column
+     - 1.659, 1.707 and 1.687
+     - not run
+     - not run
+
+At R = 128 the mutant stays within 0.04 of 1.8, and from R = 256 on it stays above. A test there
+would pass or fail with the seed, so the case uses R = 64.
 
 Gather arbiter alternation (98)
 -------------------------------
@@ -119,8 +194,14 @@ reads are served, one cycle apart, and each record gets the word it asked for, s
 are the same. Only the timing of later gathers changes, which moves ``olr_tready`` (0.872
 against 0.889 records a cycle on the stream of conflicts above). Port 0 cannot starve port 1,
 because the head of the wait queue needs both ports' words and port 0 has at most four reads
-outstanding. The specification leaves this order free and gives no cycle count for the outlier
-path.
+outstanding. The specification leaves this order free and gives no wait for it.
+
+The rate target does not separate the mutant either. Two words of one bank are 32 columns
+apart, and where records average one a column or more, the two records of a beat are almost
+never that far apart. A copy of the RTL that counted conflicts found none in the 99 bursts of
+the table above, and mutant 98 gave the unchanged figures on every one of them. Conflicts
+appeared only with far fewer records than columns, for example 13 at R = 16 with 655 records
+over 8,192 columns (1.027 against 1.014 records a cycle), where the specification sets no rate.
 
 Outlier adders (22 and 94)
 --------------------------
@@ -157,6 +238,15 @@ Open
 The interface's table of requests that meet (Yucay-GEMV interface, Where requests meet) has no
 row for two gathers of different words in one activation bank, which is the case of mutant 98.
 The order is free there, as for the other gather cases, but the table does not say so.
+
+The interface gives the outlier rate (Yucay-GEMV interface, Throughput) without the bounds that
+the specification now states. At the nominal 0.5% a tile below about 200 rows has fewer than one
+record a column, and the unchanged RTL takes such a burst at about 1.7 (1.730 at R = 128 and
+C = 8192).
+
+At ``LANE_COLUMNS`` = 8 the unchanged RTL takes a burst at C = G = 64 at 1.776 to 1.797 records a
+cycle (R = 1024 and 2048), below 1.8. The design is built at 4, where the same bursts give 1.846
+to 1.854, so this was not followed further.
 
 The outlier rate at C = G = 64, 1.842 records a cycle, comes from a case outside the bench and has
 no bench run of its own, because the bench already has the twelve runs allowed.

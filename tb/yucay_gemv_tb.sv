@@ -655,13 +655,17 @@ module yucay_gemv_tb;
         end
     endtask
 
-    task automatic report_burst();
+    task automatic report_burst(input string figure);
         real rate;
 
         if (records_taken == 0) fail_now("burst took no outlier record");
         rate = real'(records_taken) / real'(last_outlier_cycle - first_outlier_cycle + 1);
-        $display("FIGURE outlier_records_per_cycle %0.3f", rate);
-        $display("burst: %0d records in cycles %0d to %0d", records_taken, first_outlier_cycle, last_outlier_cycle);
+        $display("FIGURE %s %0.3f", figure, rate);
+        $display("%s: %0d records in cycles %0d to %0d, weight beats to cycle %0d",
+                 case_name, records_taken, first_outlier_cycle, last_outlier_cycle, last_weight_cycle);
+        if (last_weight_cycle < last_outlier_cycle) begin
+            fail($sformatf("burst %s outlasted the dense sweep, so its rate is not measured with the sweep running", case_name));
+        end
         if (rate < 1.8) fail($sformatf("outlier path sustained %0.3f records a cycle, below 1.8", rate));
     endtask
 
@@ -683,7 +687,14 @@ module yucay_gemv_tb;
             start_case(test_name, 8);
             play_to_end();
             if (test_name == "workload") report_workload();
-            else report_burst();
+            else report_burst("outlier_records_per_cycle");
+
+            // a second burst on 64 rows at g = 64
+            if (test_name == "burst") begin
+                start_case("burst_64_rows", 8);
+                play_to_end();
+                report_burst("outlier_records_per_cycle_64_rows");
+            end
         end else if (test_name == "hazards" || test_name == "dimensions" || test_name == "special"
                      || test_name == "overwrite" || test_name == "errors") begin
             random_gaps();

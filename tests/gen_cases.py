@@ -20,6 +20,7 @@ TOTAL_SIZE_LIMIT = 12 * 1024 * 1024
 SEEDS = {
     "workload": 1101,
     "burst": 1102,
+    "burst_64_rows": 1111,
     "hazards": 1103,
     "dimensions": 1104,
     "sequence": 1105,
@@ -238,6 +239,13 @@ def case_workload():
 def case_burst():
     case = Case("burst")
     case.add(ordinary_tile(case.rng, 512, 1024, 128, 8000))
+    return case
+
+
+def case_burst_64_rows():
+    # the dense sweep outlasts the records at either lane width
+    case = Case("burst_64_rows")
+    case.add(ordinary_tile(case.rng, 64, 8192, 64, 12288))
     return case
 
 
@@ -769,6 +777,7 @@ def case_eco_flood():
 CASES = {
     "workload": case_workload,
     "burst": case_burst,
+    "burst_64_rows": case_burst_64_rows,
     "hazards": case_hazards,
     "dimensions": case_dimensions,
     "sequence": case_sequence,

@@ -528,8 +528,7 @@ Records are sorted by column. At R = 1024 and 0.5% a column has about 5 records,
 consecutive records need the same activation word in one bank. The dense sweep holds that bank
 one cycle in four, and without the word cache the two pipes could take at most 2 x 3/4 = 1.5
 records a cycle. With the cache each word is read once, and the rate is set by the accumulator
-queues on random rows. At the built ``LANE_COLUMNS`` of 4 the target applies to every tile of at
-least 64 rows whose records fall on random rows and columns and average at least one a column.
+queues on random rows.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -110,14 +110,13 @@ outlier queue head until that write is granted, and every update of a row in the
 the row check, so the cost grows as a tile has fewer row blocks.
 
 The outlier target is 1.8 records a cycle on random rows with the dense sweep running
-(Yucay-GEMV specification, Outlier rate). That section now also states that the target applies,
-at ``LANE_COLUMNS`` = 4, to every tile of at least 64 rows whose records fall on random rows and
-columns and average at least one a column. The unchanged RTL can miss 1.8 outside these bounds.
-With fewer rows, random records often meet a row whose update is still in flight, and the
-requirements allow stalls on such hazards. With fewer records than columns, most records need a
+(Yucay-GEMV specification, Outlier rate), with no bound on the tile. The test's tile of 64 rows
+and 1.5 records a column lies inside it. The unchanged RTL misses 1.8 in smaller or sparser
+tiles, which is an open miss of the design (below, Open). With fewer rows, random records often
+meet a row whose update is still in flight. With fewer records than columns, most records need a
 gather of their own, and each gather port has only four reads outstanding. Such a tile needs
 less than half a record a cycle to keep up with its sweep, which lasts at least 2C cycles at 64
-rows, so its records never set the tile time.
+rows, so its records never set the tile time, but the target is stated as a rate.
 
 The earlier argument compared the mutant with the unchanged design at C = G = 64, which writes
 back as often and gives 1.83 to 1.85 at R = 128 to 2048. That holds for large tiles only. At 64
@@ -239,10 +238,11 @@ The interface's table of requests that meet (Yucay-GEMV interface, Where request
 row for two gathers of different words in one activation bank, which is the case of mutant 98.
 The order is free there, as for the other gather cases, but the table does not say so.
 
-The interface gives the outlier rate (Yucay-GEMV interface, Throughput) without the bounds that
-the specification now states. At the nominal 0.5% a tile below about 200 rows has fewer than one
-record a column, and the unchanged RTL takes such a burst at about 1.7 (1.730 at R = 128 and
-C = 8192).
+The outlier rate of the unchanged RTL is below the 1.8 target in small or sparse tiles: 1.548
+records a cycle at R = 16, 1.797 at R = 32, 1.730 at R = 128 and C = 8192 at the nominal 0.5%,
+and 1.365 at R = 64 and 0.5%. These cases are outside the bench, so it does not fail on them, and
+the miss stands in signoff/pending. The cause is in the RTL (four gather reads outstanding a
+port, and row hazards at few rows), which is frozen, so no fix was tried.
 
 At ``LANE_COLUMNS`` = 8 the unchanged RTL takes a burst at C = G = 64 at 1.776 to 1.797 records a
 cycle (R = 1024 and 2048), below 1.8. The design is built at 4, where the same bursts give 1.846

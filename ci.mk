@@ -50,6 +50,19 @@ image:
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_DIR)/$(IMAGE_STAGE).def runs/$(IMAGE_STAGE).png 900 615 \
 		$(if $(filter 5_2_detail_route final,$(IMAGE_STAGE)),routing)
 
+# clock tree picture
+# Each sink is drawn with a line from its driver, coloured by its arrival at
+# the slow corner from early (blue) to late (red). Tree buffers are blue,
+# clock gates purple and delay cells orange.
+.PHONY: clock-image
+clock-image:
+	@test -f $(FLOW_DIR)/$(IMAGE_STAGE).odb || { echo "no database $(FLOW_DIR)/$(IMAGE_STAGE).odb"; exit 1; }
+	rm -f $(FLOW_DIR)/$(IMAGE_STAGE)_clock.txt
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/clock_dump.tcl RUN_LOG_NAME_STEM=clock_dump \
+		IMAGE_STAGE=$(IMAGE_STAGE) CLOCK_DUMP=$(abspath $(FLOW_DIR))/$(IMAGE_STAGE)_clock.txt
+	mkdir -p runs
+	$(PYTHON_EXE) flow/scripts/clock_image.py $(FLOW_DIR)/$(IMAGE_STAGE)_clock.txt runs/$(IMAGE_STAGE)_clock.png 900 615
+
 # the project's own checks on a final database
 # They cover what the sign-off command does not: the floorplan and scan
 # targets, the scan shift through every chain, the SLVT share and the clock

@@ -188,3 +188,23 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - not run
      - 13,632
      - wire_estimates.rst, clock_tree.rst
+   * - clock tree, HB4xp67 and BUFx2 balancing, rounded down
+     - 27a6175
+     - clock tree
+     - -0.018
+     - -0.038
+     - -0.000
+     - not routed
+     - not run
+     - 13,539
+     - clock_tree.rst
+   * - global route of the same build, rebuilt on a new machine
+     - 27a6175 (flow), 0752f86 (tree)
+     - global route
+     - -0.017
+     - -0.057
+     - +0.002
+     - none
+     - not run
+     - 13,670
+     - wire_estimates.rst

@@ -67,3 +67,45 @@ Chains of delay cells
 
 The clock tree's balancing cells stand in chains at one spot until legalization spreads them,
 which lengthens their wires (runs/clock_tree.rst).
+
+Detours between the macro columns
+---------------------------------
+
+The closure build of commit 27a6175 read -17.7 ps at the clock tree stage and -107.3 ps on the
+global routes before repair, a gap of 90 ps again. Its worst path on the global routes ends at
+accumulator bank 3's write data (``u_acc_banks.g_bank[3].pin_data[8]``) and starts at outlier
+adder 1. Reported on the clock tree database, once with placement estimates and once after a
+plain global route with the stage's layer settings, the path differs almost only in the two
+repeater nets that carry the sum down between the accumulator columns to the four banks' write
+muxes::
+
+    placement   wire1168/Y  cap 23.1 fF   wire1167/A  slew  57.6 ps  wire delay 16.4 ps
+    global      wire1168/Y  cap 38.8 fF   wire1167/A  slew 237.9 ps  wire delay 78.2 ps
+    slack       +28.2 ps (placement)   -113.9 ps (global route)
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pins
+     - half-perimeter
+     - global route
+     - by layer
+   * - ``net1167`` (wire1168 to wire1167 and three banks)
+     - 5
+     - 94.4 um
+     - 233.7 um
+     - M3 79.8, M5 63.8, M4 46.7, M6 34.2, M2 9.1 um
+   * - ``net1166`` (ahead of wire1168)
+     - 3
+     - 41.2 um
+     - 124.8 um
+     - M6 46.7, M3 38.2, M5 30.2, M4 5.7, M2 4.0 um
+
+Nets of a few pins inside the accumulator group run 2.5 to 3 times their half-perimeter,
+because M2 to M4 are blocked over the macros and their wires climb to M5 and M6 and come down
+through the 10 um channels on M3. The placement estimate scales every net by the design's mean
+detour of 1.14 and so cannot see them. The next step, not yet tried, is to repair at the clock
+tree stage on global routes (a global route ahead of the stage's repair, with estimates from
+it), so that the stage and global route read the same wires. Until then the 30 ps aim stays
+missed, and the repair at global route and on the extracted wires (5_3_eco) carries the load.

@@ -199,7 +199,7 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - 13,539
      - clock_tree.rst
    * - global route of the same build, rebuilt on a new machine
-     - 27a6175 (flow), 0752f86 (tree)
+     - 27a6175
      - global route
      - -0.017
      - -0.057

@@ -60,6 +60,12 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
 export DROP_STAGE_WIDTH_UM = 15
 export DROP_STAGE_DENSITY = 40
+# The drain's fence is filled to at most this share of each bin, by its own
+# cells and the logic that placement leaves beside them, below the placement
+# density, since repair and the clock tree add buffers there later
+# (runs/detailed_route.rst).
+export DRAIN_FENCE_DENSITY = 0.55
+export DRAIN_FENCE_BIN_UM = 5
 # Spare cells for the ECO, in the drop stage's strip, where the out-of-range
 # row check, its drop term and its sticky error flop will go: SPARE_GROUPS
 # groups of the gates in SPARE_CELLS with inputs tied low and one SPARE_FLOP
@@ -90,11 +96,13 @@ export CTS_GATE_CELL = ICGx4_ASAP7_75t_L
 # leaves' spread of about 150 ps took 7,499 of them, in chains that crowded
 # detailed routing. A lag worth a whole HB4xp67 (about 55 ps in its Liberty
 # table at SS, with a small load) now takes those, and BUFx2 makes up the rest.
+# Its delay ahead of a leaf measured 70.3 and 72.1 ps in the balancing
+# passes of two builds, against 50 ps assumed before, which overshot.
 export CTS_DELAY_CELL = HB4xp67_ASAP7_75t_L
-export CTS_DELAY_PS = 50
+export CTS_DELAY_PS = 70
 export CTS_TRIM_CELL = BUFx2_ASAP7_75t_L
 export CTS_TRIM_DELAY_PS = 18
-export CTS_BALANCE_PASSES = 6
+export CTS_BALANCE_PASSES = 8
 export SETUP_SLACK_MARGIN_PS = 0
 # Hold is repaired on estimated wires, which extraction moves by a few ps,
 # so repair aims 10 ps above zero.

@@ -65,3 +65,74 @@ Flop skew is 42.8 ps at SS and 49.3 ps at FF, both within the 62.5 ps of the spe
 585.2 ps over the passes. Delay cells fell from 7,499 to 5,735. Global route, detailed routing,
 extraction and sign-off of this build have not been run to the end, so whether routing now
 converges is not known.
+
+Balancing toward a fixed target, with cells taken out again
+-----------------------------------------------------------
+
+On the placement with the fence's density limit (runs/detailed_route.rst), the balancing of
+commit 27a6175 did not converge: the latest leaf moved from 516.7 to 736.4, 866.0 and 995.7 ps
+over four passes, and the flops' mean with it (417.8 to 834.2 ps). A leaf whose cells added
+far more than the average (a weak HB4xp67 ahead of a strong driver) overshot the latest leaf,
+and every other leaf was then moved up to it.
+
+flow/scripts/clock_balance.tcl now:
+
+- balances toward the latest leaf of the first pass, which takes no cells and moves only as
+  the tree above it moves;
+- takes cells out, next to the driver first, from a leaf that comes out later than the target
+  by more than a fine cell, as many as the overshoot is worth;
+- counts each leaf's cells with the delay that its own cells added in the pass before, with
+  the common move of the tree (the target's) taken out of each measurement;
+- holds each measured cell delay within 0.75 and 2 times the configured one;
+- balances the SRAMs against the target, where the flops end, with cells ahead of each SRAM's
+  own buffer, and moves a buffer up the tree once at most;
+- assumes 70 ps for an HB4xp67 (CTS_DELAY_PS; measured 70.3 and 72.1 ps in two builds) and
+  runs 8 passes.
+
+Variants tried on the way, each a clock tree stage on the same placement, that did not hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - result
+   * - SRAM cells at the SRAM's own pin, in place of ahead of its buffer, with the old balancing
+     - same divergence (737.4 ps latest leaf in pass 2); stopped
+   * - fixed target, one cell taken out a pass, measured cell delay unbounded
+     - leaves 431.0 to 644.3 ps after six passes: the fine cell was measured at 5 ps in one pass,
+       so the next put in several times too many, and SRAM buffers were moved up 69 times, each
+       move hanging a buffer and its wire on a net above other leaves
+   * - as now, but SRAM cells at the SRAM's pin
+     - leaves 493.8 to 546.6 ps, flop skew 63.9 ps at SS and 52.2 ps at FF, but the SRAMs went
+       from -113 to -66 ps of the target to +39 to +176 ps in one pass (one HB4xp67 driving the
+       25 fF pin) and ended 78 to 109 ps early
+   * - as now, with the target raised to a fine cell below a late leaf that has no cell to lose
+     - ran away: the target rose from 508.5 to 748.1 ps over five passes, and 8,680 cells went in
+   * - with set_dont_touch on the SRAMs' delay cells after global_connect
+     - the next repair_design stopped on EST-0104 (inconsistent parasitics state), twice
+
+Balancing passes of this build::
+
+    clock balance pass 1: flops mean 417.8 ps, leaves from 351.7 to 516.7 ps, target 516.7 ps, SRAMs -113.4 to -65.7 ps of it, 70.0 ps a coarse cell, 18.0 ps a fine cell, 929 changes, 0 cells taken out
+    clock balance pass 2: flops mean 485.9 ps, leaves from 441.8 to 607.8 ps, target 509.7 ps, SRAMs -37.3 to +4.0 ps of it, 75.3 ps a coarse cell, 17.2 ps a fine cell, 591 changes, 3 cells taken out
+    clock balance pass 3: flops mean 496.8 ps, leaves from 476.8 to 546.6 ps, target 508.5 ps, SRAMs -21.9 to +5.1 ps of it, 75.3 ps a coarse cell, 13.5 ps a fine cell, 473 changes, 0 cells taken out
+    clock balance pass 4: flops mean 512.4 ps, leaves from 493.8 to 555.6 ps, target 507.5 ps, SRAMs -8.7 to +6.2 ps of it, 75.3 ps a coarse cell, 18.9 ps a fine cell, 156 changes, 163 cells taken out
+    clock balance pass 5: flops mean 508.8 ps, leaves from 493.8 to 546.6 ps, target 507.5 ps, SRAMs -8.7 to +6.2 ps of it, 75.3 ps a coarse cell, 18.6 ps a fine cell, 1 changes, 1 cells taken out
+    clock balance pass 6: flops mean 508.8 ps, leaves from 493.8 to 546.6 ps, target 507.5 ps, SRAMs -8.7 to +6.2 ps of it, 75.3 ps a coarse cell, 18.6 ps a fine cell, 0 changes, 0 cells taken out
+    clock balance: 2943 delay cells inserted (870 HB4xp67_ASAP7_75t_L, 2073 BUFx2_ASAP7_75t_L), 167 taken out again, 0 SRAM clock buffers moved up
+
+The own skew report at the end of the stage (placement-estimated wires, after repair and
+legalization)::
+
+    corner sinks   count    min ps   mean ps    max ps   skew ps
+    slow   flops   14470     483.4     508.5     547.3      63.9
+    slow   srams      16     496.3     504.5     513.1      16.8
+    fast   flops   14470     286.1     312.0     338.2      52.2
+    fast   srams      16     300.2     309.7     322.7      22.5
+
+Every SRAM clock pin lies within 12.3 ps of the flops' mean at SS. The flop skew is 63.9 ps at
+SS, 1.4 ps over the specification's 62.5 ps: one leaf at 546.6 ps, 39 ps behind the target,
+has no delay cell to lose, so its own path from the root is late. Setup is -15.0 ps (TNS
+-76.4 ps) and hold -2.4 ps after repair with 8,654 hold buffers; 2,776 delay cells stay in the
+tree (870 HB4xp67 and 2,073 BUFx2 inserted, 167 taken out), against 5,735 in the build of
+commit 27a6175.

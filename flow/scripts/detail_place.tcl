@@ -56,7 +56,14 @@ global_connect
 
 # legalization
 join_drain_fence [ord::get_db_block]
-detailed_placement
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+# A failed legalization leaves its cells in a report and the database as it
+# stood, for the layout viewer.
+if {[catch {detailed_placement -report_file_name $reports/3_2_legalization.json} result]} {
+    write_db $::env(FLOW_DIR)/3_2_unlegalized.odb
+    error $result
+}
 optimize_mirroring
 check_placement -verbose
 foreach net {VDD VSS} {
@@ -67,8 +74,6 @@ foreach net {VDD VSS} {
 
 # reports
 estimate_parasitics -placement
-set reports $::env(FLOW_DIR)/reports
-file mkdir $reports
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -93,6 +93,165 @@ proc pull_into_fence {block members} {
     foreach inst $members {
         $inst setLocation [dict get $spread $inst 0] [dict get $spread $inst 1]
     }
+    cap_fence_density $block $members {}
+}
+
+# Ranks in x and in y are spread evenly each on its own, but cells that the
+# free placement left along a diagonal keep both high ranks together and pile
+# up in one corner of the box. Each bin of DRAIN_FENCE_BIN_UM takes cells up
+# to DRAIN_FENCE_DENSITY of its area: the held cells first, then the cells to
+# be placed, those nearest its centre first. The rest move, with their offset
+# in the bin, to the nearest bin with room, so that cells in bins below the
+# limit keep their bin (runs/detailed_route.rst).
+proc cap_fence_density {block movable held} {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [drain_fence_box $block] x0 y0 x1 y1
+    set margin [expr {2 * [[[lindex $movable 0] getMaster] getHeight]}]
+    set density $::env(DRAIN_FENCE_DENSITY)
+    set size [expr {round($::env(DRAIN_FENCE_BIN_UM) * $dbu)}]
+    set bx0 [expr {$x0 + $margin}]
+    set by0 [expr {$y0 + $margin}]
+    set columns [expr {max(1, ($x1 - $margin - $bx0) / $size)}]
+    set rows [expr {max(1, ($y1 - $margin - $by0) / $size)}]
+    set step_x [expr {double($x1 - $margin - $bx0) / $columns}]
+    set step_y [expr {double($y1 - $margin - $by0) / $rows}]
+    set capacity [expr {$density * $step_x * $step_y}]
+
+    set used {}
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $rows} {incr j} {
+            dict set used "$i $j" 0.0
+        }
+    }
+    set total 0.0
+    set bins {}
+    foreach inst [concat $held $movable] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set total [expr {$total + $area}]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set i [expr {min($columns - 1, max(0, int(($x - $bx0) / $step_x)))}]
+        set j [expr {min($rows - 1, max(0, int(($y - $by0) / $step_y)))}]
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            dict set used "$i $j" [expr {[dict get $used "$i $j"] + $area}]
+            continue
+        }
+        set dx [expr {$x - ($bx0 + ($i + 0.5) * $step_x)}]
+        set dy [expr {$y - ($by0 + ($j + 0.5) * $step_y)}]
+        dict lappend bins "$i $j" [list [expr {hypot($dx, $dy)}] $dx $dy $area $inst]
+    }
+    if {$total > $capacity * $columns * $rows} {
+        error [format "fence: %.0f um2 of cells exceed %.0f%% of the box" \
+            [expr {$total / $dbu / $dbu}] [expr {100 * $density}]]
+    }
+
+    # each bin keeps the cells nearest its centre up to the limit
+    set overflow {}
+    dict for {bin items} $bins {
+        foreach item [lsort -real -index 0 $items] {
+            lassign $item distance dx dy area inst
+            if {[dict get $used $bin] + $area <= $capacity} {
+                dict set used $bin [expr {[dict get $used $bin] + $area}]
+            } else {
+                lappend overflow [list {*}$bin {*}$item]
+            }
+        }
+    }
+
+    # the rest go to the nearest bin with room, with their offset in the bin
+    set moved 0
+    set farthest 0.0
+    foreach item $overflow {
+        lassign $item i j distance dx dy area inst
+        set best ""
+        set best_distance inf
+        dict for {bin filled} $used {
+            if {$filled + $area > $capacity} continue
+            lassign $bin bi bj
+            set d [expr {hypot(($bi - $i) * $step_x, ($bj - $j) * $step_y)}]
+            if {$d < $best_distance} {
+                set best $bin
+                set best_distance $d
+            }
+        }
+        if {$best eq ""} { error "fence: no bin has room for [$inst getName]" }
+        dict set used $best [expr {[dict get $used $best] + $area}]
+        lassign $best bi bj
+        place_centre $inst [expr {$bx0 + ($bi + 0.5) * $step_x + $dx}] \
+            [expr {$by0 + ($bj + 0.5) * $step_y + $dy}] $bx0 $by0 [expr {$x1 - $margin}] [expr {$y1 - $margin}]
+        incr moved
+        set farthest [expr {max($farthest, $best_distance)}]
+    }
+    # Inside each bin the cells it took are spread by their ranks in x and in
+    # y, as over the whole box, so that no part of a bin is packed.
+    set members {}
+    foreach inst $movable {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set i [expr {min($columns - 1, max(0, int(($x - $bx0) / $step_x)))}]
+        set j [expr {min($rows - 1, max(0, int(($y - $by0) / $step_y)))}]
+        dict lappend members "$i $j" [list $x $y $inst]
+    }
+    dict for {bin items} $members {
+        lassign $bin i j
+        set count [llength $items]
+        set spread {}
+        foreach axis {0 1} low [list [expr {$bx0 + $i * $step_x}] [expr {$by0 + $j * $step_y}]] \
+            step [list $step_x $step_y] {
+            set rank 0
+            foreach item [lsort -real -index $axis $items] {
+                dict set spread [lindex $item 2] $axis [expr {$low + $step * ($rank + 0.5) / $count}]
+                incr rank
+            }
+        }
+        foreach item $items {
+            set inst [lindex $item 2]
+            place_centre $inst [dict get $spread $inst 0] [dict get $spread $inst 1] \
+                $bx0 $by0 [expr {$x1 - $margin}] [expr {$y1 - $margin}]
+        }
+    }
+
+    set fullest 0.0
+    dict for {bin filled} $used {
+        set fullest [expr {max($fullest, $filled / ($step_x * $step_y))}]
+    }
+    puts [format "fence: %d of %d cells moved to bins below %.0f%%, at most %.1f um; fullest bin %.0f%%, mean %.0f%%" \
+        $moved [llength $movable] [expr {100 * $density}] [expr {$farthest / $dbu}] \
+        [expr {100 * $fullest}] [expr {100 * $total / ($capacity / $density * $columns * $rows)}]]
+}
+
+# A cell goes with its centre at x, y and its whole outline inside the box
+# x0 y0 x1 y1. Legalization failed (DPL-0017) on fenced cells that stood out
+# of the fence at its corner beside the activation banks.
+proc place_centre {inst x y x0 y0 x1 y1} {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set left [expr {min(max($x - $width / 2.0, $x0), $x1 - $width)}]
+    set bottom [expr {min(max($y - $height / 2.0, $y0), $y1 - $height)}]
+    $inst setLocation [expr {round($left)}] [expr {round($bottom)}]
+}
+
+# cells that the placement of the rest left inside the box, which join the
+# fence at legalization
+proc free_cells_in_fence {block} {
+    lassign [drain_fence_box $block] x0 y0 x1 y1
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL"} continue
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            lappend cells $inst
+        }
+    }
+    return $cells
 }
 
 proc create_drain_fence {block members} {
@@ -113,7 +272,8 @@ proc create_drain_fence {block members} {
 }
 
 # Repair and clock buffers join no group. Before each legalization, those
-# that repair put inside the fence join it, and the rest stay outside.
+# that repair put inside the fence join it, and the rest stay outside. A cell
+# is inside when its centre is, as in free_cells_in_fence.
 proc join_drain_fence {block} {
     set region [$block findRegion drain_fence]
     if {$region eq "NULL"} return
@@ -123,11 +283,24 @@ proc join_drain_fence {block} {
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL"} continue
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
-        lassign [$inst getLocation] x y
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
             $group addInst $inst
             incr joined
         }
     }
-    puts "fence: $joined new cells joined"
+    # A fenced cell that stands out of the box, as a repair buffer joined by
+    # its centre or a cell sized up at the edge, stops legalization of the
+    # whole group (DPL-0017), so it is moved just inside.
+    set moved 0
+    foreach inst [$group getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} continue
+        place_centre $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0}] $x0 $y0 $x1 $y1
+        incr moved
+    }
+    puts "fence: $joined new cells joined, $moved moved inside"
 }

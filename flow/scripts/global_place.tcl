@@ -56,10 +56,16 @@ foreach inst $drain {
     $inst setPlacementStatus FIRM
 }
 global_placement -density $::env(PLACE_DENSITY)
+# The rest of the logic that this placement left inside the box joins the
+# fence, spread under the same density limit around the held cells.
+set joined [free_cells_in_fence $block]
+if {[llength $joined]} {
+    cap_fence_density $block $joined $drain
+}
 foreach inst $drain {
     $inst setPlacementStatus PLACED
 }
-create_drain_fence $block $drain
+create_drain_fence $block [concat $drain $joined]
 
 # spare cells
 # Groups of spare gates stand in the drop stage's strip, spread evenly up

@@ -13,15 +13,17 @@ The design was routed to GDS and taken through the whole sign-off run once on th
 outline (build of commit 84a81d2, runs/first_full_pass.rst). That run ended SIGNOFF FAIL with
 23 checks passed, drc, lvs and routing among them. The design is not signed off.
 
-The closure build started from the floorplan on the outline that the requirements fix (die box
+The closure build starts from the floorplan on the outline that the requirements fix (die box
 277.83 x 185.22 um at 3:2, notch 111.13 x 83.43 um; runs/outline.rst), with the drain's adder
 rows fenced beside the accumulator banks, register buffer chains rebuilt as trees, the clock
 tree's leaves balanced with delay cells, the test enables of the clock gates buffered by
-location and the incremental route opened before repair. Its stages, all on 8 threads, gave
--18.1 ps setup at placement, -9.3 ps setup at the clock tree with a flop skew of 54.0 ps at SS
-and 79.6 ps at FF, and no overflow with -10.9 ps setup and -12.7 ps hold at global route
-(runs/placement_closure.rst, runs/clock_tree.rst, runs/wire_estimates.rst). Its detailed
-routing, the repair round on extracted wires (now part of the chain to GDS) and its whole
+location and the incremental route opened before repair. Its build of commit 27a6175 reached
+global route with no overflow and -16.5 ps setup, but its detailed routing did not converge
+(377 to 1,027 violations from iteration 14 on, all in one corner of the drain's fence packed to
+100%; runs/detailed_route.rst). Commit 4587a2c caps the fence's density bin by bin and makes the
+leaf balancing converge on the new placement (runs/clock_tree.rst); its clock tree stage gave
+setup -15.0 ps, flop skew 63.9 ps at SS and 52.2 ps at FF, and every SRAM clock pin within
+12.3 ps of the flops' mean. Its routing, the repair round on extracted wires and its whole
 sign-off run have not landed, so the table below still gives the first full pass.
 
 ## Targets and measured results
@@ -76,29 +78,27 @@ itself.
 Open (signoff/pending has a row for each sign-off miss of the first full pass):
 - the closure build's detailed routing, repair round on extracted wires, GDS and whole sign-off
   run, which will replace the first full pass's figures and pending rows;
-- the closure build's clock tree with the coarser delay cells: leaf balancing now takes an
-  HB4xp67 (about 55 ps at SS in its Liberty table) wherever a leaf's lag is worth one, and
-  BUFx2 only for the rest, with counts rounded down so that no leaf overshoots the latest;
-  the earlier balancing put 7,499 BUFx2 in chains, and that build's detailed routing still had
-  237 violations after 14 iterations and more than three hours. At the clock tree stage it gave
-  5,735 delay cells (1,056 HB4xp67), flop skew 42.8 ps at SS and 49.3 ps at FF, setup
-  -17.7 ps and 9,581 hold buffers (runs/clock_tree.rst, build of commit 27a6175); its routing
-  has not been run;
-- the clock tree at FF: the leaves are balanced at SS, and the flop skew was 79.6 ps at FF at
-  the clock tree stage against the specification's 62.5 ps (runs/clock_tree.rst);
+- the closure build's clock tree: flop skew 63.9 ps at SS at the clock tree stage of commit
+  4587a2c against the specification's 62.5 ps, from one leaf that is late of itself and has no
+  delay cell to lose (runs/clock_tree.rst);
 - the wire estimates: setup read -9.3 ps at the clock tree stage and -106.7 ps on the global
-  routes before repair, more than the 30 ps aimed at (runs/wire_estimates.rst);
+  routes before repair in the build of commit 27a6175, more than the 30 ps aimed at; the gap
+  comes from repeater nets that detour between the macro columns (runs/wire_estimates.rst);
+- the outlier rate on small and sparse tiles: 1.548 records a cycle at R = 16, 1.797 at R = 32,
+  1.730 at R = 128 and 1.365 at R = 64 at 0.5% density, against 1.8 (signoff/pending
+  outlier_rate, runs/mutants.rst); the bench's bursts pass (1.966 and 1.893);
 - the ECO's layout on the signed-off database; its function is done and signed off at design,
   bench and coverage (signoff/yucay_gemv_eco.toml, eco/), and its layout stage (make
   eco-layout) was tried on the first full pass's database only (runs/eco.rst);
 - the hand-off views and pin-order files of the closure build (make views, make pin-order);
   the pin-order files are already regenerated from its placement;
-- six surviving mutants, within the bars, that no check from the specification can catch
-  (runs/mutants.rst): four are equivalent in every reachable state at LANE_COLUMNS = 4 (the
-  hidden-bit term of outlier adder 0, the zero-sign register of outlier adder 1, the dense
-  scale unit's block count, and one term of the ingress weight-valid logic), and two change
-  only the cycles in which a stream is held, which the specification leaves free (the dense
-  scale unit's last-group flag and the gather arbiter's alternation).
+- five surviving mutants, within the bars (28 of 30 and 17 of 20 caught after the 64-row
+  burst of test=burst caught mutant 31, the dense scale unit's last-group flag), that no check
+  from the specification catches (runs/mutants.rst): four are equivalent in every reachable
+  state at LANE_COLUMNS = 4 (the hidden-bit term of outlier adder 0, the zero-sign register of
+  outlier adder 1, the dense scale unit's block count, and one term of the ingress weight-valid
+  logic), and one changes only the cycles in which a stream is held, which the specification
+  leaves free (the gather arbiter's alternation).
 
 Figures come from the commits named in the table. Only a SIGNOFF PASS of `signoff run` counts
 as signed off.

@@ -208,3 +208,33 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - not run
      - 13,670
      - wire_estimates.rst
+   * - detailed placement, fence capped at 55% per 5 um bin
+     - 4587a2c
+     - detailed placement
+     - -0.063
+     - -4.107
+     - -0.012
+     - not routed
+     - not run
+     - 12,030
+     - detailed_route.rst
+   * - clock tree, balancing toward a fixed target
+     - 4587a2c
+     - clock tree
+     - -0.015
+     - -0.076
+     - -0.002
+     - not routed
+     - not run
+     - 13,197
+     - clock_tree.rst
+   * - global route of the same build
+     - 4587a2c
+     - global route
+     - -0.000
+     - -0.000
+     - -0.006
+     - none
+     - not run
+     - 13,317
+     - wire_estimates.rst

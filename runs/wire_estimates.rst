@@ -109,3 +109,11 @@ detour of 1.14 and so cannot see them. The next step, not yet tried, is to repai
 tree stage on global routes (a global route ahead of the stage's repair, with estimates from
 it), so that the stage and global route read the same wires. Until then the 30 ps aim stays
 missed, and the repair at global route and on the extracted wires (5_3_eco) carries the load.
+
+The build of commit 4587a2c (fence capped per bin, runs/detailed_route.rst) read -15.0 ps at the
+clock tree stage and -55.0 ps on the global routes after their slew repair and before setup
+repair, a gap of 40 ps, with the worst endpoint at global route in the drain's quarter
+registers (``u_drain.g_quarter[2].quarter[13]``). The stage's setup repair then reached
++0.03 ps; after the incremental route the stage reported -0.03 ps setup (TNS -0.0 ns) and
+-6.1 ps hold, with no overflow (26.0% of the routing resources used). The 30 ps aim stays
+missed by 10 ps on this build.

@@ -29,6 +29,15 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_trim.tcl]
 set trimmed [trim_clock_leaves]
+# Repair after the trim's removals stops on EST-0104 (inconsistent parasitics
+# state, seen on the global route database) unless parasitics are estimated
+# again; the extracted ones are then read over them for every net that is
+# still there, and the trimmed nets keep their placement estimates.
+if {[llength $trimmed]} {
+    estimate_parasitics -placement
+    read_spef -corner slow $reports/5_3_eco_before.spef
+    read_spef -corner fast $reports/5_3_eco_before.spef
+}
 repair_design
 repair_timing -setup -skip_last_gasp -max_passes 10 \
     -setup_margin $::env(SETUP_SLACK_MARGIN_PS) \

@@ -238,3 +238,13 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - not run
      - 13,317
      - wire_estimates.rst
+   * - detailed routing of the same build
+     - 4587a2c
+     - detailed routing
+     - -0.000
+     - -0.000
+     - -0.006
+     - none
+     - none (router)
+     - 13,317
+     - detailed_route.rst

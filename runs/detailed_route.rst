@@ -125,3 +125,19 @@ chain of five buffers (fanout 8 to 10 each), and repair_timing stopped at -59.3 
 endpoints, against 0 ps on the run with 2.5 um bins. The clock tree and global route stages
 repair setup again on their own wires; their figures are in runs/clock_tree.rst and
 runs/wire_estimates.rst.
+
+Detailed routing of the build of commit 4587a2c
+-----------------------------------------------
+
+The same router settings (12 threads, up to 64 iterations) on the global route database of
+that build (no overflow, runs/wire_estimates.rst) converged to no violation in 27 iterations
+and 52 minutes, at 36.5 GB peak. Violations after each iteration::
+
+    iteration   0      1     2     3    4    5    6   7   8   9   10  11  12  13
+    violations  29259  5361  4699  690  278  174  99  73  71  71  53  52  52  10
+
+    iteration   14  15  16  17  18  19  20  21  22  23  24  25  26
+    violations  10  10  2   4   4   2   2   2   2   2   2   2   0
+
+The stage's own report on global route estimates after routing: setup -0.3 ps (TNS -0.4 ps)
+and hold -6.0 ps; the repair round on extracted wires (5_3_eco) follows.

@@ -80,14 +80,25 @@ foreach name $trimmed {
         dict set touched $name $net
     }
 }
-dict for {name net} $touched {
+puts "eco: [dict size $touched] nets changed"
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+
+# With only the changed nets' wires taken away, the router of this version
+# assigned tracks to every net again and counted 1,392,980 violations at 30%
+# of its first iteration, at 40 GB (build of commit c3b871a). Every signal
+# wire is therefore taken away and the whole design routed again from the
+# guides, which the global router keeps for the unchanged nets.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+puts "eco: wires of $destroyed nets taken away for routing again"
+
 set_thread_count $::env(DETAILED_ROUTE_THREADS)
 detailed_route \
     -output_drc $reports/5_3_route_drc.rpt \

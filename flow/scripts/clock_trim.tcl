@@ -87,7 +87,10 @@ proc trim_clock_leaves {} {
                 incr removed
             } else {
                 set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TRIM_CELL)] clock_trim_[incr index]]
-                set new [odb::dbNet_create $block clock_trim_$index]
+                # A net named like its cell breaks the written netlist (Yosys
+                # cannot add the cell beside a signal of the same name) and
+                # the sign-off parasitics check missed 146 such nets.
+                set new [odb::dbNet_create $block clock_trim_net_$index]
                 $new setSigType CLOCK
                 $input disconnect
                 $input connect $new

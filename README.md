@@ -21,18 +21,24 @@ location and the incremental route opened before repair. Its build of commit 27a
 global route with no overflow and -16.5 ps setup, but its detailed routing did not converge
 (377 to 1,027 violations from iteration 14 on, all in one corner of the drain's fence packed to
 100%; runs/detailed_route.rst). Commit 4587a2c caps the fence's density bin by bin and makes the
-leaf balancing converge on the new placement (runs/clock_tree.rst); its clock tree stage gave
-setup -15.0 ps, flop skew 63.9 ps at SS and 52.2 ps at FF, and every SRAM clock pin within
-12.3 ps of the flops' mean. Its routing, the repair round on extracted wires and its whole
-sign-off run have not landed, so the table below still gives the first full pass.
+leaf balancing converge on the new placement (runs/clock_tree.rst). Its build (flow of commit
+25cdc8a, bump sources of b2fe506, 8 threads, routing on 12) gave setup -15.0 ps and flop skew
+63.9 ps at SS at the clock tree stage, no overflow and -0.03 ps at global route, and no router
+violation after 27 iterations of detailed routing. The repair round on extracted wires then
+routed the whole design again (no violation after 17 iterations), and the whole sign-off run
+on that build (runs/signoff_closure_run.txt) did not pass: setup -17.0 ps on 8 endpoints, hold
+-3.3 ps at FF on 4, 19 pins over the slew limit (worst 338 ps), and the clock trim's nets,
+named like their cells, broke the parasitics and ir checks (fixed in b341c14, not rebuilt).
+The design is not signed off. The table below still gives the first full pass except where a
+row names the closure build.
 
 ## Targets and measured results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz (1.25 ns) | missed: setup -154.8 ps, 248 endpoints, TNS -12.5 ns, on the drain's high_pending select | whole sign-off run, slack | 84a81d2 |
-| hold at SS, TT and FF, 8 ps uncertainty | no miss | missed: -40.2 ps at FF (203 endpoints), -21.3 ps at TT, -13.5 ps at SS | whole sign-off run, slack | 84a81d2 |
-| slew, capacitance, fanout | Liberty and the SDC | missed: 444 pins over the 320 ps slew limit at SS, worst 480 ps | whole sign-off run, electrical | 84a81d2 |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz (1.25 ns) | missed: setup -17.0 ps, 8 of 30,865 endpoints, TNS -46.5 ps, from u_drain.high_pending to the drain's row 3 adder | whole sign-off run of the closure build, slack | b2fe506 |
+| hold at SS, TT and FF, 8 ps uncertainty | no miss | missed: -3.3 ps at FF in both modes, 4 endpoints, on activation bank 0's write data | whole sign-off run of the closure build, slack | b2fe506 |
+| slew, capacitance, fanout | Liberty and the SDC | missed: 19 pins over the 320 ps slew limit at SS, worst 338 ps; TT and FF pass | whole sign-off run of the closure build, electrical | b2fe506 |
 | clock-pin slew at TT | at most 60 ps | missed: 118.9 ps on 20 flops of accumulator bank 4's read register | whole sign-off run, clocks | 84a81d2 |
 | port registers near the mean clock arrival | within 5% of the period | passed in both modes | whole sign-off run, clocks | 84a81d2 |
 | modes, port budgets, drivers, loads, derates | func and shift; 500 ps notch edges, 625 ps left and bottom | passed: sdc, constrained, exceptions, corners, crossings | whole sign-off run | 84a81d2 |

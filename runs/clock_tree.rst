@@ -136,3 +136,12 @@ has no delay cell to lose, so its own path from the root is late. Setup is -15.0
 -76.4 ps) and hold -2.4 ps after repair with 8,654 hold buffers; 2,776 delay cells stay in the
 tree (870 HB4xp67 and 2,073 BUFx2 inserted, 167 taken out), against 5,735 in the build of
 commit 27a6175.
+
+runs/final_clock.png (make clock-image IMAGE_STAGE=final) draws the tree of the final database
+of the build of b341c14 at SS on extracted wires: 14,486 sinks from 405.9 to 473.8 ps (flop
+skew 67.9 ps at SS, 46.2 ps at FF in the stage's own report). The latest sinks (red) are two
+clusters of flops in the upper left of the core, each fed by one leaf with long straight wires
+to its flops, the leaf that is late of itself and has no delay cell to lose.
+runs/final.png (make image IMAGE_STAGE=final) is the routed layout of the same database; its
+drawing puts the M8 and M9 mesh over the core, so it shows the outline, the notch and the 16
+macros, not the cells.

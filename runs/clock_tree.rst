@@ -140,8 +140,8 @@ commit 27a6175.
 runs/final_clock.png (make clock-image IMAGE_STAGE=final) draws the tree of the final database
 of the build of b341c14 at SS on extracted wires: 14,486 sinks from 405.9 to 473.8 ps (flop
 skew 67.9 ps at SS, 46.2 ps at FF in the stage's own report). The latest sinks (red) are two
-clusters of flops in the upper left of the core, each fed by one leaf with long straight wires
-to its flops, the leaf that is late of itself and has no delay cell to lose.
+clusters of flops in the upper left of the core, each drawn with long straight lines from its
+driver; whether they are the leaf found late of itself at the clock tree stage was not checked.
 runs/final.png (make image IMAGE_STAGE=final) is the routed layout of the same database; its
 drawing puts the M8 and M9 mesh over the core, so it shows the outline, the notch and the 16
 macros, not the cells.

@@ -12,8 +12,9 @@ yucay_gemv,die_area_um2,51459.7
 yucay_gemv,die_aspect_ratio,1.5
 yucay_gemv,excepted_endpoints,0
 yucay_gemv,exceptions,2
-yucay_gemv,hold_slack_ns,-0.00333
+yucay_gemv,hold_slack_ns,-0.003066
 yucay_gemv,period_ns,1.25
+yucay_gemv,power_mw,81.5017
 yucay_gemv,setup_slack_ns,-0.016993
 yucay_gemv,synth_cells,78556
 yucay_gemv,tile_cycles_at_8_columns,16404

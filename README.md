@@ -25,25 +25,29 @@ leaf balancing converge on the new placement (runs/clock_tree.rst). Its build (f
 25cdc8a, bump sources of b2fe506, 8 threads, routing on 12) gave setup -15.0 ps and flop skew
 63.9 ps at SS at the clock tree stage, no overflow and -0.03 ps at global route, and no router
 violation after 27 iterations of detailed routing. The repair round on extracted wires then
-routed the whole design again (no violation after 17 iterations), and the whole sign-off run
-on that build (runs/signoff_closure_run.txt) did not pass: setup -17.0 ps on 8 endpoints, hold
--3.3 ps at FF on 4, 19 pins over the slew limit (worst 338 ps), and the clock trim's nets,
-named like their cells, broke the parasitics and ir checks (fixed in b341c14, not rebuilt).
-The design is not signed off. The table below still gives the first full pass except where a
-row names the closure build.
+routed the whole design again (no violation after 17 iterations). The whole sign-off run on
+the build of commit b341c14 (runs/signoff_closure_run.txt, runs/signoff.csv) ended SIGNOFF FAIL
+with 17 checks passed, drc, lvs, routing, grid, bench, coverage and mutants among them. Its
+misses: setup -17.0 ps on 8 endpoints, hold -3.1 ps at FF on 4, 19 pins over the slew limit
+at SS (worst 338 ps), clock-pin slew 65.4 ps at TT on 4 pins, and the own clock check (flop skew
+67.9 ps at SS). gatesim, equiv, rtl, structure, crossings, power, ir and parasitics passed every
+item and failed only on pending rows, written from the run before, that no longer fail; those
+rows are now gone (the run before, on b2fe506, had the clock trim's nets named like their
+cells, which broke the netlist). The design is not signed off. The table below gives the
+closure build where a row names it and the first full pass elsewhere.
 
 ## Targets and measured results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz (1.25 ns) | missed: setup -17.0 ps, 8 of 30,865 endpoints, TNS -46.5 ps, from u_drain.high_pending to the drain's row 3 adder | whole sign-off run of the closure build, slack | b2fe506 |
-| hold at SS, TT and FF, 8 ps uncertainty | no miss | missed: -3.3 ps at FF in both modes, 4 endpoints, on activation bank 0's write data | whole sign-off run of the closure build, slack | b2fe506 |
-| slew, capacitance, fanout | Liberty and the SDC | missed: 19 pins over the 320 ps slew limit at SS, worst 338 ps; TT and FF pass | whole sign-off run of the closure build, electrical | b2fe506 |
-| clock-pin slew at TT | at most 60 ps | missed: 118.9 ps on 20 flops of accumulator bank 4's read register | whole sign-off run, clocks | 84a81d2 |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz (1.25 ns) | missed: setup -17.0 ps, 8 of 30,865 endpoints, TNS -46.5 ps, from u_drain.high_pending to the drain's row 3 adder | whole sign-off run of the closure build, slack | b341c14 |
+| hold at SS, TT and FF, 8 ps uncertainty | no miss | missed: -3.1 ps at FF in both modes, 4 endpoints, on activation bank 0's write data | whole sign-off run of the closure build, slack | b341c14 |
+| slew, capacitance, fanout | Liberty and the SDC | missed: 19 pins over the 320 ps slew limit at SS, worst 338 ps; TT and FF pass | whole sign-off run of the closure build, electrical | b341c14 |
+| clock-pin slew at TT | at most 60 ps | missed: 65.4 ps on 4 flops of u_act_buffer.response_word | whole sign-off run of the closure build, clocks | b341c14 |
 | port registers near the mean clock arrival | within 5% of the period | passed in both modes | whole sign-off run, clocks | 84a81d2 |
 | modes, port budgets, drivers, loads, derates | func and shift; 500 ps notch edges, 625 ps left and bottom | passed: sdc, constrained, exceptions, corners, crossings | whole sign-off run | 84a81d2 |
-| static IR drop | at most 2% a rail | the run's ir check stopped on the spare cells' unconnected supply pins; with those 288 pins connected by a one-off script on a copy of the database, 1.39% (9.7 mV) | whole sign-off run, ir; `--only grid,ir` on the copy | 84a81d2 |
-| supply pins on their nets | every pin | missed: 288 supply pins of the spare gates and tie cells, skipped by global_connect because they were marked dont_touch first | whole sign-off run, grid | 84a81d2 |
+| static IR drop | at most 2% a rail | passed: 0.94% (6.6 mV) worst on VDD at the bump-grid sources | whole sign-off run of the closure build, ir | b341c14 |
+| supply pins on their nets | every pin | passed | whole sign-off run of the closure build, grid | b341c14 |
 | DRC, LVS, routing, antennas | clean | passed: drc, lvs and routing (no router violation, no open or short); ASAP7 has no antenna rules | whole sign-off run | 84a81d2 |
 | signals on M1 to M7, M8 and M9 power only | as stated | passed (routing check, top layer M7) | whole sign-off run, routing | 84a81d2 |
 | final netlist equal to the synthesised one and to the RTL | proved | passed: equiv, rtl, structure, gatesim (the bench on both netlists) | whole sign-off run | 84a81d2 |
@@ -54,7 +58,7 @@ row names the closure build.
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | whole sign-off run, mutants | 84a81d2 |
 | cells | about 50,000 (ceiling 100,000) | 78,556 after synthesis, 89,849 standard cells in the final layout without taps and fill | whole sign-off run, size; make slvt-share | 84a81d2 |
 | starting utilization | 53%, fixing the outline at RTL freeze | 53% of the synthesis area over a 40,237 um2 core L; 49% after the clock tree and routing repair by the flow's count | runs/outline.rst | 84a81d2 |
-| clock skew and insertion, own check | SRAM clock pins within 5% of the period of the flops' mean; flop skew at most 10%, mean insertion at most 40% | missed: flop skew 138.5 ps at SS; accumulator banks 2 and 3 at +75.6 and +77.5 ps | make check-clock | 84a81d2 |
+| clock skew and insertion, own check | SRAM clock pins within 5% of the period of the flops' mean; flop skew at most 5% (62.5 ps) | missed: flop skew 67.9 ps at SS (46.2 ps at FF); SRAMs within 26.2 ps spread | make check-clock in the sign-off run's fault entry | b341c14 |
 | SLVT share, own check | at most 35% of cells | 14.5% (13,014 of 89,849 standard cells) | make slvt-share on the final database | 84a81d2 |
 | scan chains, own check | every flop on a chain, 8 of about equal length | passed: 14,470 flops on 8 chains of 1,807 to 1,809, a pattern flushed through each in the final netlist | make scan-shift | 84a81d2 |
 

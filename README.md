@@ -89,8 +89,12 @@ Open (signoff/pending has a row for each sign-off miss of the first full pass):
 - the closure build's detailed routing, repair round on extracted wires, GDS and whole sign-off
   run, which will replace the first full pass's figures and pending rows;
 - the closure build's clock tree: flop skew 63.9 ps at SS at the clock tree stage of commit
-  4587a2c against the specification's 62.5 ps, from one leaf that is late of itself and has no
-  delay cell to lose (runs/clock_tree.rst);
+  4587a2c and 67.9 ps on the extracted final database of b341c14, against the specification's
+  62.5 ps; at the tree stage one leaf is late of itself and has no delay cell to lose
+  (runs/clock_tree.rst);
+- the repair round on extracted wires gains nothing once the whole design is routed again
+  (setup +0.35 ps after its repair, -17.0 ps after the new routing); a repair on the new
+  extraction, or an incremental route that works, is next;
 - the wire estimates: setup read -9.3 ps at the clock tree stage and -106.7 ps on the global
   routes before repair in the build of commit 27a6175, more than the 30 ps aimed at; the gap
   comes from repeater nets that detour between the macro columns (runs/wire_estimates.rst);

@@ -1,4 +1,4 @@
-set input 5_3_eco.odb
+set input 5_4_eco.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 

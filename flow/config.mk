@@ -127,11 +127,15 @@ export ECO_HOLD_MARGIN_PS = 5
 # lose or gain delay cells
 export CLOCK_TRIM_PS = 20
 # second round on the final routing (5_4_eco): clock sinks further than this
-# from their leaf buffer get a buffer of their own; slew and capacitance are
+# from their leaf buffer get a buffer of their own, and leaves further than
+# ECO_FINAL_TRIM_PS from the mean are trimmed; slew and capacitance are
 # repaired with this margin in percent, and setup and hold with these margins
 # in ps: the whole design is routed again after it, which moved the worst
-# setup path of the first round by 17 ps and hold by 8 ps
-export CLOCK_SPLIT_UM = 25
+# setup path of the first round by 17 ps and hold by 8 ps; with 10 ps the
+# second round's build of commit b98f15d still missed hold by 3.8 ps at FF
+# at an activation bank's write data, 14 ps below its repair
+export CLOCK_SPLIT_UM = 30
+export ECO_FINAL_TRIM_PS = 12
 export ECO_SLEW_MARGIN = 15
 export ECO_SETUP_MARGIN_PS = 20
-export ECO_FINAL_HOLD_MARGIN_PS = 10
+export ECO_FINAL_HOLD_MARGIN_PS = 18

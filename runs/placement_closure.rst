@@ -52,3 +52,50 @@ electrical repair, which buffers those nets again as trees (flow/scripts/detail_
 
 Both rows use the calibrated wire estimates (runs/wire_estimates.rst), under which the first
 full pass's placement would read worse than its -53 ps. No RTL change was needed for this class.
+
+Chains behind an inverter
+-------------------------
+
+On the closure build of commit b341c14 the worst setup path on extracted wires (-17.0 ps at SS)
+again ran through the half select: ``u_drain.high_pending`` drives an inverter (``_072477_``),
+and behind it seven buffers of ABC's chain, each driving ten loads and the next buffer, took
+about 300 ps of the path (0.600 to 0.911 ns in runs/signoff_closure_run.txt's worst path).
+The register-chain search started only at register outputs, so this chain stayed, and the
+placement of that build read -59.3 ps.
+
+Three trials on the same global placement (3_1_global_place.odb of b341c14, four threads), each
+read from the placement stage's repair log and its closing report (setup at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffers of synthesis taken out before electrical repair
+     - buffers out
+     - after electrical repair (ps)
+     - after timing repair (ps)
+     - placed and legalized (ps)
+   * - chains of four or more on register outputs (flow of b341c14)
+     - 63
+     - -299.9
+     - -59.3
+     - -63.1
+   * - every synthesis buffer
+     - 5,485
+     - -1,162.2
+     - stopped
+     - not reached
+   * - every synthesis buffer in a buffer tree three or more deep
+     - 1,787
+     - -910.3
+     - stopped at -601.2 after 1,800 moves
+     - not reached
+   * - chains of four or more on register outputs, or behind an inverter on one
+     - 75
+     - -410.6
+     - -3.7
+     - -8.9 (TNS -51 ps)
+
+Electrical repair buffers the nets that lose their synthesis buffers again for slew and
+fanout, not for timing, and where thousands lose them it builds slower trees than synthesis
+had; the two broad trials were stopped. The last row is now the flow
+(flow/scripts/detail_place.tcl). Its whole build runs as the second closure build.

@@ -53,21 +53,26 @@ global_route -start_incremental
 # leaves' offsets from their mean
 source [file join [file dirname [info script]] clock_trim.tcl]
 source [file join [file dirname [info script]] clock_fix.tcl]
-set clock_nets [split_far_leaves]
+report_flop_skew "before"
+set clock_nets [trim_clock_parents]
 estimate_parasitics -placement
 read_spef -corner slow $reports/5_4_eco_before.spef
 read_spef -corner fast $reports/5_4_eco_before.spef
-lappend clock_nets {*}[raise_late_leaves]
+lappend clock_nets {*}[split_far_leaves]
 estimate_parasitics -placement
 read_spef -corner slow $reports/5_4_eco_before.spef
 read_spef -corner fast $reports/5_4_eco_before.spef
 check_clock_drivers
+# The leaves are trimmed to a tighter bar than in the first round, since
+# this round's routing is the last.
+set ::env(CLOCK_TRIM_PS) $::env(ECO_FINAL_TRIM_PS)
 lappend clock_nets {*}[trim_clock_leaves]
 # Parasitics are estimated again after the clock edits (EST-0104 otherwise);
 # the extracted ones are read over them for every net that is still there.
 estimate_parasitics -placement
 read_spef -corner slow $reports/5_4_eco_before.spef
 read_spef -corner fast $reports/5_4_eco_before.spef
+report_flop_skew "after the edits, edited nets estimated"
 
 # data: slew and capacitance with margin, then setup and hold
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)

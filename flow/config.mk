@@ -133,9 +133,11 @@ export CLOCK_TRIM_PS = 20
 # in ps: the whole design is routed again after it, which moved the worst
 # setup path of the first round by 17 ps and hold by 8 ps; with 10 ps the
 # second round's build of commit b98f15d still missed hold by 3.8 ps at FF
-# at an activation bank's write data, 14 ps below its repair
+# at an activation bank's write data, 14 ps below its repair, so the SRAM
+# clock pins get ECO_SRAM_HOLD_MARGIN_PS more during the hold repair
 export CLOCK_SPLIT_UM = 30
 export ECO_FINAL_TRIM_PS = 12
 export ECO_SLEW_MARGIN = 15
 export ECO_SETUP_MARGIN_PS = 20
-export ECO_FINAL_HOLD_MARGIN_PS = 18
+export ECO_FINAL_HOLD_MARGIN_PS = 10
+export ECO_SRAM_HOLD_MARGIN_PS = 10

@@ -89,7 +89,7 @@ $(eval $(call stage,5_3_eco,eco.tcl,5_2_detail_route,SETUP_SLACK_MARGIN_PS ECO_H
 # second repair round, on the extraction of the final routing: clock sinks
 # far from their leaf buffer, late leaves and the leaves' offsets, slew,
 # setup and hold; the whole design is routed again
-$(eval $(call stage,5_4_eco,eco_final.tcl,5_3_eco,ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN ECO_FINAL_HOLD_MARGIN_PS CLOCK_TRIM_PS ECO_FINAL_TRIM_PS CLOCK_SPLIT_UM CTS_DELAY_PS CTS_DELAY_CELL CTS_TRIM_CELL CTS_TRIM_DELAY_PS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_THREADS DONT_USE_CELLS,flow/scripts/load.tcl flow/scripts/fence.tcl flow/scripts/clock_trim.tcl flow/scripts/clock_fix.tcl flow/yucay_gemv.sdc constraints/common.sdc))
+$(eval $(call stage,5_4_eco,eco_final.tcl,5_3_eco,ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN ECO_FINAL_HOLD_MARGIN_PS ECO_SRAM_HOLD_MARGIN_PS CLOCK_TRIM_PS ECO_FINAL_TRIM_PS CLOCK_SPLIT_UM CTS_DELAY_PS CTS_DELAY_CELL CTS_TRIM_CELL CTS_TRIM_DELAY_PS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_THREADS DONT_USE_CELLS,flow/scripts/load.tcl flow/scripts/fence.tcl flow/scripts/clock_trim.tcl flow/scripts/clock_fix.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 $(eval $(call stage,6_1_fill,fill.tcl,5_4_eco,,flow/scripts/load.tcl flow/scripts/fence.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 $(eval $(call stage,final,final.tcl,6_1_fill,,flow/scripts/load.tcl flow/scripts/fence.tcl flow/scripts/clock_report.tcl flow/yucay_gemv.sdc constraints/common.sdc))
 

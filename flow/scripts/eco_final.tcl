@@ -79,7 +79,23 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 repair_timing -setup -skip_last_gasp -max_passes 10 \
     -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
     -sequence "sizeup,swap,buffer,vt_swap"
+# The SRAMs' data pins lost up to 14 ps of hold through the new routing in
+# the build of commit b98f15d (-3.8 ps at FF after a repair to +10 ps), more
+# than flop inputs did; a margin of 18 ps for every endpoint then found 8,877
+# endpoints to repair, most of them scan paths between flops. The SRAM clock
+# pins therefore get ECO_SRAM_HOLD_MARGIN_PS of hold uncertainty on top of
+# the common margin during the repair only.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_clocks [get_pins "[$inst getName]/clk"]
+    }
+}
+# An uncertainty set on a pin replaces the clock's own (8 ps for hold in
+# constraints/common.sdc), so the pins get both.
+set_clock_uncertainty -hold [expr {8 + $::env(ECO_SRAM_HOLD_MARGIN_PS)}] $sram_clocks
 repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_MARGIN_PS)
+unset_clock_uncertainty -hold $sram_clocks
 global_connect
 
 # Only cells that are new or resized move in legalization.

@@ -74,12 +74,14 @@ proc trim_clock_parents {} {
 # clknet_leaf_11_core_clk_regs reached 20 flops over 32 x 23 um and gave
 # 65.4 ps of clock-pin slew at TT on its far group (the limit is 60 ps). The
 # flops further than CLOCK_SPLIT_UM from the leaf buffer get a buffer of the
-# same cell beside the leaf buffer, driven from its input net, so that they
-# stand at the same level of the tree and the long wire carries their load
-# only. Placed at the far group's centre instead (build of commit b98f15d),
-# the new buffers hung long wires on the input nets, which BUFx2 delay cells
-# drive, and their flops came out up to 80 ps late. Leaves driven by clock
-# gates are listed, not split. The nets that change are returned.
+# same cell, driven from the leaf buffer's input net, so that they stand at
+# the same level of the tree and the long wire carries their load only. It
+# stands halfway between the leaf buffer and the far flops' centre: at their
+# centre (build of commit b98f15d) it fixed the slew but hung a long wire on
+# the input net, which a BUFx2 delay cell drives, and its flops came out up
+# to 80 ps late; beside the leaf buffer it would leave the whole long wire on
+# its output. The leaf trim that follows sees the new arrivals. Leaves driven
+# by clock gates are listed, not split. The nets that change are returned.
 proc split_far_leaves {} {
     set block [ord::get_db_block]
     set limit [expr {$::env(CLOCK_SPLIT_UM) * [$block getDbUnitsPerMicron]}]
@@ -118,7 +120,16 @@ proc split_far_leaves {} {
         set upper [[trim_input $driver] getNet]
         [$cell findITerm A] connect $upper
         [$cell findITerm Y] connect $new
-        $cell setLocation $dx $dy
+        set sx 0
+        set sy 0
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        set cx [expr {$sx / [llength $far]}]
+        set cy [expr {$sy / [llength $far]}]
+        $cell setLocation [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
         $cell setPlacementStatus PLACED
         dict set touched $name 1
         dict set touched [$upper getName] 1

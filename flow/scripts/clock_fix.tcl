@@ -1,71 +1,195 @@
 # clock fixes on the final routing (stage 5_4_eco); clock_trim.tcl gives
 # trim_arrival and trim_input
-# parents whose leaves are late together
-# A leaf whose lag comes from the delay chain above its parent buffer, shared
-# with the parent's other leaves, has no cell of its own to lose. On the
-# closure build's final database three such leaves under
-# clkbuf_4_5__f_core_clk_regs stood 34 to 40 ps after the leaves' mean (the
-# latest flops, at 473.8 ps against a mean of 433.1 ps at SS). Hanging them
-# from the parent's input net, past the parent buffer, was tried first: the
-# net is driven by a BUFx2 delay cell, which then drove four BUFx12 inputs
-# over long wires, and the three leaves came out 16 to 22 ps later still
-# (build of commit b98f15d). Now a parent buffer whose leaves lie on average
-# later than the mean by more than the trim's bar loses the delay cell just
-# ahead of it, as the trim does for a leaf; the leaf trim that follows adds
-# fine cells ahead of those of its leaves that then come early. The nets that
-# change are returned.
-proc trim_clock_parents {} {
-    set step [dict create $::env(CTS_DELAY_CELL) $::env(CTS_DELAY_PS) $::env(CTS_TRIM_CELL) $::env(CTS_TRIM_DELAY_PS)]
+# delay chains on the final routing
+# Taking a delay cell out can make its leaf later, not earlier: the BUFx2
+# just ahead of clkbuf_4_5__f_core_clk_regs drove the wire to it, and with
+# the BUFx2 gone the HB4xp67 before it drove that wire, so the parent's three
+# leaves came out 10 to 17 ps later (483.5 to 487.7 ps at SS, against a
+# flops' mean of 435.0 ps; build of commit 61e1309). A late leaf, or a parent
+# buffer whose leaves are late together, therefore keeps its drivers: the
+# HB4xp67 nearest to it in the chain of single-load delay cells above it is
+# swapped for the trim cell when the delay so saved, measured on the loaded
+# parasitics less the trim cell's nominal delay, is at most its lag and half
+# a trim cell; failing that, a trim cell just ahead of it goes when the cell
+# before that is not an HB4xp67 and its lag covers it. An early leaf gains
+# trim cells ahead of its driver, as many as its lead is worth.
+
+# measured delay of a cell at the slow corner, in ps
+proc cell_delay {inst} {
+    set name [$inst getName]
+    return [expr {[trim_arrival [get_pins $name/Y] slow] - [trim_arrival [get_pins $name/A] slow]}]
+}
+
+# the cell that drives an input through a net with no other load, if it is
+# a delay or trim cell
+proc chain_cell_ahead {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} { return "" }
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} { return "" }
+    set cell [$source getInst]
+    if {![string match clock_delay_* [$cell getName]] && ![string match clock_trim_* [$cell getName]]} { return "" }
+    return $cell
+}
+
+# make a driver earlier by up to offset ps; returns the nets that change
+proc speed_up_driver {driver offset label} {
+    set fine $::env(CTS_TRIM_DELAY_PS)
+    set db [ord::get_db]
+    # nearest HB4xp67 in the chain above
+    set cell [chain_cell_ahead [trim_input $driver]]
+    set first $cell
+    while {$cell ne "" && [[$cell getMaster] getName] ne $::env(CTS_DELAY_CELL)} {
+        set cell [chain_cell_ahead [$cell findITerm A]]
+    }
+    if {$cell ne ""} {
+        set saving [expr {[cell_delay $cell] - $fine}]
+        if {$saving <= $offset + 0.5 * $fine} {
+            $cell swapMaster [$db findMaster $::env(CTS_TRIM_CELL)]
+            puts [format "clock final: %s %+.1f ps, %s swapped for %s (%.1f ps saved)" $label $offset [$cell getName] $::env(CTS_TRIM_CELL) $saving]
+            return [list [[$cell findITerm A] getNet] [[$cell findITerm Y] getNet]]
+        }
+    }
+    # a trim cell just ahead, not behind an HB4xp67
+    if {$first ne "" && [[$first getMaster] getName] eq $::env(CTS_TRIM_CELL) && $fine <= $offset + 0.5 * $fine} {
+        set before [chain_cell_ahead [$first findITerm A]]
+        if {$before eq "" || [[$before getMaster] getName] ne $::env(CTS_DELAY_CELL)} {
+            set input [trim_input $driver]
+            set lower [$input getNet]
+            set upper [[$first findITerm A] getNet]
+            $input disconnect
+            [$first findITerm A] disconnect
+            puts [format "clock final: %s %+.1f ps, %s taken out" $label $offset [$first getName]]
+            odb::dbInst_destroy $first
+            odb::dbNet_destroy $lower
+            $input connect $upper
+            return [list $upper]
+        }
+    }
+    puts [format "clock final: %s %+.1f ps, left" $label $offset]
+    return {}
+}
+
+# leaf means at SS: dict of leaf net -> mean, and the centre
+proc leaf_means {} {
     sta::worst_slack_cmd max
     set leaves {}
     foreach pin [all_registers -clock_pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         set master [$inst getMaster]
         if {[string match ICG* [$master getName]] || [$master isBlock]} continue
-        dict lappend leaves [[$inst findITerm CLK] getNet] [trim_arrival $pin slow]
+        set arrival [trim_arrival $pin slow]
+        if {$arrival eq ""} continue
+        dict lappend leaves [[$inst findITerm CLK] getNet] $arrival
     }
+    set means {}
     set sum 0.0
-    set parents {}
     dict for {net arrivals} $leaves {
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        dict set means $net $mean
         set sum [expr {$sum + $mean}]
+    }
+    return [list $means [expr {$sum / [dict size $means]}]]
+}
+
+# parents whose leaves are late together
+proc trim_final_parents {} {
+    lassign [leaf_means] means centre
+    set parents {}
+    dict for {net mean} $means {
         set output [$net getFirstOutput]
         if {$output eq "NULL"} { error "clock net [$net getName] has no driver" }
-        set upper [[trim_input [$output getInst]] getNet]
-        set source [$upper getFirstOutput]
+        set source [[[trim_input [$output getInst]] getNet] getFirstOutput]
         if {$source eq "NULL"} continue
         set parent [$source getInst]
         if {![string match clkbuf_* [$parent getName]]} continue
         dict lappend parents [$parent getName] $mean
     }
-    set centre [expr {$sum / [dict size $leaves]}]
     set block [ord::get_db_block]
     set touched {}
-    set removed 0
-    dict for {name means} $parents {
-        set offset [expr {[tcl::mathop::+ {*}$means] / [llength $means] - $centre}]
-        if {$offset <= $::env(CLOCK_TRIM_PS)} continue
-        puts [format "clock parent: %s, %d leaves %+.1f ps from the mean on average" $name [llength $means] $offset]
-        set parent [$block findInst $name]
-        set input [$parent findITerm A]
-        set above [$input getNet]
-        set source [$above getFirstOutput]
-        if {$source eq "NULL"} continue
-        set cell [$source getInst]
-        if {![string match clock_delay_* [$cell getName]] || [llength [$above getITerms]] != 2} continue
-        set master [[$cell getMaster] getName]
-        if {![dict exists $step $master] || [dict get $step $master] > $offset + 0.5 * $::env(CTS_TRIM_DELAY_PS)} continue
-        set upper [[$cell findITerm A] getNet]
-        $input disconnect
-        [$cell findITerm A] disconnect
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $above
-        $input connect $upper
-        dict set touched [$upper getName] 1
-        incr removed
-        puts [format "clock parent: %s, %d leaves %+.1f ps from the mean on average, loses %s" $name [llength $means] $offset $master]
+    dict for {name list} $parents {
+        set offset [expr {[tcl::mathop::+ {*}$list] / [llength $list] - $centre}]
+        if {$offset <= $::env(ECO_FINAL_TRIM_PS)} continue
+        foreach net [speed_up_driver [$block findInst $name] $offset "parent $name ([llength $list] leaves)"] {
+            dict set touched [$net getName] 1
+        }
     }
-    puts [format "clock parent: leaves' mean %.1f ps, %d delay cells removed above parents" $centre $removed]
+    puts [format "clock final: leaves' mean %.1f ps before the parents' trim" $centre]
+    return [dict keys $touched]
+}
+
+# leaves
+proc trim_final_leaves {} {
+    lassign [leaf_means] means centre
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set fine $::env(CTS_TRIM_DELAY_PS)
+    set touched {}
+    set added 0
+    set index 0
+    dict for {net mean} $means {
+        set offset [expr {$mean - $centre}]
+        if {abs($offset) <= $::env(ECO_FINAL_TRIM_PS)} continue
+        set driver [[$net getFirstOutput] getInst]
+        if {$offset > 0} {
+            foreach changed [speed_up_driver $driver $offset "leaf [$driver getName]"] {
+                dict set touched [$changed getName] 1
+            }
+            continue
+        }
+        set count [expr {int(round(-$offset / $fine))}]
+        # A net that drives clock buffers too, as a parent buffer's own
+        # flops, gets the trim cells ahead of its flops only: ahead of the
+        # driver they would delay the leaves below it as well.
+        set flops {}
+        set mixed 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isSequential]} {
+                lappend flops $iterm
+            } else {
+                set mixed 1
+            }
+        }
+        if {$mixed && $count > 0} {
+            set upper $net
+            for {set n 0} {$n < $count} {incr n} {
+                set cell [odb::dbInst_create $block [$db findMaster $::env(CTS_TRIM_CELL)] clock_trim_final_[incr index]]
+                set new [odb::dbNet_create $block clock_trim_final_net_$index]
+                $new setSigType CLOCK
+                [$cell findITerm A] connect $upper
+                [$cell findITerm Y] connect $new
+                $cell setLocation {*}[[[lindex $flops 0] getInst] getLocation]
+                $cell setPlacementStatus PLACED
+                dict set touched [$upper getName] 1
+                dict set touched [$new getName] 1
+                set upper $new
+                incr added
+            }
+            foreach iterm $flops {
+                $iterm disconnect
+                $iterm connect $upper
+            }
+            continue
+        }
+        for {set n 0} {$n < $count} {incr n} {
+            set input [trim_input $driver]
+            set parent [$input getNet]
+            set cell [odb::dbInst_create $block [$db findMaster $::env(CTS_TRIM_CELL)] clock_trim_final_[incr index]]
+            set new [odb::dbNet_create $block clock_trim_final_net_$index]
+            $new setSigType CLOCK
+            $input disconnect
+            $input connect $new
+            [$cell findITerm A] connect $parent
+            [$cell findITerm Y] connect $new
+            $cell setLocation {*}[$driver getLocation]
+            $cell setPlacementStatus PLACED
+            dict set touched [$parent getName] 1
+            dict set touched [$new getName] 1
+            incr added
+        }
+    }
+    puts [format "clock final: leaves' mean %.1f ps, %d trim cells added ahead of early leaves" $centre $added]
     return [dict keys $touched]
 }
 

@@ -12,25 +12,6 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
-# The first round's trim cells and nets take the names clock_trim_N and
-# clock_trim_net_N, which this round's trim gives again from 1; they are
-# renamed first, ahead of extraction, so that the parasitics carry the new
-# names.
-set renamed 0
-foreach inst [$block getInsts] {
-    if {[string match clock_trim_* [$inst getName]]} {
-        $inst rename "clock_trim_first_[string range [$inst getName] 11 end]"
-        incr renamed
-    }
-}
-foreach net [$block getNets] {
-    if {[string match clock_trim_net_* [$net getName]]} {
-        $net rename "clock_trim_first_net_[string range [$net getName] 15 end]"
-        incr renamed
-    }
-}
-puts "eco final: $renamed cells and nets of the first round's trim renamed"
-
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $reports/5_4_eco_before.spef
@@ -49,12 +30,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# clock: far sinks, late leaves without delay cells of their own, and the
+# clock: parents whose leaves are late together, far flops, and the
 # leaves' offsets from their mean
 source [file join [file dirname [info script]] clock_trim.tcl]
 source [file join [file dirname [info script]] clock_fix.tcl]
 report_flop_skew "before"
-set clock_nets [trim_clock_parents]
+set clock_nets [trim_final_parents]
 estimate_parasitics -placement
 read_spef -corner slow $reports/5_4_eco_before.spef
 read_spef -corner fast $reports/5_4_eco_before.spef
@@ -63,10 +44,7 @@ estimate_parasitics -placement
 read_spef -corner slow $reports/5_4_eco_before.spef
 read_spef -corner fast $reports/5_4_eco_before.spef
 check_clock_drivers
-# The leaves are trimmed to a tighter bar than in the first round, since
-# this round's routing is the last.
-set ::env(CLOCK_TRIM_PS) $::env(ECO_FINAL_TRIM_PS)
-lappend clock_nets {*}[trim_clock_leaves]
+lappend clock_nets {*}[trim_final_leaves]
 # Parasitics are estimated again after the clock edits (EST-0104 otherwise);
 # the extracted ones are read over them for every net that is still there.
 estimate_parasitics -placement

@@ -248,3 +248,53 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - none (router)
      - 13,317
      - detailed_route.rst
+   * - whole sign-off run, first repair round only
+     - b341c14
+     - GDS
+     - -0.017
+     - -0.046
+     - -0.003
+     - none
+     - none (drc)
+     - not read
+     - signoff_closure_run.txt as committed in 4562bcf, eco_final.rst
+   * - second repair round, first version
+     - b98f15d
+     - GDS
+     - -0.027
+     - -0.586
+     - -0.004
+     - none
+     - none (router)
+     - not read
+     - eco_final.rst
+   * - second repair round, second version
+     - 61e1309
+     - GDS
+     - -0.012
+     - -0.200
+     - +0.006
+     - none
+     - none (router)
+     - not read
+     - eco_final.rst
+   * - second repair round, third version; whole sign-off run
+     - 042b419
+     - GDS
+     - +0.006
+     - 0.000
+     - +0.005
+     - none
+     - none (drc)
+     - 13,268
+     - eco_final.rst, signoff_closure_run.txt
+   * - placement with chains behind inverters rebuilt
+     - 3154006
+     - global route
+     - -0.001
+     - -0.001
+     - -0.007
+     - none
+     - not run
+     - not read
+     - placement_closure.rst

@@ -79,7 +79,115 @@ trial (commit c3b871a) and in the ECO's layout stage (runs/eco.rst). The round t
 every signal wire away and routes the whole design again from its guides, as the first round
 does.
 
-Results
--------
+First build of the round (commit b98f15d)
+-----------------------------------------
 
-(to follow from the build of commit b98f15d)
+The round's first version hung the three late leaves past their parent, split 17 leaves with a
+bar of 25 um and new buffers at the far flops' centre, trimmed at the first round's 20 ps, and
+repaired hold with 10 ps of margin. Its stage log read, after the edits and repair: setup
++20.0 ps, hold +10.0 ps, 1,474 nets changed. After the new routing (0 violations) and
+``signoff run --only slack,electrical,clocks`` on its final database (not recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - b341c14 (first round only)
+     - b98f15d (both rounds)
+   * - setup, func, SS
+     - -17.0 ps on 8 endpoints
+     - -26.8 ps on 85 endpoints (TNS -585.8 ps)
+   * - hold, FF
+     - -3.1 ps on 4 endpoints
+     - -3.8 ps on 1 endpoint (activation bank 1's wd_in[36])
+   * - pins over the slew limit at SS
+     - 19 (worst 338 ps)
+     - none
+   * - clock-pin slew at TT
+     - 65.4 ps on 4 pins
+     - within 60 ps
+   * - flop skew at SS, own clock check's figure
+     - 67.9 ps
+     - 101.5 ps (412.5 to 514.0 ps)
+
+Slew and clock-pin slew were closed. The flop skew grew: the three raised leaves came out 16 to
+22 ps later than before, since the net above their parent is driven by a BUFx2 delay cell,
+which then drove four BUFx12 inputs over long wires, and the split buffers at the far flops'
+centre hung long wires on their leaves' input nets, driven by delay cells too (the latest,
+``clock_split_14``, 514.0 ps with one flop). The worst setup path ran from such a late leaf
+(launch at 493.0 ps) to an early one. The second version (commits 005f430 to 61e1309) replaces
+the raise by the parent trim, stands the split buffer halfway, splits only beyond 30 um, trims
+to 12 ps and gives the SRAM clock pins 10 ps more hold margin during the repair.
+
+Second build of the round (commit 61e1309)
+------------------------------------------
+
+The parent trim took the BUFx2 out above ``clkbuf_4_5__f_core_clk_regs`` (its three leaves
++37.3 ps on average), 7 leaves were split, and the leaf trim at 12 ps removed 102 delay cells and
+added 185; the stage estimated the flop skew at 51.8 ps (418.2 to 470.0 ps) with the edited nets
+on placement estimates. Repair reached +20.1 ps setup and +10.0 ps hold (945 endpoints under
+the margins). After the new routing (0 violations) the stage's own report gave -12.0 ps setup,
+TNS -200.2 ps, +5.8 ps hold, and a flop skew of 73.5 ps at SS (417.1 to 490.5 ps).
+
+A whole sign-off run was started on it and stopped after 16 checks, since the next build's
+script removed the final database under it; so it is not recorded. Its finished checks: lock,
+size, placement, structure, design, bench, grid, macros, crossings, equiv, coverage,
+parasitics, corners and lvs passed; electrical and slack failed only where pending rows no
+longer fail (slew and hold: no pin over the slew limit and no hold miss at any corner), and on
+setup at SS in func: -12.0 ps on 35 endpoints, TNS -200.2 ps, from
+``u_outlier.g_queue[6].u_queue.read_pointer[1]`` launched at 490.5 ps by ``clkbuf_leaf_47`` to an
+accumulator bank's address register.
+
+The three latest leaves were later still (483.5 to 487.7 ps): with the BUFx2 gone, the HB4xp67
+before it drove the wire to their parent. The third version (commit 042b419) keeps such
+drivers: a late parent or leaf has the nearest HB4xp67 above it swapped for a BUFx2 when the
+measured saving less a trim cell's delay is at most its lag and half a trim cell, a trim cell
+just ahead goes only where no HB4xp67 drives it, and early flops that share a net with clock
+buffers get trim cells of their own rather than ahead of the driver, which would delay the
+leaves below it too (a trial of the third version without that rule brought
+``u_dense_scale.row[0]``, on the parent's own net, to 384.6 ps).
+
+Results (commit 042b419)
+------------------------
+
+Stage log of the round on the database of b341c14's first round: flop skew 67.9 ps at SS
+before (405.9 to 473.8 ps on the extraction); the parent trim swapped ``clock_delay_4744187``
+above ``clkbuf_4_5__f_core_clk_regs`` for a BUFx2 (45.0 ps saved, its three leaves +37.3 ps on
+average); 7 leaves split; the leaf trim took out 104 trim cells, left 22 late leaves that have an
+HB4xp67 just ahead, and added 185 trim cells ahead of early leaves; flop skew estimated at
+47.8 ps (418.2 to 466.1 ps). Repair reached +20.1 ps setup and +10.0 ps hold. The new routing
+ended with no violation. The final stage's report: setup +5.8 ps, TNS 0, hold +4.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - b341c14 (first round only)
+     - 042b419 (both rounds)
+   * - setup, func, SS (sign-off)
+     - -17.0 ps on 8 endpoints
+     - +5.8 ps
+   * - hold, worst corner (sign-off)
+     - -3.1 ps at FF on 4 endpoints
+     - +4.9 ps
+   * - pins over the slew limit (sign-off)
+     - 19 at SS, worst 338 ps
+     - none
+   * - clock-pin slew at TT (sign-off clocks)
+     - 65.4 ps on 4 pins
+     - within 60 ps
+   * - flop skew at SS / FF (own clock check)
+     - 67.9 / 46.2 ps
+     - 47.9 / 45.2 ps
+   * - SRAM clock pins from the flops' mean (own clock check)
+     - within 26.2 ps spread
+     - -14.3 to +12.1 ps at SS, within 26.4 ps
+
+The sign-off figures are those of the whole run recorded in runs/signoff.csv
+(runs/signoff_closure_run.txt). The whole run before it on the same database (not kept)
+failed only on four pending rows that no longer failed (setup, hold, slew and clock-pin slew,
+and the clock check's fault entry), which were removed.
+
+Not done or not met: routing only the changed nets (see Routing); the build is of two
+commits (stages through the first round from b341c14); the placement of commit 3154006 has
+not been routed yet.

@@ -184,7 +184,8 @@ ended with no violation. The final stage's report: setup +5.8 ps, TNS 0, hold +4
      - -14.3 to +12.1 ps at SS, within 26.4 ps
 
 The sign-off figures are those of the whole run recorded in runs/signoff.csv
-(runs/signoff_closure_run.txt). The whole run before it on the same database (not kept)
+(runs/signoff_closure_run.txt, worst paths in runs/worst_paths.txt), which ended SIGNOFF PASS
+with 29 checks passed; make own-checks passed on the same final database. The whole run before it on the same database (not kept)
 failed only on four pending rows that no longer failed (setup, hold, slew and clock-pin slew,
 and the clock check's fault entry), which were removed.
 

@@ -6,17 +6,17 @@ yucay_gemv,bench_outlier_records_per_cycle_64_rows,1.893
 yucay_gemv,bench_tile_cycles,32808
 yucay_gemv,bench_tile_end_ns,41344.4
 yucay_gemv,bench_tile_start_ns,334.375
-yucay_gemv,cell_area_um2,13140
+yucay_gemv,cell_area_um2,13268.2
 yucay_gemv,core_area_um2,49478
 yucay_gemv,die_area_um2,51459.7
 yucay_gemv,die_aspect_ratio,1.5
 yucay_gemv,excepted_endpoints,0
 yucay_gemv,exceptions,2
-yucay_gemv,hold_slack_ns,-0.003066
+yucay_gemv,hold_slack_ns,0.004892
 yucay_gemv,period_ns,1.25
-yucay_gemv,power_mw,81.5017
-yucay_gemv,setup_slack_ns,-0.016993
+yucay_gemv,power_mw,81.6592
+yucay_gemv,setup_slack_ns,0.005794
 yucay_gemv,synth_cells,78556
 yucay_gemv,tile_cycles_at_8_columns,16404
 yucay_gemv,timed_endpoints,62274
-yucay_gemv,wire_length_um,786075
+yucay_gemv,wire_length_um,785894

@@ -28,7 +28,8 @@ changes placement after that build (buffer chains behind an inverter are rebuilt
 placement -8.9 ps against -63.1 ps); its build reached global route (no overflow, setup -1.4 ps)
 and was stopped there, so `make` from this tree rebuilds a placement that has not yet been
 routed and signed off. No `make signoff` from a clean checkout has been run, so the pass
-above is of that build, not of this tree's `make`. The ECO's layout, the hand-off views and
+above is of that build, not of this tree's `make`. `make ci` passed on this tree (commit
+ed35445) in a fresh clone, placement with commit 3154006's chains included (8 passed, 0 failed). The ECO's layout, the hand-off views and
 release 1.0 are still to do.
 
 ## Targets and measured results
@@ -98,8 +99,9 @@ Open (signoff/pending keeps only what still fails):
 - the ECO's layout on the signed-off database; its function is done and signed off at design,
   bench and coverage (signoff/yucay_gemv_eco.toml, eco/), and its layout stage (make
   eco-layout) was tried on the first full pass's database only (runs/eco.rst);
-- the hand-off views and pin-order files of the closure build (make views, make pin-order);
-  the pin-order files are already regenerated from its placement;
+- the hand-off views of the ECO design; `make views` built the frozen design's views from the
+  closure build's final database (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, mode
+  SDCs in build/views/frozen), not yet from a clean `make`;
 - five surviving mutants, within the bars (28 of 30 and 17 of 20 caught after the 64-row
   burst of test=burst caught mutant 31, the dense scale unit's last-group flag), that no check
   from the specification catches (runs/mutants.rst): four are equivalent in every reachable

@@ -74,7 +74,13 @@ stage, 12 router threads):
   violations at 30% and 3,053,002 at 90%, at 43 GB; it was stopped.
 
 The violations thus lie in the kept routes as this version's router reads them back, not in
-the new wires; the cause was not found. The same was seen in the first round's incremental
+the new wires. The cause was found after the round's third build, with two ad-hoc sessions on
+its 5_4_eco.odb that each took the wires of 50 signal nets away and ran one iteration of
+detailed routing on 12 threads: read from disk and routed at once, the router counted 57
+violations at 30% of its first iteration; with ``extract_parasitics`` run first in the same
+session, as both repair rounds do, it counted 1,423,767 at 30%. Extraction in the routing
+session is what breaks the kept routes for the router; an extraction in a session of its own,
+read back as SPEF, should let the rounds route only their changed nets (not yet tried). The same was seen in the first round's incremental
 trial (commit c3b871a) and in the ECO's layout stage (runs/eco.rst). The round therefore takes
 every signal wire away and routes the whole design again from its guides, as the first round
 does.

@@ -86,10 +86,12 @@ Open (signoff/pending keeps only what still fails):
   042b419), and the placement of commit 3154006 (buffer chains behind an inverter rebuilt,
   setup at placement -8.9 ps) was taken only to global route; `make` from this tree rebuilds
   that placement, which has not been routed or signed off;
-- routing only the nets that a repair round changes: this version's router counted over a
-  million violations in the kept routes (runs/eco_final.rst), so both rounds route the whole
-  design again (about an hour each on 12 threads), and the ECO's layout stage, which must
-  keep the frozen routes, has no working detailed route on this design yet (runs/eco.rst);
+- routing only the nets that a repair round changes: the router counted over a million
+  violations in the kept routes, so both rounds route the whole design again (about an hour
+  each on 12 threads). The cause is the extraction run in the same session before routing
+  (57 violations without it, 1,423,767 with it, on the same database; runs/eco_final.rst);
+  extracting in a session of its own is the next step, for the rounds and for the ECO's
+  layout stage, which must keep the frozen routes (runs/eco.rst);
 - the wire estimates: setup read -9.3 ps at the clock tree stage and -106.7 ps on the global
   routes before repair in the build of commit 27a6175, more than the 30 ps aimed at; the gap
   comes from repeater nets that detour between the macro columns (runs/wire_estimates.rst);

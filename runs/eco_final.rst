@@ -198,3 +198,14 @@ and the clock check's fault entry), which were removed.
 Not done or not met: routing only the changed nets (see Routing); the build is of two
 commits (stages through the first round from b341c14); the placement of commit 3154006 has
 not been routed yet.
+
+Incremental routing trial (after the pass)
+------------------------------------------
+
+An ad-hoc copy of the third version ran the extraction as a separate process and took away
+only the wires of the changed nets (1,937 of 3,513 changed nets had wires). The router then
+counted 101 violations at 20% of its first iteration, none at the end, in 18.5 minutes on 12
+threads (against about 50 for the whole design). Its final report was worse, though: setup
+-19.0 ps (TNS -22.1 ps), hold -4.3 ps, flop skew 86.4 ps at SS (latest flop 504.4 ps). The
+cause was not read before the session ended; the committed round keeps the whole new routing,
+which gave the pass above.

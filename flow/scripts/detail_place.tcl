@@ -6,42 +6,29 @@ source [file join [file dirname [info script]] load.tcl]
 # loads and the next buffer. A chain of four or more is taken out and repair
 # buffers the net again as a tree. On the fenced placement this took setup
 # from -67.7 to -15.9 ps (the drain's half select had a chain of nine).
-# A chain may also start behind an inverter on the register's output: the
-# half select's chain did in the closure build of commit b341c14, whose
-# placement then read -59.3 ps (the chain cost about 300 ps of the worst
-# path on extracted wires). With those chains taken out too (75 buffers
-# against 63) the same global placement read -8.9 ps.
 proc register_chains {block depth} {
     set chains {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isSequential]} continue
         foreach output [$inst getITerms] {
             if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-            set starts [list [$output getNet]]
-            foreach load [[$output getNet] getITerms] {
-                set cell [$load getInst]
-                if {[$load isInputSignal] && [string match INV* [[$cell getMaster] getName]] && [string match _* [$cell getName]]} {
-                    lappend starts [[$cell findITerm Y] getNet]
-                }
-            }
-            foreach net $starts {
-                set chain {}
-                while {[llength $chain] <= 200} {
-                    set next ""
-                    foreach load [$net getITerms] {
-                        set cell [$load getInst]
-                        if {[$load isInputSignal] && $next eq "" && [string match BUF* [[$cell getMaster] getName]] &&
-                            [string match _* [$cell getName]] && ![$cell isDoNotTouch]} {
-                            set next $cell
-                        }
+            set net [$output getNet]
+            set chain {}
+            while {[llength $chain] <= 200} {
+                set next ""
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {[$load isInputSignal] && $next eq "" && [string match BUF* [[$cell getMaster] getName]] &&
+                        [string match _* [$cell getName]] && ![$cell isDoNotTouch]} {
+                        set next $cell
                     }
-                    if {$next eq ""} break
-                    lappend chain [$next getName]
-                    set net [[$next findITerm Y] getNet]
                 }
-                if {[llength $chain] >= $depth} {
-                    lappend chains {*}$chain
-                }
+                if {$next eq ""} break
+                lappend chain [$next getName]
+                set net [[$next findITerm Y] getNet]
+            }
+            if {[llength $chain] >= $depth} {
+                lappend chains {*}$chain
             }
         }
     }

@@ -8,10 +8,14 @@ from bumps placed straight over the block. This document gives what the chip int
 needs to place, connect and time the block. What is seen at the ports is given in Yucay-GEMV
 interface, and the design itself in Yucay-GEMV specification.
 
-The figures below come from the routed database of the build at commit 84a81d2, whose die
-is 275.67 by 185.22 um. The outline is being rebuilt at 277.83 by 185.22 um, and every figure
-taken from the layout (outline, pin positions, bump offset, chain lengths, clock arrival and
-model arcs) will be regenerated from that build.
+The figures below come from the closure build, on the outline that the specification fixes
+(die box 277.83 by 185.22 um). Its stages through the first repair round are those of commit
+b341c14, and its second repair round, fill and GDS are those of commit 042b419. The closure
+build is signed off. The whole sign-off run of its final database (build/flow/final.odb) gave
+SIGNOFF PASS with 29 checks passed, and the project's own checks passed, among them the scan
+shift through the 8 chains, the clock check, the SLVT share and the floorplan check on that
+database. That pass was not yet made by one ``make signoff`` from a clean checkout, and such a
+run is in progress.
 
 Views
 -----
@@ -20,8 +24,9 @@ Views
 default, into ``build/views/frozen``. The same rules build the ECO design's views with
 ``make views VIEWS_FLOW_DIR=build/eco/flow``, into ``build/views/eco``. The rules are in
 flow/views.mk. A view is rebuilt when its input is newer, and a missing input stops make. The
-views are built, never committed. The whole set takes 6 to 7 minutes, most of it in the
-three timing sessions, which run one after another with 4 threads each (``VIEWS_THREADS``).
+views are built, never committed. The views in ``build/views/frozen`` were built from the
+closure build's final database. The whole set took about 3 minutes, most of it in the three
+timing sessions, which run one after another with 4 threads each (``VIEWS_THREADS``).
 
 .. list-table::
    :header-rows: 1
@@ -58,19 +63,22 @@ extraction, and an extraction for each corner would give the same file.
 
 The abstract writer obstructs the whole bounding box on every layer, the notch included. The
 view script replaces each of those obstructions by two overlapping rectangles, the lower band
-(275.67 by 103.68 um) and the left arm (167.13 by 185.22 um), and reads the abstract back. It
+(277.83 by 101.79 um) and the left arm (166.70 by 185.22 um), and reads the abstract back. It
 stops when an obstruction or a pin reaches into the notch or when a port has no pin, and it
 does stop on the abstract as the writer gives it. The technology LEF has no OVERLAP layer, so
 ``SIZE`` stays the bounding box. The supply pins are the block's vertical M9 straps, cut back
-to the L (33 VDD and 34 VSS shapes). They are 1.6 um wide, the VDD straps start at x = 9.36 um
-and repeat every 8 um, and each VSS strap lies 4 um to the right of a VDD strap.
+to the L (34 VDD and 34 VSS shapes). They are 1.6 um wide and repeat every 8 um on each net.
+The VDD straps start at x = 9.36 um, and each VSS strap lies 4 um to the left of a VDD strap.
+Of each net, 20 straps run from y = 2.15 um to 183.07 um, and the 14 under the notch end at
+y = 100.79 um, 1 um below it.
 
 Outline and pins
 ----------------
 
-The die is an L in a 3:2 bounding box. Its notch takes 40% of the width and 45% of the height
-at the top right, so the inner corner of the notch lies at (167.13, 103.68) um. Pins are 0.24
-um deep, on the tracks of their layer, and kept 2 um from every corner of the outline.
+The die is an L in a 3:2 bounding box of 277.83 by 185.22 um. Its notch, 111.13 by 83.43 um,
+takes 40% of the width and 45% of the height at the top right, so the inner corner of the notch
+lies at (166.70, 101.79) um. Pins are 0.24 um deep, on the tracks of their layer, and kept 2 um
+from every corner of the outline.
 
 .. list-table::
    :header-rows: 1
@@ -84,15 +92,15 @@ um deep, on the tracks of their layer, and kept 2 um from every corner of the ou
    * - weight-fetch block
      - ``wgt_*``
      - 516
-     - vertical edge of the notch, x = 167.13
+     - vertical edge of the notch, x = 166.70
      - M4 and M6, alternating
-     - y from 105.76 to 183.12
+     - y from 103.88 to 183.12
    * - weight-fetch block
      - ``olr_*``
      - 133
-     - horizontal edge of the notch, y = 103.68
+     - horizontal edge of the notch, y = 101.79
      - M5
-     - x from 169.50 to 273.28
+     - x from 169.12 to 275.44
    * - left neighbour
      - ``act_*``
      - 260
@@ -110,7 +118,7 @@ um deep, on the tracks of their layer, and kept 2 um from every corner of the ou
      - 19
      - bottom edge, y = 0
      - M5
-     - x from 132.20 to 173.48
+     - x from 132.25 to 175.60
 
 Each data bus is placed in bit order along its edge, with the handshake and ``tuser`` pins in
 the middle of the bus. The bottom edge holds the 8 ``scan_in`` pins, ``scan_en``,
@@ -123,9 +131,10 @@ and centre on the outline, and is generated by flow/scripts/pin_order.tcl. ``mak
 rewrites the files from the placed database (``PIN_ORDER_DB``, by default
 ``build/flow/3_2_detail_place.odb``, since pins do not move after placement), and ``make
 pin-order-check`` writes them into ``build/views/frozen/pins`` and fails on any difference
-from the committed files. The check passed on the placed and on the final database of the
-build at commit 84a81d2, and failed as it should on a committed file in which the layer of
-one pin had been changed.
+from the committed files. ``make ci`` runs the check on the placed database. The pins of the
+closure build's abstract agree with doc/pins in layer, direction and centre, and the spans in
+the table above are the pin centres of those files. The check failed, as it should, on a copy of doc/pins in which
+the layer of one pin had been changed (on the build of commit 84a81d2).
 
 Port timing
 -----------
@@ -220,17 +229,17 @@ gives the range of that delay on ``core_clk`` as ``min_clock_tree_path`` and
      - Shortest tree path, rise (ps)
      - Longest tree path, rise (ps)
    * - SS
-     - 272.8
-     - 207.4
-     - 354.9
+     - 358.4
+     - 331.2
+     - 397.2
    * - TT
-     - 211.3
-     - 157.3
-     - 286.8
+     - 272.2
+     - 251.7
+     - 305.7
    * - FF
-     - 176.4
-     - 127.8
-     - 248.2
+     - 222.9
+     - 202.3
+     - 255.5
 
 The budgets above hold when the top's clock reaches the block's registers at the same time
 as the neighbours' registers, which means the ``core_clk`` pin must be reached earlier than
@@ -241,7 +250,8 @@ costs setup margin on the block's outputs and needs longer hold on its inputs.
 The worst arcs of the models, per interface and corner, are below. A setup value is the time
 before the pin's clock edge by which an input must arrive, so a negative value allows it to
 arrive after the edge. A hold value is the time after the edge for which an input must stay.
-Clock-to-output is read at 10 fF.
+Each entry is the largest value over the interface's pins and over rising and falling data, and
+clock-to-output is interpolated linearly at 10 fF between the points of its load table.
 
 .. list-table::
    :header-rows: 1
@@ -253,48 +263,50 @@ Clock-to-output is read at 10 fF.
      - Clock to output, SS (ps)
      - Clock to output, FF (ps)
    * - ``wgt_*``
-     - -37.6
-     - 209.0
-     - 144.1
-     - 467.0
-     - 265.6
+     - 86.8
+     - 277.8
+     - 177.2
+     - 587.7
+     - 336.1
    * - ``olr_*``
-     - 42.5
-     - 236.3
-     - 163.2
-     - 533.3
-     - 298.7
+     - -18.9
+     - 286.9
+     - 174.7
+     - 642.3
+     - 362.6
    * - ``act_*``
-     - 196.5
-     - 185.8
-     - 132.4
-     - 503.1
-     - 293.1
+     - 96.6
+     - 257.1
+     - 171.9
+     - 566.0
+     - 335.5
    * - ``res_*``
-     - 168.2
-     - 196.3
-     - 131.3
-     - 524.9
-     - 303.6
+     - 115.2
+     - 247.1
+     - 159.5
+     - 628.7
+     - 359.1
    * - ``core_rst_n``
-     - 54.0
-     - 106.5
-     - 76.1
+     - 3.8
+     - 241.6
+     - 159.8
      -
      -
    * - ``scan_in``, ``scan_out``
-     - -67.9
-     - 215.1
-     - 141.3
-     - 745.2
-     - 454.0
+     - -135.0
+     - 290.3
+     - 171.3
+     - 763.3
+     - 457.3
 
 The models were written from the functional constraints without ``set_driving_cell``,
 because the model writer would count the port driver into every arc. The writer sets port
 delays, loads and derates aside, so the arcs carry no on-chip variation (a TT model written
 without the derates had the same arcs) and no uncertainty, and the top applies its own.
 ``scan_en`` is held low by case analysis as in the functional mode, so it has no arc, and the
-top times it in the shift mode. The ``scan_in`` and ``scan_out`` arcs are present. Port paths
+top times it in the shift mode. The ``scan_in`` and ``scan_out`` arcs are present. Bits 48 to
+63 and 112 to 127 of ``olr_tdata``, which carry the zero field of each record, are not read and
+have no arc, and neither has ``res_tuser[2]``, which the frozen design holds at 0. Port paths
 pass through no macro, so the typical-only view of ``fakeram_256x64`` does not enter any arc.
 
 Supply
@@ -304,16 +316,16 @@ VDD and VSS reach the block only through its M9 straps. The bumps stand on a 40 
 16 um pads, VDD and VSS alternating in a checkerboard, and each pad covers two M9 straps of
 its own net. flow/scripts/power_sources.py places that grid at the offset that feeds the most
 bumps and writes the sign-off sources of the IR analysis (signoff/yucay_gemv.sources.toml),
-four points on each strap under each pad. On the build at commit 84a81d2 the first site, a VDD bump,
-lies at (17, 12.5) um from the die's lower-left corner, and 15 VDD and 14 VSS sites fall on the
-L, none in the notch. The block must therefore be placed so that a package VDD site lies at
-(17, 12.5) um from its lower-left corner, or the sources must be written again for the top's
-offset (``--origin``) and the IR analysis run again.
+four points on each strap under each pad. On the final grid of the closure build the first
+site, a VDD bump, lies at (19, 12.5) um from the die's lower-left corner, and 15 VDD and 14 VSS
+sites fall on the L, none in the notch. The block must therefore be placed so that a package VDD
+site lies at (19, 12.5) um from its lower-left corner, or the sources must be written again for
+the top's offset (``--origin``) and the IR analysis run again.
 
 The IR limit of 2% of each rail (14 mV at 0.7 V) is the specification's for the block with the
-bumps on its straps. The block dropped 1.39% (9.7 mV) on a copy of the final database with the
-spare cells' supply pins connected. Any drop in the top's grid between a bump and the block's
-straps adds to that figure, and the two levels must share the 2%.
+bumps on its straps. In the whole sign-off run of the closure build the block dropped 0.97%
+(6.79 mV) on VSS and 0.94% (6.58 mV) on VDD. Any drop in the top's grid between a bump and the
+block's straps adds to these figures, and the two levels must share the 2%.
 
 Reset
 -----
@@ -328,8 +340,8 @@ interface, section Reset.
 Scan
 ----
 
-Every flop is a scan flop on one of 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. On the
-build at commit 84a81d2 the chains hold 14,470 flops, 1,809 on chains 0 to 6 and 1,807 on chain 7. The
+Every flop is a scan flop on one of 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. In the
+closure build the chains hold 14,470 flops, 1,809 on chains 0 to 6 and 1,807 on chain 7. The
 scan flop has only an inverting output, so each chain inverts from stage to stage, and with
 an odd length every chain returns the complement of the bit shifted in.
 
@@ -338,8 +350,9 @@ In the shift mode ``scan_en`` is held high, the clock gates stay open and ``core
 18.09 us. After every change of ``scan_en``, at least 8 ``core_clk`` cycles must pass before
 the next rising edge whose capture the test relies on, and no change may fall on a rising
 edge (Yucay-GEMV interface, section Ports). The shift mode keeps the port delays of Port
-timing against its 10 ns period. The scan shift simulation of the final netlist shifts a
-pattern through every chain.
+timing against its 10 ns period. The scan shift simulation of the final netlist (``make
+scan-shift``) shifts a pattern through every chain, and on the closure build it found every
+flop of the database in its chain with no wrong bit out.
 
 ECO
 ---
@@ -355,15 +368,11 @@ PIN_ORDER_DB=build/eco/flow/final.odb`` must pass against the same doc/pins.
 Open items
 ----------
 
-- The block is not signed off. Its sign-off run missed setup by 154.8 ps at SS and hold by
-  40.2 ps at FF, with 444 pins over the slew limit, clock skew beyond the project's clock
-  check and 288 spare-cell supply pins unconnected. The views are written from that database.
-- The outline is being rebuilt at 277.83 by 185.22 um. The views, doc/pins, the bump sources,
-  the chain lengths and every layout figure here must then be regenerated. Until then
-  ``make pin-order-check`` fails on the placed database of the new build.
+- The SIGNOFF PASS of the closure build is not yet that of one ``make signoff`` from a clean
+  checkout.
+- The ECO design has no signed-off layout yet, so its views have not been built.
 - The abstract's ``SIZE`` is the bounding box, so a top that checks overlaps by bounding box
   sees the weight-fetch block in the notch as an overlap.
 - The bump offset of the top is not known yet, and the sources assume the one that feeds the
   most bumps.
 - The mode SDCs need the sign-off tool's sdc.tcl for ``at_mean_arrival``.
-- The ECO design has no layout yet, so its views cannot be built.

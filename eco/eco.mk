@@ -58,24 +58,36 @@ eco-compare: eco-tree
 	cat $(ECO_CHANGED)
 
 # layout stage on the frozen database
-# The patch is made in one openroad session: cone copy onto the spares,
-# legalization of new cells in the drop stage's strip, incremental routing,
-# fill, extraction and the final views. The GDS is streamed from the final
-# DEF in the ECO folder by the same rule as the frozen design's. Detailed
-# routing visits the whole die with the frozen wires loaded, however few nets
-# it routes, and passed 12 GB in its first iteration on this design, so the
-# stage needs the memory of a layout run.
+# Three processes: the edit (cone copy onto the spares, new cells legalized in
+# the drop stage's strip, dead gates removed), the routing of the touched nets
+# with fill and the final views, and the extraction with the reports. The GDS
+# is streamed from the final DEF in the ECO folder by the same rule as the
+# frozen design's. Detailed routing loads the whole die with its wires,
+# however few nets it routes, and reached 35 GB on 6 threads, so the stage
+# needs the memory of a layout run.
 ECO_ORFS = $(ORFS) FLOW_DIR=$(abspath $(ECO_FLOW)) WORK_HOME=$(abspath $(ECO_FLOW))/orfs NUM_CORES=$(ECO_THREADS)
 
-.PHONY: eco-layout
-eco-layout: eco-synth eco-compare
+.PHONY: eco-edit eco-layout
+eco-edit: eco-synth eco-compare
 	@test -f $(ECO_FROZEN_DB) || { echo "no frozen database $(ECO_FROZEN_DB)"; exit 1; }
-	rm -f $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
+	rm -f $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/reports/eco_access.txt $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.spef $(ECO_FLOW)/final.gds
 	$(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout \
 		ECO_FROZEN_DB=$(abspath $(ECO_FROZEN_DB)) ECO_FROZEN_SPEF=$(abspath $(ECO_FROZEN_SPEF)) \
 		ECO_NETLIST=$(abspath $(ECO_FLOW))/1_synth.v ECO_CHANGED=$(abspath $(ECO_CHANGED)) \
 		ECO_SCAN_PORTS='scan_out*'
+	@test -f $(ECO_FLOW)/eco_edit.def
+
+# A run that stops on a pin without access lists that pin's net, and the next
+# run routes it with the touched nets; three runs at most.
+eco-layout: eco-edit
+	for run in 1 2 3; do \
+	  $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$run && break; \
+	  test -s $(ECO_FLOW)/reports/eco_access.txt || exit 1; \
+	  test $$run -lt 3 || exit 1; \
+	done
 	@test -f $(ECO_FLOW)/final.odb
+	$(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
+	@test -f $(ECO_FLOW)/final.spef
 	$(MAKE) --no-print-directory eco-gds
 
 .PHONY: eco-gds

@@ -298,3 +298,23 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - not run
      - not read
      - placement_closure.rst
+   * - clean make signoff, whole sign-off run and own checks
+     - 5deac8d
+     - GDS
+     - +0.006
+     - 0.000
+     - +0.005
+     - none
+     - none (drc)
+     - 13,268
+     - signoff_clean_run.txt
+   * - ECO routing on the signed-off database, four attempts
+     - 5deac8d and after
+     - ECO detailed route
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 1,112 to 1,243 (router)
+     - not read
+     - eco.rst

@@ -97,6 +97,55 @@ be routed. The development figures below therefore come from a copy of the stage
 detailed routing: the 280 touched nets have global routes only, the rest keep the frozen wires.
 The committed stage keeps detailed routing, which needs a run with the memory of a layout run.
 
+Routing on the signed-off database
+----------------------------------
+
+The edit was run again on the closure build's final database, which is the signed-off frozen
+design (the clean ``make signoff`` of commit 5deac8d rebuilt it with the same timing and clock
+figures). The summary matches the development run in kind: 3 changed register inputs and
+ports, 5 new registers on spare flops, 51 spares reused, 98 new cells, 7 cells removed, 110
+fillers removed under new cells and 326 nets to route again. A register that synthesis left
+unnamed (``_134188_``) bears the name of a gate in the database. The edit first took the gate
+for the register and left the frozen ``_136350_`` unpaired. It now counts only a register of
+the database as frozen, pairs the two, and stops on any other such clash.
+
+Detailed routing, with the memory of a layout run, failed to keep the frozen routes in four
+different ways. Every attempt ran on 6 or 7 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - router's result
+   * - same session as the edit, guides of the untouched nets cleared
+     - stopped at 30% of the first iteration with DRT-1231 on
+       ``u_ingress.g_entry[74].entry_exponent[0]``/SE (net3047, a scan enable net at
+       (27.7, 110.4) um, far from the strip at x = 162 to 172 um), 1,214 violations counted at
+       the same moment; routed again in the session with net3047 added, 1,214 violations from
+       the third to the 32nd iteration, and nets left unrouted
+   * - same session, every guide kept
+     - track assignment took every net (452,363 vertical wires), 32,393 violations after the
+       first iteration, 1,733 after the fourth, 1,112 from then to the 58th, when it was stopped
+       after 85 minutes
+   * - a fresh process on the edited database, guides of the untouched nets cleared
+     - the same DRT-1231 on the same pin at 30% of the first iteration, 1,243 violations
+   * - a fresh process on the edited DEF
+     - the DEF reader stopped on a soft placement blockage with a density (DEFPARS-6543,
+       ODB-0421)
+
+The violations lie over the whole die, and most are shorts on M2 to M6 between nets that the
+patch never touched, at places where the database holds no wire of one of them::
+
+    violation type: Short
+        srcs: net:_010611_ net:_013505_
+        bbox = (19.8810, 18.1760) - (19.9660, 18.2080) on Layer M6
+
+``_013505_`` has wires only between y = 27.2 and 28.5 um. The count appears at the moment of
+the DRT-1231 stop, and a run in the same session keeps it. The committed stage therefore
+routes in a process of its own (eco/scripts/eco_route.tcl) with the guides of the untouched
+nets cleared. A run that stops on a pin without access writes that pin's net to a list, and the
+next fresh run routes the net with the touched ones (eco/eco.mk, three runs at most).
+
 Timing
 ------
 

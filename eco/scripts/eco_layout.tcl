@@ -19,15 +19,9 @@ set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 interp recursionlimit {} 20000
 
-# timing of the frozen layout
-if {[file exists $::env(ECO_FROZEN_SPEF)]} {
-    read_spef -corner slow $::env(ECO_FROZEN_SPEF)
-    read_spef -corner fast $::env(ECO_FROZEN_SPEF)
-    puts "eco: frozen layout"
-    report_worst_slack -max -digits 1
-    report_tns -digits 1
-    report_worst_slack -min -digits 1
-}
+# The frozen layout is not timed here: the frozen design's own sign-off run
+# gives its figures, and a session that has read or made parasitics must not
+# route (its detailed route then counts false violations in the kept wires).
 
 # drop stage strip
 # The same box as the placement stage's low-density strip, left of the
@@ -302,7 +296,10 @@ puts "eco: the RTL proof lists [dict size $proved_changed] registers and [dict s
 # unnamed registers of the database that the new netlist lacks.
 set unnamed_new {}
 dict for {inst master} $new_master {
-    if {[regexp {^_[0-9]+_$} $inst] && [is_register [$db findMaster $master]] && [$block findInst $inst] eq "NULL"} {
+    # Gate names are free, so such a name may be a gate's in the database.
+    set same [$block findInst $inst]
+    if {[regexp {^_[0-9]+_$} $inst] && [is_register [$db findMaster $master]] &&
+        ($same eq "NULL" || ![is_register [$same getMaster]])} {
         lappend unnamed_new $inst
     }
 }
@@ -343,6 +340,8 @@ dict for {new frozen} $register_alias {
     }
     rename_new $new $frozen
 }
+# Any other register of the new netlist that bears a gate's name in the
+# database is an error: only a register of the database counts as frozen.
 
 set changed {}
 set new_registers {}
@@ -352,6 +351,9 @@ dict for {inst pins} $new_pins {
     set master [$db findMaster [dict get $new_master $inst]]
     if {![is_register $master]} continue
     set frozen [$block findInst $inst]
+    if {$frozen ne "NULL" && ![is_register [$frozen getMaster]]} {
+        error "register $inst of the new netlist has the name of the gate $inst of the database"
+    }
     if {$frozen eq "NULL"} {
         if {![regexp {^DFF} [$master getName]]} {
             error "$inst is a new [$master getName], which has no spare"
@@ -446,11 +448,6 @@ foreach name [lrange $removed_registers 0 19] {
 if {[llength $removed_registers]} {
     puts "eco: [llength $removed_registers] registers of the frozen database are not in the new netlist"
 }
-
-# incremental routing
-# The router only tracks changes made after it opens, so it opens before
-# the first edit.
-global_route -start_incremental
 
 # spares
 set spares {}
@@ -828,72 +825,15 @@ foreach inst $added {
 puts $summary "functions without a spare: [lsort [array names kinds]]"
 close $summary
 
-# routing
-# The frozen database keeps the guides of every net, and the detailed router
-# takes a net with guides as one to route again. Only the touched nets keep
-# theirs, so that every other net keeps its wires and the router's memory
-# stays that of a small change.
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]]} {
-        $net clearGuides
-    }
+# edited design
+# Routing runs in a process of its own (eco/scripts/eco_route.tcl). Routed in
+# this session, the router counted about 1,200 shorts that it could not
+# repair between nets that the patch never touched, at places where the
+# database holds no wire of one of them (runs/eco.rst).
+set list [open $reports/eco_touched.txt w]
+foreach name [lsort [dict keys $touched]] {
+    puts $list $name
 }
-detailed_route \
-    -output_drc $reports/eco_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1
-if {![design_is_routed]} {
-    error "nets are left unrouted"
-}
-
-# fill
-# The placer keeps its picture of the rows from its last run, from before the
-# fillers came back, so a locked run renews it ahead of filling the gaps.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# hand-off views
-write_db $::env(FLOW_DIR)/final.odb
-write_def $::env(FLOW_DIR)/final.def
-write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $::env(FLOW_DIR)/final.v
-write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $::env(FLOW_DIR)/final_pg.v
-
-# extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_DIR)/final.spef
-read_spef -corner slow $::env(FLOW_DIR)/final.spef
-read_spef -corner fast $::env(FLOW_DIR)/final.spef
-
-# reports
-puts "eco: eco layout"
-report_design_area
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_checks -path_delay max -corner slow -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_setup_slow.rpt
-report_checks -path_delay min -corner fast -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_hold_fast.rpt
-set eco_pins {}
-foreach inst [concat $reused $added] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend eco_pins {*}[get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-}
-report_checks -path_delay max -corner slow -through $eco_pins -fields {slew cap fanout} -digits 1 > $reports/eco_setup_through_patch.rpt
-report_checks -path_delay min -corner fast -through $eco_pins -fields {slew cap fanout} -digits 1 > $reports/eco_hold_through_patch.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+close $list
+write_db $::env(FLOW_DIR)/eco_edit.odb
+write_def $::env(FLOW_DIR)/eco_edit.def

@@ -308,13 +308,13 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - none (drc)
      - 13,268
      - signoff_clean_run.txt
-   * - ECO routing on the signed-off database, four attempts
+   * - ECO routing on the signed-off database, five attempts
      - 5deac8d and after
      - ECO detailed route
      - not timed
      - not timed
      - not timed
      - none
-     - 1,112 to 1,243 (router)
+     - 1,112 to 4,050 (router)
      - not read
      - eco.rst

@@ -110,7 +110,7 @@ for the register and left the frozen ``_136350_`` unpaired. It now counts only a
 the database as frozen, pairs the two, and stops on any other such clash.
 
 Detailed routing, with the memory of a layout run, failed to keep the frozen routes in four
-different ways. Every attempt ran on 6 or 7 threads.
+different ways, on 6 or 7 threads.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +133,11 @@ different ways. Every attempt ran on 6 or 7 threads.
      - the DEF reader stopped on a soft placement blockage with a density (DEFPARS-6543,
        ODB-0421)
 
+A fifth attempt, with the committed stage, ran the fresh process twice. The first run stopped
+on the same pin, and the second, with net3047 among the routed nets, passed that pin without
+DRT-1231 but counted 1,217 violations at 30% of the first iteration, 3,204 at 80% and 4,050 at
+its end, when it was stopped. The violations therefore do not come from the stop on the pin.
+
 The violations lie over the whole die, and most are shorts on M2 to M6 between nets that the
 patch never touched, at places where the database holds no wire of one of them::
 
@@ -140,11 +145,16 @@ patch never touched, at places where the database holds no wire of one of them::
         srcs: net:_010611_ net:_013505_
         bbox = (19.8810, 18.1760) - (19.9660, 18.2080) on Layer M6
 
-``_013505_`` has wires only between y = 27.2 and 28.5 um. The count appears at the moment of
-the DRT-1231 stop, and a run in the same session keeps it. The committed stage therefore
-routes in a process of its own (eco/scripts/eco_route.tcl) with the guides of the untouched
-nets cleared. A run that stops on a pin without access writes that pin's net to a list, and the
-next fresh run routes the net with the touched ones (eco/eco.mk, three runs at most).
+``_013505_`` has wires only between y = 27.2 and 28.5 um. The committed stage routes in a process of its own (eco/scripts/eco_route.tcl) with the
+guides of the untouched nets cleared, and a run that stops on a pin without access writes that
+pin's net to a list, so that the next fresh run routes the net with the touched ones (eco/eco.mk,
+three runs at most). It does not yet route the patch cleanly. The next step is the one that held
+the other wires on a smaller block: a scratch design read from the DEF, in which every net that
+the patch does not touch is made special with its shapes as special wires, so that the router
+sees them as fixed, and whose new wiring is spliced back. The edited DEF must first lose or
+rewrite its soft placement blockages, which the DEF reader refuses. Until then the ECO has no
+routed layout, and the timing, drc, lvs, routing and frozen figures below remain those of the
+development run.
 
 Timing
 ------

@@ -88,9 +88,11 @@ Open (signoff/pending keeps only what still fails):
 - the ECO's layout. Its edit runs on the signed-off database, but the detailed router does not
   keep the frozen routes: four attempts counted 1,112 to 1,243 violations it could not repair,
   shorts between nets that the patch never touched, and stopped with DRT-1231 on an untouched
-  scan enable pin (runs/eco.rst, Routing on the signed-off database). The stage now routes in a
-  fresh process and routes a net that stops the router with the touched ones in the next run;
-  that is being tried. The ECO design's views and release 1.0 wait for it;
+  scan enable pin (runs/eco.rst, Routing on the signed-off database). A fifth, with the
+  committed stage (routing in a fresh process, the stopping net routed in the next run), passed
+  the pin but counted 4,050 violations after the first iteration. Holding the other nets as
+  special wires in a scratch design read from the DEF is the next step. The ECO design's
+  layout, its sign-off, its views and release 1.0 wait for it;
 - routing only the nets that a repair round changes: both rounds route the whole design again
   (about 40 minutes each on 12 threads). Extraction in a session of its own let the second
   round route only its changed nets without a violation, but the flop skew rose to 86.4 ps and

@@ -308,7 +308,7 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - none (drc)
      - 13,268
      - signoff_clean_run.txt
-   * - ECO routing on the signed-off database, five attempts
+   * - ECO routing on the signed-off database, six attempts
      - 5deac8d and after
      - ECO detailed route
      - not timed

@@ -136,7 +136,10 @@ different ways, on 6 or 7 threads.
 A fifth attempt, with the committed stage, ran the fresh process twice. The first run stopped
 on the same pin, and the second, with net3047 among the routed nets, passed that pin without
 DRT-1231 but counted 1,217 violations at 30% of the first iteration, 3,204 at 80% and 4,050 at
-its end, when it was stopped. The violations therefore do not come from the stop on the pin.
+its end, when it was stopped. The violations therefore do not come from the stop on the pin. A sixth, ad hoc, read the edited DEF into a fresh
+process (its soft placement blockages rewritten as plain partial ones in a copy) with the same
+script: 1,235 violations at 30% of the first iteration, so the database's numbering of nets is
+not the cause either.
 
 The violations lie over the whole die, and most are shorts on M2 to M6 between nets that the
 patch never touched, at places where the database holds no wire of one of them::

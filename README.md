@@ -90,7 +90,8 @@ Open (signoff/pending keeps only what still fails):
   shorts between nets that the patch never touched, and stopped with DRT-1231 on an untouched
   scan enable pin (runs/eco.rst, Routing on the signed-off database). A fifth, with the
   committed stage (routing in a fresh process, the stopping net routed in the next run), passed
-  the pin but counted 4,050 violations after the first iteration. Holding the other nets as
+  the pin but counted 4,050 violations after the first iteration, and a sixth, from the edited
+  DEF, 1,235 at 30% of it. Holding the other nets as
   special wires in a scratch design read from the DEF is the next step. The ECO design's
   layout, its sign-off, its views and release 1.0 wait for it;
 - routing only the nets that a repair round changes: both rounds route the whole design again

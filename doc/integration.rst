@@ -20,9 +20,10 @@ run is in progress.
 Views
 -----
 
-``make views`` builds the views from the final database of a flow folder, ``build/flow`` by
-default, into ``build/views/frozen``. The same rules build the ECO design's views with
-``make views VIEWS_FLOW_DIR=build/eco/flow``, into ``build/views/eco``. The rules are in
+``make views`` builds the views of both designs: those of the frozen design from the final
+database in ``build/flow`` into ``build/views/frozen``, and those of the ECO design from
+``build/eco/flow`` into ``build/views/eco``. ``make views-design VIEWS_FLOW_DIR=DIR`` builds
+one set. The rules are in
 flow/views.mk. A view is rebuilt when its input is newer, and a missing input stops make. The
 views are built, never committed. The views in ``build/views/frozen`` were built from the
 closure build's final database. The whole set took about 3 minutes, most of it in the three
@@ -361,9 +362,9 @@ The ECO design drops every outlier record whose row is at or beyond the configur
 R and sets the sticky error bit 2 of ``res_tuser``, which the frozen design keeps at 0. A row at
 or beyond 2048 also sets bit 1, as in the frozen design. The ECO is made on the frozen final
 database. Yucay-GEMV interface, section ECO design, gives the behaviour at the ports. The change lies in the outlier unit beside the accumulator banks, and the outline,
-pins, macros and power grid stay as they are, under the same limits. Its views are built with
-``make views VIEWS_FLOW_DIR=build/eco/flow``, and ``make pin-order-check
-PIN_ORDER_DB=build/eco/flow/final.odb`` must pass against the same doc/pins.
+pins, macros and power grid stay as they are, under the same limits. ``make views`` builds its
+views into ``build/views/eco``, and ``make pin-order-check PIN_ORDER_DB=build/eco/flow/final.odb``
+must pass against the same doc/pins.
 
 Open items
 ----------

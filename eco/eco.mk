@@ -58,33 +58,87 @@ eco-compare: eco-tree
 	cat $(ECO_CHANGED)
 
 # layout stage on the frozen database
-# Three processes: the edit (cone copy onto the spares, new cells legalized in
-# the drop stage's strip, dead gates removed), the routing of the touched nets
-# with fill and the final views, and the extraction with the reports. The GDS
-# is streamed from the final DEF in the ECO folder by the same rule as the
-# frozen design's. Detailed routing loads the whole die with its wires,
-# however few nets it routes, and reached 35 GB on 6 threads, so the stage
-# needs the memory of a layout run.
+# Processes of their own: the edit (cone copy onto the spares, new cells
+# legalized in the drop stage's strip, dead gates removed), the routing of the
+# touched nets in a scratch design with the splice of their wiring, the fill
+# with the final views, and the extraction with the reports. The GDS is
+# streamed from the final DEF in the ECO folder by the same rule as the frozen
+# design's. The scratch design's detailed routing reached 21 GB on 12 threads.
 ECO_ORFS = $(ORFS) FLOW_DIR=$(abspath $(ECO_FLOW)) WORK_HOME=$(abspath $(ECO_FLOW))/orfs NUM_CORES=$(ECO_THREADS)
+
+# The patch's repair works on placement estimates, which read setup up to
+# 30 ps away from the routed figures on this design, and on slews that
+# routing lengthens: both get a margin.
+ECO_PATCH_SETUP_MARGIN_PS ?= 40
+# A net of the patch that reaches further than ECO_BUFFER_REACH_UM from its
+# driver gets a buffer there, the larger one beyond ECO_LONG_REACH_UM.
+ECO_BUFFER_REACH_UM ?= 25
+ECO_LONG_REACH_UM ?= 60
+ECO_BUFFER ?= BUFx4_ASAP7_75t_R
+ECO_LONG_BUFFER ?= BUFx8_ASAP7_75t_R
+# A spare gate serves only within ECO_SPARE_REACH_UM of the place where its
+# output is read.
+ECO_SPARE_REACH_UM ?= 30
+# New cells are drawn together: a pin of a new cell weighs this many times a
+# frozen one in their placement.
+ECO_CLUSTER_WEIGHT ?= 8
+ECO_LAYOUT_SETTINGS = ECO_CLUSTER_WEIGHT=$(ECO_CLUSTER_WEIGHT) ECO_SPARE_REACH_UM=$(ECO_SPARE_REACH_UM) ECO_PATCH_SETUP_MARGIN_PS=$(ECO_PATCH_SETUP_MARGIN_PS) ECO_BUFFER_REACH_UM=$(ECO_BUFFER_REACH_UM) \
+	ECO_LONG_REACH_UM=$(ECO_LONG_REACH_UM) ECO_BUFFER=$(ECO_BUFFER) ECO_LONG_BUFFER=$(ECO_LONG_BUFFER)
 
 .PHONY: eco-edit eco-layout
 eco-edit: eco-synth eco-compare
 	@test -f $(ECO_FROZEN_DB) || { echo "no frozen database $(ECO_FROZEN_DB)"; exit 1; }
-	rm -f $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/reports/eco_access.txt $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.spef $(ECO_FLOW)/final.gds
+	rm -f $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.spef $(ECO_FLOW)/final.gds
 	$(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout \
 		ECO_FROZEN_DB=$(abspath $(ECO_FROZEN_DB)) ECO_FROZEN_SPEF=$(abspath $(ECO_FROZEN_SPEF)) \
 		ECO_NETLIST=$(abspath $(ECO_FLOW))/1_synth.v ECO_CHANGED=$(abspath $(ECO_CHANGED)) \
-		ECO_SCAN_PORTS='scan_out*'
+		ECO_SCAN_PORTS='scan_out*' $(ECO_LAYOUT_SETTINGS)
 	@test -f $(ECO_FLOW)/eco_edit.def
 
-# A run that stops on a pin without access lists that pin's net, and the next
-# run routes it with the touched nets; three runs at most.
+# The routing runs in a scratch design read from the edited DEF, in which
+# every untouched net is held as special wires, and the touched nets' new
+# wiring is spliced into the edited DEF (eco/scripts/eco_route_held.tcl). The
+# DEF reader refuses soft partial placement blockages, so the copy that it
+# reads has them as partial ones; the fill stage makes them soft again.
+ECO_HELD_DEF = $(ECO_FLOW)/eco_held.def
+
+.PHONY: eco-route eco-finish
 eco-layout: eco-edit
+	$(MAKE) --no-print-directory eco-route eco-finish
+
+# A run that ends with violations between a routed net and a held one lists
+# the held nets (eco/scripts/eco_release.py), and the next run routes them
+# too; three runs at most. The first two runs on the signed-off database
+# reached their lowest count (12 to 17) by the fourth iteration and kept it
+# to the 36th, so a run stops after ECO_ROUTE_END_ITERATION iterations.
+ECO_ROUTE_END_ITERATION ?= 24
+
+eco-route:
+	@test -f $(ECO_FLOW)/eco_edit.def || { echo "no edited design $(ECO_FLOW)/eco_edit.def"; exit 1; }
+	rm -f $(ECO_FLOW)/eco_held_routed.def $(ECO_FLOW)/eco_routed.def \
+		$(ECO_FLOW)/reports/eco_release.txt $(ECO_FLOW)/reports/eco_released.txt $(ECO_FLOW)/reports/eco_route_drc.rpt*
+	sed -e 's/^\( *- PLACEMENT\) + SOFT + PARTIAL/\1 + PARTIAL/' $(ECO_FLOW)/eco_edit.def > $(ECO_HELD_DEF)
+	python3 eco/scripts/eco_patches.py --def $(ECO_HELD_DEF) --out $(ECO_FLOW)/eco_held_patches.txt
 	for run in 1 2 3; do \
-	  $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$run && break; \
-	  test -s $(ECO_FLOW)/reports/eco_access.txt || exit 1; \
+	  rm -f $(ECO_FLOW)/reports/eco_route_drc.rpt; \
+	  $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_route_held_$$run \
+		ECO_HELD_DEF=$(abspath $(ECO_HELD_DEF)) ECO_HELD_PATCHES=$(abspath $(ECO_FLOW))/eco_held_patches.txt \
+		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) && break; \
 	  test $$run -lt 3 || exit 1; \
+	  test -f $(ECO_FLOW)/reports/eco_route_drc.rpt || exit 1; \
+	  python3 eco/scripts/eco_release.py --report $(ECO_FLOW)/reports/eco_route_drc.rpt \
+		--routed $(ECO_FLOW)/reports/eco_touched.txt --routed $(ECO_FLOW)/reports/eco_released.txt \
+		--release $(ECO_FLOW)/reports/eco_release.txt || exit 1; \
 	done
+	$(TIME) python3 eco/scripts/eco_splice.py --edited $(ECO_HELD_DEF) --routed $(ECO_FLOW)/eco_held_routed.def \
+		--touched $(ECO_FLOW)/reports/eco_touched.txt --touched $(ECO_FLOW)/reports/eco_released.txt \
+		--out $(ECO_FLOW)/eco_routed.def --report $(ECO_FLOW)/reports/eco_splice.txt
+
+eco-finish:
+	@test -f $(ECO_FLOW)/eco_routed.def || { echo "no routed ECO design $(ECO_FLOW)/eco_routed.def"; exit 1; }
+	rm -f $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.spef $(ECO_FLOW)/final.gds
+	$(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill \
+		ECO_ROUTED_DEF=$(abspath $(ECO_FLOW))/eco_routed.def
 	@test -f $(ECO_FLOW)/final.odb
 	$(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	@test -f $(ECO_FLOW)/final.spef

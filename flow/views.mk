@@ -19,8 +19,14 @@ VIEWS = $(VIEWS_DIR)/yucay_gemv.gds \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/yucay_gemv_$(corner).lib $(VIEWS_DIR)/yucay_gemv_$(corner).spef) \
 	$(foreach mode,func shift common,$(VIEWS_DIR)/sdc/$(mode).sdc)
 
-.PHONY: views
-views: $(VIEWS)
+# views builds both designs' views, each by a make of its own:
+# build/views/frozen from the frozen flow and build/views/eco from the ECO's.
+.PHONY: views views-design
+views:
+	$(MAKE) --no-print-directory views-design VIEWS_FLOW_DIR=build/flow
+	$(MAKE) --no-print-directory views-design VIEWS_FLOW_DIR=$(ECO_FLOW)
+
+views-design: $(VIEWS)
 
 # copies of the flow's results
 $(VIEWS_DIR)/yucay_gemv.gds: $(VIEWS_FLOW_DIR)/final.gds

@@ -49,8 +49,8 @@ layers = ["M8", "M9"]
 
 # The layout stage removes the gates of the replaced cones that no longer drive a load, and
 # each spare flop that it takes is renamed to the register it becomes. The gate names are those
-# of the development run on the build of commit 84a81d2, as the stage lists them in
-# reports/eco_summary.txt, and are written again from the run on the signed-off database.
+# that the stage lists as removed in reports/eco_summary.txt of its run on the signed-off
+# frozen database (the same seven as in the development run).
 except = ["spare_flop_*", "_100821_", "_100842_", "_100844_", "_134578_", "_134580_", "_134581_", "_136352__1"]
 reason = "dead gates of the replaced keep-flag cones and the tie of res_tuser bit 2 are removed, and the spare flops taken for new registers carry those registers' names"
 

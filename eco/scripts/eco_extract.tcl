@@ -1,7 +1,6 @@
 # Extraction and timing reports of the ECO layout
-# A process of its own, started by eco/scripts/eco_layout.tcl after the
-# final views are written, so that the routing session never holds
-# parasitics.
+# A process of its own, started after eco/scripts/eco_fill.tcl has written
+# the final database, so that no routing session holds parasitics.
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty -corner slow $lib

@@ -19,9 +19,9 @@ set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 interp recursionlimit {} 20000
 
-# The frozen layout is not timed here: the frozen design's own sign-off run
-# gives its figures, and a session that has read or made parasitics must not
-# route (its detailed route then counts false violations in the kept wires).
+# The frozen layout's figures come from its own sign-off run. This session
+# estimates parasitics from placement only for the repair of the patch, and
+# routing runs in processes of their own.
 
 # drop stage strip
 # The same box as the placement stage's low-density strip, left of the
@@ -463,7 +463,9 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-proc take_spare {function place} {
+# A spare gate is taken only within reach of the place where its output is
+# read; a spare flop is taken wherever it stands (no reach given).
+proc take_spare {function place {reach {}}} {
     if {![dict exists $::spares $function]} {
         return NULL
     }
@@ -473,17 +475,16 @@ proc take_spare {function place} {
             set best $inst
         }
     }
+    if {$best ne "NULL" && $reach ne "" && [distance [$best getLocation] $place] > $reach} {
+        return NULL
+    }
     if {$best ne "NULL"} {
         dict set ::spares $function [lsearch -all -inline -not -exact [dict get $::spares $function] $best]
     }
     return $best
 }
 
-proc into_strip {place} {
-    lassign $::strip x0 y0 x1 y1
-    lassign $place x y
-    return [list [expr {min(max($x, $x0), $x1 - 1)}] [expr {min(max($y, $y0), $y1 - 1)}]]
-}
+set spare_reach [expr {round($::env(ECO_SPARE_REACH_UM) * $dbu)}]
 
 proc driver_place {net} {
     set driver [$net getFirstOutput]
@@ -587,7 +588,7 @@ foreach name $new_registers {
 # A net whose signature exists in the database is taken from there, from
 # the driver nearest to the cell that reads it. Any other net is built from
 # its driver in the new netlist, on a spare of the same function or else on
-# a new cell in the strip. Buffers of the new netlist are left out.
+# a new cell where it is read. Buffers of the new netlist are left out.
 proc build_net {net place} {
     if {[dict exists $::built $net]} {
         return [dict get $::built $net]
@@ -619,10 +620,12 @@ proc build_net {net place} {
         return $result
     }
 
-    set inst [take_spare $function [into_strip $place]]
+    # Spares are taken after placement (see below), where a new cell lands
+    # within their reach.
+    set inst NULL
     if {$inst eq "NULL"} {
         set inst [odb::dbInst_create $::block $master eco_cell_[llength $::added]]
-        lassign [into_strip $place] x y
+        lassign $place x y
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         lappend ::added $inst
@@ -719,24 +722,245 @@ foreach net $old_nets {
     sweep $net
 }
 
+# placement of the new cells
+# The changed registers lie in the lookup stage and the drain, and the new
+# rows bits are read by the drop stage's comparison: the cones reach from the
+# ingress (x = 18 to 44 um) to the drop stage's registers and the strip, 130
+# to 170 um apart. With the new cells in the strip, the routed patch broke the
+# slew limit by up to 585 ps and setup by 234 ps (runs/eco.rst), so each new
+# cell goes to the mean place of the pins on its nets, in passes, the frozen
+# cells standing fixed, as a global placer would put it; legalization then
+# finds it free sites nearby. Pins of other new cells weigh
+# ECO_CLUSTER_WEIGHT times as much as frozen ones: with equal weights the
+# 12-bit comparison's chain spread evenly over the 130 um between its ends,
+# every link of it took a buffer, and the routed chain missed setup by 29 ps.
+proc pin_center {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc relax {} {
+    set block $::block
+    set core [$block getCoreArea]
+    set dbu $::dbu
+    set new {}
+    foreach inst $::added {
+        dict set new [$inst getName] 1
+    }
+    for {set pass 0} {$pass < 400} {incr pass} {
+        set moved 0.0
+        foreach inst $::added {
+            set x 0.0
+            set y 0.0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || ![$iterm isOutputSignal] && ![$iterm isInputSignal]} continue
+                foreach other [$net getITerms] {
+                    if {$other eq $iterm} continue
+                    lassign [pin_center $other] px py
+                    set weight [expr {[dict exists $new [[$other getInst] getName]] ? $::env(ECO_CLUSTER_WEIGHT) : 1}]
+                    set x [expr {$x + $weight * $px}]
+                    set y [expr {$y + $weight * $py}]
+                    incr count $weight
+                }
+                foreach bterm [$net getBTerms] {
+                    set box [$bterm getBBox]
+                    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+                    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+                    incr count
+                }
+            }
+            if {$count == 0} continue
+            set width [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            set nx [expr {round(min(max($x / $count - $width / 2.0, [$core xMin]), [$core xMax] - $width))}]
+            set ny [expr {round(min(max($y / $count - $height / 2.0, [$core yMin]), [$core yMax] - $height))}]
+            lassign [$inst getLocation] ox oy
+            set moved [expr {$moved + abs($nx - $ox) + abs($ny - $oy)}]
+            $inst setLocation $nx $ny
+        }
+        if {$moved < [llength $::added] * $dbu / 100.0} break
+    }
+    return [expr {$pass + 1}]
+}
+puts "eco: new cells placed at the mean of their pins in [relax] passes"
+
+# spares for the new cells
+# A new cell whose place lies within ECO_SPARE_REACH_UM of a spare of the
+# same function hands its connections to that spare and is removed; the
+# others are placed again around the spares taken.
+set swapped 0
+foreach inst $added {
+    if {[is_register [$inst getMaster]]} continue
+    set spare [take_spare [cell_function [[$inst getMaster] getName]] [$inst getLocation] $spare_reach]
+    if {$spare eq "NULL"} continue
+    $spare setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set pin [[$iterm getMTerm] getName]
+        set target [$spare findITerm $pin]
+        if {$target eq "NULL"} {
+            error "spare [$spare getName] has no pin $pin of [$inst getName]"
+        }
+        $iterm disconnect
+        connect_pin $target $net
+    }
+    lappend reused $spare
+    set added [lsearch -all -inline -not -exact $added $inst]
+    odb::dbInst_destroy $inst
+    incr swapped
+}
+puts "eco: $swapped new cells handed to spares within $::env(ECO_SPARE_REACH_UM) um"
+puts "eco: new cells placed again in [relax] passes"
+
 # supplies of the cells that changed hands
 # global_connect skips cells marked dont_touch, and the spares that were
 # taken have lost the mark.
 global_connect
 
+# electrical repair of the patch
+# The patch's nets run from the strip to the lookup stage and the ingress
+# (x = 18 to 44 um), the drop stage's registers and the drain's output port,
+# 60 to 170 um away. Routed without repair, they broke the slew limit by up
+# to 585 ps and setup by 234 ps (runs/eco.rst). A frozen driver may not be
+# sized, and a spare that was taken keeps its size too, so each net that
+# reaches further than ECO_BUFFER_REACH_UM gets a buffer at its driver, which
+# takes the far loads: on a frozen driver's net the patch's loads, on a patch
+# cell's net every load that far away. The resizer's own repair_design is not
+# used: it stops on a load pin of a cell that must keep its size (RSZ-3006).
+# The new cells are then sized for setup, with every cell and net of the
+# frozen layout marked dont_touch for that step only.
+set patch_cells {}
+foreach inst [concat $added $reused] {
+    dict set patch_cells [$inst getName] 1
+}
+set reach [expr {round($::env(ECO_BUFFER_REACH_UM) * $dbu)}]
+set long_reach [expr {round($::env(ECO_LONG_REACH_UM) * $dbu)}]
+proc pin_place {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set buffered {}
+set buffer_count 0
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set from [pin_place $driver]
+    set frozen_driver [expr {![dict exists $patch_cells [[$driver getInst] getName]]}]
+    set far {}
+    set farthest 0
+    set any_far 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || $iterm eq $driver} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] getType] eq "CORE_SPACER"} continue
+        set gap [distance $from [pin_place $iterm]]
+        if {$frozen_driver} {
+            if {![dict exists $patch_cells [$load getName]]} continue
+            lappend far $iterm
+            if {$gap > $reach} {
+                set any_far 1
+            }
+        } elseif {$gap > $reach} {
+            lappend far $iterm
+            set any_far 1
+        } else {
+            continue
+        }
+        set farthest [expr {max($farthest, $gap)}]
+    }
+    if {!$any_far || ![llength $far]} continue
+    set cell [expr {$farthest > $long_reach ? $::env(ECO_LONG_BUFFER) : $::env(ECO_BUFFER)}]
+    set pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    lassign $from x y
+    set buffer_name eco_buffer_$buffer_count
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $buffer_name -net_name eco_buffer_net_$buffer_count
+    # With a single load pin the command names the buffer itself, so the
+    # buffer is found as the new driver of the first load.
+    set inst NULL
+    set output [[[lindex $far 0] getNet] getFirstOutput]
+    if {$output ne "NULL"} {
+        set inst [$output getInst]
+    }
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $cell || [$inst getName] ne $buffer_name && [$block findInst $buffer_name] ne "NULL"} {
+        error "insert_buffer made no $cell before the loads of net $name"
+    }
+    if {[$inst getName] ne $buffer_name} {
+        $inst rename $buffer_name
+    }
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+    lappend buffered "$name [llength $far] [format %.1f [expr {double($farthest) / $dbu}]] $cell"
+    incr buffer_count
+}
+puts "eco: $buffer_count buffers inserted on nets that reach further than $::env(ECO_BUFFER_REACH_UM) um"
+
+set marked_insts {}
+set new_names {}
+foreach inst $added {
+    dict set new_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend marked_insts $inst
+    }
+}
+set marked_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend marked_nets $net
+    }
+}
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -max_passes 10 -setup_margin $::env(ECO_PATCH_SETUP_MARGIN_PS) \
+    -sequence "sizeup,vt_swap" -skip_buffering -skip_pin_swap -skip_gate_cloning
+# The new cells are few (about 250 of 228,000), and the comparison's chain
+# of eleven MAJ cells runs about 20 ps a link faster in SLVT, so each new
+# cell takes its SLVT twin where the library has one.
+set slvt 0
+foreach inst $added {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name all base vt]} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr slvt
+}
+puts "eco: $slvt new cells swapped to SLVT"
+estimate_parasitics -placement
+puts "eco: setup at placement estimates after sizing"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells {eco_cell_* eco_buffer_*}] -filter "direction == output"] \
+    -format end -group_path_count 5
+foreach inst $marked_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $marked_nets {
+    $net setDoNotTouch 0
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+global_connect
+
 # legalization
-# Fillers in the strip make room, and every cell of the frozen layout is
-# locked, so that only the new cells move. Fillers that no new cell covers
-# then return under their own names and places.
+# Fillers make room, and every cell of the frozen layout is locked, so that
+# only the new cells move. Fillers that no new cell covers then return under
+# their own names and places.
 set fillers {}
-lassign $strip x0 y0 x1 y1
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-    set box [$inst getBBox]
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        lappend fillers [list [$inst getName] [$inst getMaster] [$inst getOrient] [$inst getLocation] [$inst getPlacementStatus]]
-        odb::dbInst_destroy $inst
-    }
+    lappend fillers [list [$inst getName] [$inst getMaster] [$inst getOrient] [$inst getLocation] [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -823,13 +1047,17 @@ foreach inst $added {
     set kinds([cell_function [[$inst getMaster] getName]]) 1
 }
 puts $summary "functions without a spare: [lsort [array names kinds]]"
+foreach line $buffered {
+    puts $summary "buffered $line"
+}
 close $summary
 
 # edited design
-# Routing runs in a process of its own (eco/scripts/eco_route.tcl). Routed in
-# this session, the router counted about 1,200 shorts that it could not
-# repair between nets that the patch never touched, at places where the
-# database holds no wire of one of them (runs/eco.rst).
+# Routing runs in a scratch design of its own (eco/scripts/eco_route_held.tcl).
+# Routed on this database, in this session or a fresh one, the router counted
+# about 1,200 shorts that it could not repair between nets that the patch never
+# touched, at places where the database holds no wire of one of them
+# (runs/eco.rst).
 set list [open $reports/eco_touched.txt w]
 foreach name [lsort [dict keys $touched]] {
     puts $list $name

@@ -1,0 +1,248 @@
+# routing of the ECO in a scratch design
+# Detailed routing on the edited database does not keep the frozen wires: with
+# the untouched nets' guides cleared or kept, the router reassigns or breaks
+# nets that the patch never touched (runs/eco.rst). Here a scratch design is
+# read from the edited DEF, every untouched signal net is made special with
+# its wires as special wires, which the global and detailed routers hold as
+# fixed shapes, and only the touched nets are routed. eco/scripts/eco_splice.py
+# then puts the touched nets' new wiring into the edited DEF.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(ECO_HELD_DEF)
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+
+set touched {}
+set list [open $reports/eco_touched.txt]
+foreach name [split [string trim [read $list]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "touched net $name is not in the edited design"
+    }
+    if {![$net isSpecial]} {
+        dict set touched $name $net
+    }
+}
+close $list
+puts "eco: [dict size $touched] touched signal nets"
+
+# cells of the patch
+# The new cells stand where fillers were, under wires that crossed the fillers,
+# and the spares taken get pins that had no wire. A held wire on M1 or V1 over
+# such a cell, or on M2 over one of its signal pins, can take the access that
+# the pin needs, so the nets with such wires are routed again with the
+# touched nets (released).
+set bucket [expr {10 * [$block getDbUnitsPerMicron]}]
+set buckets {M1 {} M2 {}}
+proc add_box {layer x1 y1 x2 y2} {
+    global buckets bucket
+    for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
+        for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
+            dict lappend buckets $layer "$i,$j" [list $x1 $y1 $x2 $y2]
+        }
+    }
+}
+set cells 0
+set summary [open $reports/eco_summary.txt]
+foreach line [split [read $summary] \n] {
+    if {![regexp {^(reused|added) (\S+) } $line all kind name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "cell $name of the summary is not in the edited DEF"
+    }
+    set box [$inst getBBox]
+    add_box M1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin [$iterm getBBox]
+        add_box M2 [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]
+    }
+    incr cells
+}
+close $summary
+if {$cells == 0} {
+    error "no cell of the patch in reports/eco_summary.txt"
+}
+puts "eco: $cells cells of the patch"
+
+proc over_patch {layer x1 y1 x2 y2} {
+    global buckets bucket
+    switch -- $layer {
+        M1 - V1 {set kind M1}
+        M2 {set kind M2}
+        default {return 0}
+    }
+    set table [dict get $buckets $kind]
+    for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
+        for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
+            if {![dict exists $table "$i,$j"]} continue
+            foreach box [dict get $table "$i,$j"] {
+                lassign $box bx1 by1 bx2 by2
+                if {$x2 > $bx1 && $x1 < $bx2 && $y2 > $by1 && $y1 < $by2} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Nets that an earlier run of this stage left in violations with a touched net
+# (eco/scripts/eco_release.py) are released too.
+set released {}
+set release_file $reports/eco_release.txt
+if {[file exists $release_file]} {
+    set list [open $release_file]
+    foreach name [split [string trim [read $list]] \n] {
+        if {$name ne ""} {
+            dict set released $name listed
+        }
+    }
+    close $list
+}
+
+# held nets
+# Each shape of the net's wire becomes a special box: segments as rectangles
+# with their end extensions, vias as vias at their points.
+set itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set held 0
+set held_wires {}
+set shapes 0
+set vias 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $touched $name]} {
+        continue
+    }
+    set wire [$net getWire]
+    set items {}
+    set release [dict exists $released [string map {\\ {}} $name]]
+    if {$wire ne "NULL"} {
+        $itr begin $wire
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                set box [$shape getBox]
+                if {[$shape isVia]} {
+                    set point [odb::dbWirePathShape_point_get $path_shape]
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    if {$via eq "NULL"} {
+                        error "net $name: a via shape without a via"
+                    }
+                    if {[over_patch [[$via getBottomLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                        set release 1
+                    }
+                    lappend items [list via $via [$point getX] [$point getY]]
+                } else {
+                    set layer [$shape getTechLayer]
+                    if {[over_patch [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                        set release 1
+                    }
+                    lappend items [list box $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    if {$release} {
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        dict set touched $name $net
+        dict set released [string map {\\ {}} $name] routed
+        continue
+    }
+    if {$wire ne "NULL"} {
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach item $items {
+            if {[lindex $item 0] eq "via"} {
+                lassign $item kind via x y
+                odb::dbSBox_create $swire $via $x $y NONE
+                incr vias
+            } else {
+                lassign $item kind layer x1 y1 x2 y2
+                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+                incr shapes
+            }
+        }
+        odb::dbWire_destroy $wire
+        dict set held_wires [string map {\\ {}} $name] $swire
+    }
+    $net setSpecial
+    incr held
+}
+dict for {name state} $released {
+    if {$state eq "listed" && [$block findNet $name] eq "NULL"} {
+        error "released net $name is not in the edited DEF"
+    }
+}
+set routed_again [dict keys [dict filter $released value routed]]
+puts "eco: [llength $routed_again] untouched nets released and routed again"
+set list [open $reports/eco_released.txt w]
+foreach name [lsort $routed_again] {
+    puts $list $name
+}
+close $list
+
+# The path iterator leaves out the wires' patches, which
+# eco/scripts/eco_patches.py lists from the DEF.
+set tech [[ord::get_db] getTech]
+set patches 0
+set list [open $::env(ECO_HELD_PATCHES)]
+while {[gets $list line] >= 0} {
+    lassign $line name layer_name x1 y1 x2 y2
+    if {[dict exists $released $name]} continue
+    if {![dict exists $held_wires $name]} {
+        error "patch of net $name, which holds no wire"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        error "patch of net $name on an unknown layer $layer_name"
+    }
+    odb::dbSBox_create [dict get $held_wires $name] $layer $x1 $y1 $x2 $y2 NONE
+    incr patches
+}
+close $list
+puts "eco: $held nets held as special wires ($shapes segments, $vias vias, $patches patches)"
+if {$held == 0 || $shapes == 0 || $patches == 0} {
+    error "no held wires or patches: the edited DEF has no routing"
+}
+
+# global routes of the touched nets
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 $::env(M2_ROUTING_ADJUSTMENT)
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ROUTING_ADJUSTMENT)
+global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
+
+# detailed routes
+set_thread_count $::env(DETAILED_ROUTE_THREADS)
+detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 4 \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+set unrouted 0
+dict for {name net} $touched {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        puts "eco: touched net $name has no wire"
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    error "$unrouted touched nets are left unrouted"
+}
+write_def $::env(FLOW_DIR)/eco_held_routed.def
+
+# The router's report lists each violation that it left, held wires included.
+set report [open $reports/eco_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "eco: $violations routing violations left"
+if {$violations > 0} {
+    error "$violations routing violations left in the scratch design"
+}

@@ -371,7 +371,10 @@ Open items
 
 - The SIGNOFF PASS of the closure build is not yet that of one ``make signoff`` from a clean
   checkout.
-- The ECO design has no signed-off layout yet, so its views have not been built.
+- The ECO design is not signed off (runs/eco.rst): corner spacing between rerouted and held
+  nets, one frozen net over the slew limit, and the goals on the size of the change stand in
+  signoff/pending. Its views are built from that layout by ``make views``, and carry those
+  misses.
 - The abstract's ``SIZE`` is the bounding box, so a top that checks overlaps by bounding box
   sees the weight-fetch block in the notch as an overlap.
 - The bump offset of the top is not known yet, and the sources assume the one that feeds the

@@ -318,3 +318,33 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - 1,112 to 4,050 (router)
      - not read
      - eco.rst
+   * - ECO, cells in the strip, held routing (flow extraction)
+     - cc3481f (edit), c5aa81b (routing)
+     - ECO GDS
+     - -0.234
+     - -4.109
+     - +0.003
+     - none
+     - 0 (router)
+     - not read
+     - eco.rst
+   * - ECO, cells at their pins, equal weights; sign-off stopped by hand after its routing check
+     - c5aa81b
+     - ECO GDS
+     - -0.029
+     - -0.057
+     - +0.001
+     - none
+     - 0 (router); 149 corner spacing (routing check)
+     - not read
+     - eco.rst
+   * - ECO, cells at their pins drawn together, SLVT; whole sign-off run
+     - c5aa81b
+     - ECO GDS
+     - +0.003
+     - 0.000
+     - +0.002
+     - none
+     - 0 (router); 141 corner spacing (routing), 62 in the drc windows
+     - 13,295
+     - eco.rst, signoff_eco_run.txt

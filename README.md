@@ -29,12 +29,17 @@ which the first repair round stood paused for 88 min while an ECO routing trial 
 memory. Its layout, timing and clock figures equal those of the earlier closure build
 (runs/signoff_closure_run.txt).
 
-**The ECO design is not signed off.** The same `make signoff` then starts the ECO on the frozen
-final database. That step was stopped by hand after the frozen design's checks, because its
-routing stage at commit 5deac8d was known to fail: the detailed router does not keep the frozen
-routes (runs/eco.rst, Routing on the signed-off database). The ECO's function is signed off at
-design, bench and coverage (signoff/yucay_gemv_eco.toml); its layout, its views and release 1.0
-are open.
+**The ECO design is not signed off.** Its layout is built on the signed-off frozen database by
+the scripts of commit c5aa81b (runs/eco.rst): the changed registers' cones copied from the new
+synthesis, placed at their pins with 108 buffers, and only the touched nets routed, in a scratch
+design that holds every other net as special wires. `signoff run signoff/yucay_gemv_eco.toml`
+on that build, made stage by stage in the work tree, gave SIGNOFF FAIL with 26 checks passed
+(runs/signoff_eco_run.txt): setup +3.0 ps, hold +1.9 ps, equiv, frozen (no frozen cell moved or
+resized; pins, outline, M8 and M9 unchanged), lvs, gatesim, rtl, bench, mutants and ir among
+them. It failed on 141 corner-spacing misses between rerouted and held nets (routing, and drc
+on M2 and M3), six slew misses on one frozen net (338.1 ps against 320), and the goals on the
+size of the change (256 cells added against 132, 459 nets rerouted against 300). Those items
+stand in signoff/pending. Release 1.0 is not declared and there is no tag v1.0.
 
 ## Targets and measured results
 
@@ -62,6 +67,19 @@ are open.
 | SLVT share, own check | at most 35% of cells | 13.9% (13,655 of 98,124 standard cells) | make slvt-share (make own-checks) on the final database | 5deac8d |
 | scan chains, own check | every flop on a chain, 8 of about equal length | passed: 14,470 flops on 8 chains of 1,807 to 1,809, a pattern flushed through each in the final netlist | make scan-shift (make own-checks) | 5deac8d |
 
+The ECO design beside it (signoff/yucay_gemv_eco.toml, work tree at commit c5aa81b, runs/signoff_eco_run.txt):
+
+| target | specification | ECO design | frozen design |
+|---|---|---|---|
+| core_clk at SS, 800 MHz | no setup miss | passed: +3.0 ps (+169.0 ps through the patch, flow extraction) | +5.8 ps |
+| hold | no miss | passed: +1.9 ps | +4.9 ps |
+| slew | at most 320 ps | **missed**: 338.1 ps on one frozen net, 6 pins | passed |
+| DRC, routing | clean | **missed**: 141 corner-spacing misses (M2, M3, M5); drc M2.S.6 4 and M3.S.6 58 in the windows run | passed |
+| LVS, equiv, rtl, gatesim, bench | pass | passed | passed |
+| frozen: pins, pin order, outline, placement, M8, M9 | unchanged | passed: 0 changes, 0 cells moved or resized | not applicable |
+| cells added, nets rerouted (the ECO's own goals) | at most 132 and 300 | **missed**: 256 and 459 | not applicable |
+| IR drop, power | at most 2% | passed; 81.7 mW | passed |
+
 ## Status
 
 RTL freeze is declared at commit 03e042f, the last change of rtl/. The outline is derived
@@ -85,15 +103,12 @@ settling assertion), and SLVT share (its fault build stopped on a dont_touch spa
 run and was caught in the second). The clock skew and insertion check passes on the closure build (flop skew 47.9 ps at SS).
 
 Open (signoff/pending keeps only what still fails):
-- the ECO's layout. Its edit runs on the signed-off database, but the detailed router does not
-  keep the frozen routes: four attempts counted 1,112 to 1,243 violations it could not repair,
-  shorts between nets that the patch never touched, and stopped with DRT-1231 on an untouched
-  scan enable pin (runs/eco.rst, Routing on the signed-off database). A fifth, with the
-  committed stage (routing in a fresh process, the stopping net routed in the next run), passed
-  the pin but counted 4,050 violations after the first iteration, and a sixth, from the edited
-  DEF, 1,235 at 30% of it. Holding the other nets as
-  special wires in a scratch design read from the DEF is the next step. The ECO design's
-  layout, its sign-off, its views and release 1.0 wait for it;
+- the ECO's layout (runs/eco.rst): corner spacing between rerouted and held nets (141 misses;
+  the router does not check the rule against the held special wires), one frozen net over the
+  slew limit (338.1 ps; its patch buffer was sized to BUFx10), and the goals on the size of the
+  change (256 cells, 459 nets), all in signoff/pending. The ECO build was made stage by stage in
+  the work tree, not by one clean `make signoff`, and the own checks were not run on it.
+  Release 1.0 waits for it;
 - routing only the nets that a repair round changes: both rounds route the whole design again
   (about 40 minutes each on 12 threads). Extraction in a session of its own let the second
   round route only its changed nets without a violation, but the flop skew rose to 86.4 ps and
@@ -107,9 +122,6 @@ Open (signoff/pending keeps only what still fails):
 - the outlier rate on small and sparse tiles: 1.548 records a cycle at R = 16, 1.797 at R = 32,
   1.730 at R = 128 and 1.365 at R = 64 at 0.5% density, against 1.8 (signoff/pending
   outlier_rate, runs/mutants.rst); the bench's bursts pass (1.966 and 1.893);
-- the hand-off views of the ECO design; `make views` built the frozen design's views from the
-  closure build's final database, whose layout equals the clean run's (GDS, LEF, Liberty at SS,
-  TT and FF, netlists, SPEF, mode SDCs in build/views/frozen);
 - five surviving mutants, within the bars (28 of 30 and 17 of 20 caught in the clean run, after the 64-row
   burst of test=burst caught mutant 31, the dense scale unit's last-group flag), that no check
   from the specification catches (runs/mutants.rst): four are equivalent in every reachable
@@ -150,7 +162,7 @@ final views and the GDS), `make signoff` (the flow to GDS, the bump sources from
 grid, the whole `signoff run signoff/yucay_gemv.toml --record` and `make own-checks`, then the
 ECO on the frozen final database, `make eco-layout`, signed off with
 signoff/yucay_gemv_eco.toml), `make views` (GDS, LEF abstract, Liberty at SS, TT and FF,
-netlists, SPEF and mode SDCs in build/views), `make pin-order` and `make pin-order-check` (the
+netlists, SPEF and mode SDCs of both designs, in build/views/frozen and build/views/eco), `make pin-order` and `make pin-order-check` (the
 pin lists of doc/pins), `make eco-bench` (the ECO design's testbench), `make unit-cells` (the
 cell count by unit), `make check-clock` (skew
 and insertion delay over the flops and SRAM clock pins of the extracted final database), `make

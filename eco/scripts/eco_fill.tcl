@@ -12,6 +12,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(ECO_ROUTED_DEF)
 set block [ord::get_db_block]
 
+# DEF holds no routing layer range, which the frozen database has (M2 to M7
+# for signals) and the floorplan check reads.
+set tech [[ord::get_db] getTech]
+$block setMinRoutingLayer [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+$block setMaxRoutingLayer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+
 set soft 0
 foreach blockage [$block getBlockages] {
     if {[$blockage getInstance] eq "NULL"} {

@@ -108,31 +108,61 @@ eco-layout: eco-edit
 
 # A run that ends with violations between a routed net and a held one lists
 # the held nets (eco/scripts/eco_release.py), and the next run routes them
-# too; three runs at most. The first two runs on the signed-off database
-# reached their lowest count (12 to 17) by the fourth iteration and kept it
-# to the 36th, so a run stops after ECO_ROUTE_END_ITERATION iterations.
+# too. The first two runs on the signed-off database reached their lowest
+# count (12 to 17) by the fourth iteration and kept it to the 36th, so a run
+# stops after ECO_ROUTE_END_ITERATION iterations.
+# A run that ends clean is spliced into the edited DEF, and the router's
+# checker runs on the spliced design (eco/scripts/eco_check_route.tcl), where
+# the held nets are ordinary ones again: the router does not check corner
+# spacing against held special wires. The held nets in its markers with a
+# rerouted net are released the same way, and the routing runs again. After
+# ECO_ROUTE_RUNS runs, or when no held net is left to release, the last
+# splice stands, with the router's violations or the checker's markers that
+# are left, and sign-off's routing and drc checks judge it; the reports stay
+# in reports/ and reports/eco_route_runs.txt lists the runs.
 ECO_ROUTE_END_ITERATION ?= 24
+ECO_ROUTE_RUNS ?= 4
 
 eco-route:
 	@test -f $(ECO_FLOW)/eco_edit.def || { echo "no edited design $(ECO_FLOW)/eco_edit.def"; exit 1; }
 	rm -f $(ECO_FLOW)/eco_held_routed.def $(ECO_FLOW)/eco_routed.def \
-		$(ECO_FLOW)/reports/eco_release.txt $(ECO_FLOW)/reports/eco_released.txt $(ECO_FLOW)/reports/eco_route_drc.rpt*
+		$(ECO_FLOW)/reports/eco_release.txt $(ECO_FLOW)/reports/eco_released.txt $(ECO_FLOW)/reports/eco_route_drc.rpt* \
+		$(ECO_FLOW)/reports/eco_check_drc.rpt* $(ECO_FLOW)/reports/eco_route_runs.txt
 	sed -e 's/^\( *- PLACEMENT\) + SOFT + PARTIAL/\1 + PARTIAL/' $(ECO_FLOW)/eco_edit.def > $(ECO_HELD_DEF)
 	python3 eco/scripts/eco_patches.py --def $(ECO_HELD_DEF) --out $(ECO_FLOW)/eco_held_patches.txt
-	for run in 1 2 3; do \
-	  rm -f $(ECO_FLOW)/reports/eco_route_drc.rpt; \
-	  $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_route_held_$$run \
+	for run in $$(seq 1 $(ECO_ROUTE_RUNS)); do \
+	  rm -f $(ECO_FLOW)/reports/eco_route_drc.rpt $(ECO_FLOW)/eco_held_routed.def $(ECO_FLOW)/eco_routed.def; \
+	  if ! $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_route_held_$$run \
 		ECO_HELD_DEF=$(abspath $(ECO_HELD_DEF)) ECO_HELD_PATCHES=$(abspath $(ECO_FLOW))/eco_held_patches.txt \
-		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) && break; \
-	  test $$run -lt 3 || exit 1; \
-	  test -f $(ECO_FLOW)/reports/eco_route_drc.rpt || exit 1; \
-	  python3 eco/scripts/eco_release.py --report $(ECO_FLOW)/reports/eco_route_drc.rpt \
+		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION); then \
+	    test -f $(ECO_FLOW)/reports/eco_route_drc.rpt || exit 1; \
+	    echo "run $$run: router violations left: $$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_route_drc.rpt)" >> $(ECO_FLOW)/reports/eco_route_runs.txt; \
+	    if [ $$run -lt $(ECO_ROUTE_RUNS) ] && python3 eco/scripts/eco_release.py --report $(ECO_FLOW)/reports/eco_route_drc.rpt \
 		--routed $(ECO_FLOW)/reports/eco_touched.txt --routed $(ECO_FLOW)/reports/eco_released.txt \
-		--release $(ECO_FLOW)/reports/eco_release.txt || exit 1; \
-	done
-	$(TIME) python3 eco/scripts/eco_splice.py --edited $(ECO_HELD_DEF) --routed $(ECO_FLOW)/eco_held_routed.def \
+		--release $(ECO_FLOW)/reports/eco_release.txt; then continue; fi; \
+	    test -f $(ECO_FLOW)/eco_held_routed.def || exit 1; \
+	    $(TIME) python3 eco/scripts/eco_splice.py --edited $(ECO_HELD_DEF) --routed $(ECO_FLOW)/eco_held_routed.def \
 		--touched $(ECO_FLOW)/reports/eco_touched.txt --touched $(ECO_FLOW)/reports/eco_released.txt \
-		--out $(ECO_FLOW)/eco_routed.def --report $(ECO_FLOW)/reports/eco_splice.txt
+		--out $(ECO_FLOW)/eco_routed.def --report $(ECO_FLOW)/reports/eco_splice.txt || exit 1; \
+	    echo "run $$run: spliced with the router's violations left; sign-off judges them" >> $(ECO_FLOW)/reports/eco_route_runs.txt; \
+	    break; \
+	  fi; \
+	  $(TIME) python3 eco/scripts/eco_splice.py --edited $(ECO_HELD_DEF) --routed $(ECO_FLOW)/eco_held_routed.def \
+		--touched $(ECO_FLOW)/reports/eco_touched.txt --touched $(ECO_FLOW)/reports/eco_released.txt \
+		--out $(ECO_FLOW)/eco_routed.def --report $(ECO_FLOW)/reports/eco_splice.txt || exit 1; \
+	  $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_check_route.tcl RUN_LOG_NAME_STEM=eco_check_route_$$run \
+		ECO_CHECK_DEF=$(abspath $(ECO_FLOW))/eco_routed.def ECO_CHECK_REPORT=$(abspath $(ECO_FLOW))/reports/eco_check_drc.rpt || exit 1; \
+	  markers=$$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_check_drc.rpt); \
+	  cp $(ECO_FLOW)/reports/eco_check_drc.rpt $(ECO_FLOW)/reports/eco_check_drc.rpt.$$run; \
+	  echo "run $$run: no router violation; checker markers on the spliced design: $$markers" >> $(ECO_FLOW)/reports/eco_route_runs.txt; \
+	  test $$markers -gt 0 || break; \
+	  test $$run -lt $(ECO_ROUTE_RUNS) || break; \
+	  python3 eco/scripts/eco_release.py --report $(ECO_FLOW)/reports/eco_check_drc.rpt --netless skip \
+		--routed $(ECO_FLOW)/reports/eco_touched.txt --routed $(ECO_FLOW)/reports/eco_released.txt \
+		--release $(ECO_FLOW)/reports/eco_release.txt || break; \
+	done
+	cat $(ECO_FLOW)/reports/eco_route_runs.txt
+	@test -f $(ECO_FLOW)/eco_routed.def
 
 eco-finish:
 	@test -f $(ECO_FLOW)/eco_routed.def || { echo "no routed ECO design $(ECO_FLOW)/eco_routed.def"; exit 1; }

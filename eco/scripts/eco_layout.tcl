@@ -843,6 +843,15 @@ proc pin_place {iterm} {
 }
 set buffered {}
 set buffer_count 0
+# Buffers on a frozen driver's net keep their size through the sizing step
+# and their RVT cell, so that the frozen net gains no more than one small
+# input. Each is placed at the frozen pin of the net (its driver or one of
+# its loads) that lies nearest the patch's loads, where the frozen wire
+# already runs, and a patch load within reach of a frozen pin is connected
+# there with no buffer. In the first routed build the buffer stood at the
+# driver and the sizing step made it a BUFx10: the frozen net, 97 um long,
+# was routed again and broke the slew limit (runs/eco.rst, Timing).
+set frozen_side_buffers {}
 foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -850,32 +859,62 @@ foreach name [lsort [dict keys $touched]] {
     if {$driver eq "NULL"} continue
     set from [pin_place $driver]
     set frozen_driver [expr {![dict exists $patch_cells [[$driver getInst] getName]]}]
+    set taps [list $from]
+    if {$frozen_driver} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || $iterm eq $driver} continue
+            set load [$iterm getInst]
+            if {[[$load getMaster] getType] eq "CORE_SPACER"} continue
+            if {![dict exists $patch_cells [$load getName]]} {
+                lappend taps [pin_place $iterm]
+            }
+        }
+    }
     set far {}
-    set farthest 0
+    set far_places {}
     set any_far 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || $iterm eq $driver} continue
         set load [$iterm getInst]
         if {[[$load getMaster] getType] eq "CORE_SPACER"} continue
-        set gap [distance $from [pin_place $iterm]]
+        set place [pin_place $iterm]
         if {$frozen_driver} {
             if {![dict exists $patch_cells [$load getName]]} continue
+            set gap [tcl::mathfunc::min {*}[lmap tap $taps {distance $tap $place}]]
             lappend far $iterm
+            lappend far_places $place
             if {$gap > $reach} {
                 set any_far 1
             }
-        } elseif {$gap > $reach} {
+        } elseif {[distance $from $place] > $reach} {
             lappend far $iterm
+            lappend far_places $place
             set any_far 1
-        } else {
-            continue
         }
-        set farthest [expr {max($farthest, $gap)}]
     }
     if {!$any_far || ![llength $far]} continue
+    set at $from
+    if {$frozen_driver} {
+        # the frozen pin nearest the patch loads' mean place
+        set mx 0
+        set my 0
+        foreach place $far_places {
+            incr mx [lindex $place 0]
+            incr my [lindex $place 1]
+        }
+        set centre [list [expr {$mx / [llength $far_places]}] [expr {$my / [llength $far_places]}]]
+        set best {}
+        foreach tap $taps {
+            if {$best eq {} || [distance $tap $centre] < [distance $best $centre]} {
+                set best $tap
+            }
+        }
+        set at $best
+    }
+    set farthest [tcl::mathfunc::max {*}[lmap place $far_places {distance $at $place}]]
     set cell [expr {$farthest > $long_reach ? $::env(ECO_LONG_BUFFER) : $::env(ECO_BUFFER)}]
     set pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    lassign $from x y
+    lassign $at x y
     set buffer_name eco_buffer_$buffer_count
     insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -894,10 +933,13 @@ foreach name [lsort [dict keys $touched]] {
         $inst rename $buffer_name
     }
     lappend added $inst
+    if {$frozen_driver} {
+        dict set frozen_side_buffers $buffer_name 1
+    }
     foreach iterm [$inst getITerms] {
         touch [$iterm getNet]
     }
-    lappend buffered "$name [llength $far] [format %.1f [expr {double($farthest) / $dbu}]] $cell"
+    lappend buffered "$name [llength $far] [format %.1f [expr {double($farthest) / $dbu}]] $cell[expr {$frozen_driver ? { frozen-driver} : {}}]"
     incr buffer_count
 }
 puts "eco: $buffer_count buffers inserted on nets that reach further than $::env(ECO_BUFFER_REACH_UM) um"
@@ -908,7 +950,8 @@ foreach inst $added {
     dict set new_names [$inst getName] 1
 }
 foreach inst [$block getInsts] {
-    if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    set keep_size [expr {![dict exists $new_names [$inst getName]] || [dict exists $frozen_side_buffers [$inst getName]]}]
+    if {$keep_size && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend marked_insts $inst
     }
@@ -928,6 +971,7 @@ repair_timing -setup -skip_last_gasp -max_passes 10 -setup_margin $::env(ECO_PAT
 # cell takes its SLVT twin where the library has one.
 set slvt 0
 foreach inst $added {
+    if {[dict exists $frozen_side_buffers [$inst getName]]} continue
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name all base vt]} continue
     set twin [$db findMaster ${base}_ASAP7_75t_SL]

@@ -12,7 +12,9 @@ their own (eco/eco.mk):
    cell of the frozen layout locked.
 3. ``eco-route`` (eco/scripts/eco_route_held.tcl) routes the touched nets in a scratch design
    read from the edited DEF, in which every other net is held as special wires, and
-   eco/scripts/eco_splice.py puts their new wiring into the edited DEF.
+   eco/scripts/eco_splice.py puts their new wiring into the edited DEF. The router's checker
+   then runs on the spliced design (eco/scripts/eco_check_route.tcl), and the held nets in its
+   markers with a rerouted net are routed in the next run (from commit 338236c).
 4. ``eco-finish`` fills (eco/scripts/eco_fill.tcl), extracts and reports
    (eco/scripts/eco_extract.tcl) and streams the GDS.
 
@@ -149,6 +151,18 @@ drc and first pending rows of the ECO. Not tried yet: letting the router see the
 next to the rerouted ones as ordinary routed nets, with their wires and guides, so that it
 checks the rule against them.
 
+Commit 338236c adds a check to the stage instead. After a run that ends with no router
+violation, the splice is read afresh, where every net is an ordinary routed one, and the
+router's checker (``drt::check_drc``) runs over the die. The held nets in its markers with a
+rerouted net are released, and the routing runs again from the edited DEF, four runs at most
+(``ECO_ROUTE_RUNS``); after the last run, or when no held net is left to release, the last splice
+stands and sign-off judges it. Run bare over the die, the checker also leaves false markers at
+the edges of its tiles: on the kit's own small example design (gcd, routed by the flow scripts
+of this machine) it left one corner-spacing marker that a second check in a 4 um box around it
+did not show, so a marker between a rerouted and a held net may release a net for nothing, and
+the count that the stage prints is an upper bound. Released nets add to the nets rerouted.
+The stage had not yet run on the design at that commit (see What failed or went unchecked).
+
 Timing
 ------
 
@@ -187,7 +201,12 @@ picoseconds, since 452 nets were routed again. The six slew misses are one froze
 ``_004357_``, from ``u_outlier.drop_data[66]`` at x = 138 um to two lookup-stage gates at
 x = 41 um: it gained the input of the patch buffer ``eco_buffer_27``, which the sizing step made
 a BUFx10, and was routed again. A buffer on a frozen driver's net should keep the smallest
-size; that is the next change to the edit.
+size. From commit 338236c the edit taps a frozen driver's net at its frozen pin (the driver or
+one of its loads) nearest the mean place of the patch's loads, where the frozen wire already
+runs: loads within 25 um of such a pin are connected with no buffer, others through a buffer
+placed there, which keeps its size (BUFx4, BUFx8 beyond 60 um) and its RVT cell through the
+sizing step. That net's patch load lies beside its frozen loads in the lookup stage, so it is
+now connected there directly. This edit had not yet run on the design at that commit.
 
 Sign-off
 --------
@@ -220,8 +239,18 @@ What failed or went unchecked
 - the ECO design was not built by one ``make signoff`` from a clean checkout; its build was
   made stage by stage in the work tree on the signed-off frozen database (the edit in a folder
   of its own, then moved into build/eco/flow), with the scripts of commit c5aa81b;
-- own checks (scan shift, clock, SLVT share, four-state simulation) were not run on the ECO
-  build;
+- own checks on that build (``make own-checks OWN_FLOW=build/eco/flow OWN_TREE=build/eco/tree``
+  steps, run one by one): scan shift through every chain, SLVT share (14.1%), clock check (flop
+  skew 51.1 ps at SS) and four-state simulation passed; the floorplan check failed, reading
+  signals routed up to level -1, since the DEF round trip of the routing stage drops the
+  block's routing layer range. Commit a5c3610 sets the range again in the fill stage; the
+  fill stage was rerun on that build with the fix (its final DEF came out byte for byte the
+  same), but the floorplan check was not run again before that build was lost with its
+  machine;
+- the scripts of commit 338236c (checker loop, taps on frozen drivers' nets) have not run on
+  the design: the frozen design's final database is rebuilt from the committed files on each
+  new machine, which took this machine over five hours up to its second repair round, and the ECO
+  starts from it;
 - the drc deck ran on 107 of 532 windows, as it does for the frozen design.
 
 The picture (runs/eco_cells.png, made by ``make eco-image`` from eco/scripts/eco_image.tcl)

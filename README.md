@@ -41,6 +41,17 @@ on M2 and M3), six slew misses on one frozen net (338.1 ps against 320), and the
 size of the change (256 cells added against 132, 459 nets rerouted against 300). Those items
 stand in signoff/pending. Release 1.0 is not declared and there is no tag v1.0.
 
+Commit 338236c changes the ECO's scripts against two of those misses, and has not yet run on
+the design (runs/eco.rst): the routing stage runs the router's checker on each spliced routing
+and routes the held nets in its markers again, and the edit taps a frozen driver's net at its
+frozen pin nearest the patch's loads, with no buffer within 25 um and otherwise through a buffer
+that keeps its size. The builds that the figures above come from were lost with their machine;
+a clean `make signoff SIGNOFF_JOBS=14` of commit 338236c (build/ empty) was started on the new
+machine. When this paragraph was written it had reached the second repair round of the frozen
+design (stage 5_4_eco) after 5 h 13 min, with every stage's input hash equal to those of the
+signed-off build; its sign-off of the frozen design, its ECO and the ECO's sign-off had not
+run, so no figure here comes from it.
+
 ## Targets and measured results
 
 | target | specification | measured | run | commit |
@@ -106,9 +117,13 @@ Open (signoff/pending keeps only what still fails):
 - the ECO's layout (runs/eco.rst): corner spacing between rerouted and held nets (141 misses;
   the router does not check the rule against the held special wires), one frozen net over the
   slew limit (338.1 ps; its patch buffer was sized to BUFx10), and the goals on the size of the
-  change (256 cells, 459 nets), all in signoff/pending. The ECO build was made stage by stage in
-  the work tree, not by one clean `make signoff`, and the own checks were not run on it.
-  Release 1.0 waits for it;
+  change (256 cells, 459 nets), all in signoff/pending, measured on the build of commit c5aa81b's
+  scripts. The ECO build was made stage by stage in the work tree, not by one clean
+  `make signoff`. Own checks on it: scan shift, SLVT share (14.1%), clock (flop skew 51.1 ps at
+  SS) and four-state simulation passed; the floorplan check failed on the routing layer range
+  that the DEF round trip drops, which commit a5c3610 restores, and was not run again. The
+  scripts of commit 338236c (router's checker after each splice, taps on frozen drivers' nets)
+  have not run on the design. Release 1.0 waits for it;
 - routing only the nets that a repair round changes: both rounds route the whole design again
   (about 40 minutes each on 12 threads). Extraction in a session of its own let the second
   round route only its changed nets without a violation, but the flop skew rose to 86.4 ps and

@@ -122,6 +122,9 @@ eco-layout: eco-edit
 # in reports/ and reports/eco_route_runs.txt lists the runs.
 ECO_ROUTE_END_ITERATION ?= 24
 ECO_ROUTE_RUNS ?= 4
+# name of a report in reports/ for the checker on each run's scratch design
+# (empty: not run)
+ECO_SCRATCH_CHECK ?=
 
 eco-route:
 	@test -f $(ECO_FLOW)/eco_edit.def || { echo "no edited design $(ECO_FLOW)/eco_edit.def"; exit 1; }
@@ -134,7 +137,7 @@ eco-route:
 	  rm -f $(ECO_FLOW)/reports/eco_route_drc.rpt $(ECO_FLOW)/eco_held_routed.def $(ECO_FLOW)/eco_routed.def; \
 	  if ! $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_route_held_$$run \
 		ECO_HELD_DEF=$(abspath $(ECO_HELD_DEF)) ECO_HELD_PATCHES=$(abspath $(ECO_FLOW))/eco_held_patches.txt \
-		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION); then \
+		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_SCRATCH_CHECK=$(ECO_SCRATCH_CHECK:%=$(abspath $(ECO_FLOW))/reports/%.$$run); then \
 	    test -f $(ECO_FLOW)/reports/eco_route_drc.rpt || exit 1; \
 	    echo "run $$run: router violations left: $$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_route_drc.rpt)" >> $(ECO_FLOW)/reports/eco_route_runs.txt; \
 	    if [ $$run -lt $(ECO_ROUTE_RUNS) ] && python3 eco/scripts/eco_release.py --report $(ECO_FLOW)/reports/eco_route_drc.rpt \
@@ -187,3 +190,34 @@ eco-gds:
 eco-image:
 	cd $(ECO_FLOW) && FLOW_DIR=$(abspath $(ECO_FLOW)) ECO_IMAGE=$(abspath $(ECO_FLOW))/eco_cells.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(PROJECT_ROOT)/eco/scripts/eco_image.tcl
+
+# routing stage on the flow's example design
+# The stage's held routing, splice, checker and release loop run on gcd, the
+# small example design of the flow installed here (eco/scripts/eco_example_prep.tcl):
+# forty nets near its centre are unrouted and routed again with every other
+# net held. The result is the list of runs with the checker's markers in each,
+# in build/eco_example/flow/reports/eco_route_runs.txt. It takes minutes.
+EXAMPLE_DIR = build/eco_example
+EXAMPLE_ORFS_DB = $(EXAMPLE_DIR)/orfs/results/asap7/gcd/base/6_final.odb
+EXAMPLE_NETS ?= 40
+EXAMPLE_THREADS ?= 4
+
+$(EXAMPLE_ORFS_DB):
+	mkdir -p $(EXAMPLE_DIR)
+	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME=$(FLOW_HOME) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(abspath $(EXAMPLE_DIR))/orfs \
+		NUM_CORES=$(EXAMPLE_THREADS) > $(EXAMPLE_DIR)/orfs.log 2>&1 || { tail -20 $(EXAMPLE_DIR)/orfs.log; exit 1; }
+
+.PHONY: eco-example
+eco-example: $(EXAMPLE_ORFS_DB)
+	rm -rf $(EXAMPLE_DIR)/flow
+	mkdir -p $(EXAMPLE_DIR)/flow
+	EXAMPLE_DB=$(abspath $(EXAMPLE_ORFS_DB)) EXAMPLE_NETS=$(EXAMPLE_NETS) FLOW_DIR=$(abspath $(EXAMPLE_DIR))/flow \
+		openroad -exit -no_init -no_splash eco/scripts/eco_example_prep.tcl
+	$(ECO_ORFS) ECO_FLOW=$(EXAMPLE_DIR)/flow FLOW_DIR=$(abspath $(EXAMPLE_DIR))/flow WORK_HOME=$(abspath $(EXAMPLE_DIR))/flow/orfs \
+		run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_check_route.tcl RUN_LOG_NAME_STEM=example_check \
+		ECO_CHECK_DEF=$(abspath $(EXAMPLE_DIR))/orfs/results/asap7/gcd/base/6_final.def \
+		ECO_CHECK_REPORT=$(abspath $(EXAMPLE_DIR))/flow/reports/example_check.rpt DETAILED_ROUTE_THREADS=$(EXAMPLE_THREADS)
+	$(MAKE) --no-print-directory eco-route ECO_FLOW=$(EXAMPLE_DIR)/flow ECO_THREADS=$(EXAMPLE_THREADS) DETAILED_ROUTE_THREADS=$(EXAMPLE_THREADS) \
+		ECO_SCRATCH_CHECK=eco_scratch_check.rpt
+	python3 eco/scripts/eco_example_report.py --dir $(EXAMPLE_DIR)/flow/reports | tee $(EXAMPLE_DIR)/flow/reports/eco_example.txt

@@ -238,6 +238,20 @@ if {$unrouted > 0} {
 }
 write_def $::env(FLOW_DIR)/eco_held_routed.def
 
+# The router's checker on the scratch design itself, where the held nets are
+# special wires, shows which of the spliced design's markers the router could
+# see (make eco-example; off on the design, where it costs a check of the die).
+if {[info exists ::env(ECO_SCRATCH_CHECK)] && $::env(ECO_SCRATCH_CHECK) ne ""} {
+    file delete -force $::env(ECO_SCRATCH_CHECK)
+    drt::check_drc -output_file $::env(ECO_SCRATCH_CHECK)
+    if {![file exists $::env(ECO_SCRATCH_CHECK)]} {
+        error "the router's checker wrote no report $::env(ECO_SCRATCH_CHECK)"
+    }
+    set file [open $::env(ECO_SCRATCH_CHECK)]
+    puts "eco: the router's checker left [regexp -all -line {^\s*violation type:} [read $file]] markers on the scratch design"
+    close $file
+}
+
 # The router's report lists each violation that it left, held wires included.
 set report [open $reports/eco_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]

@@ -163,6 +163,29 @@ did not show, so a marker between a rerouted and a held net may release a net fo
 the count that the stage prints is an upper bound. Released nets add to the nets rerouted.
 The stage had not yet run on the design at that commit (see What failed or went unchecked).
 
+``make eco-example`` (from commit 7c46f1d) runs the routing stage as it is, with its release
+loop, on the flow's example design gcd, routed by the flow scripts of this machine: the forty
+signal nets nearest the die's centre lose their wires and are routed again with every other
+net held (eco/scripts/eco_example_prep.tcl), and the router's checker also runs on each
+scratch design (``ECO_SCRATCH_CHECK``, off on the design). Its report
+(build/eco_example/flow/reports/eco_example.txt, made by eco/scripts/eco_example_report.py),
+from the run of that commit in the work tree, 4 threads:
+
+- run 1: 15 markers on the spliced design (corner spacing 11, end-of-line keep-out 3, metal
+  spacing 1); the checker on the scratch design, where the held nets are special wires, saw 1
+  of the 11 corner-spacing markers;
+- run 2, with the 10 held nets of those markers released: 10 markers (corner spacing 6), none
+  of them seen on the scratch design;
+- run 3, with 6 more released: 4 markers, all four on one held net alone and all four on the
+  example's own routed layout too; no held net was left to release, and the loop stopped.
+
+So the router does not see most corner spacing against held special wires, while the loop
+cleared every new marker on the example in three runs, 16 held nets released. A variant tried
+once on the example and not kept (a repair run from the last splice that routes again only the
+nets of the markers, rerouted and held, and holds the rest) did not converge: it stayed at 4 to
+5 corner-spacing markers over five repair runs. Holding the nets as ordinary routed nets with
+their guides cleared did not hold them: the router changed 114 of the 401 held nets.
+
 Timing
 ------
 

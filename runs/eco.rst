@@ -168,7 +168,7 @@ loop, on the flow's example design gcd, routed by the flow scripts of this machi
 signal nets nearest the die's centre lose their wires and are routed again with every other
 net held (eco/scripts/eco_example_prep.tcl), and the router's checker also runs on each
 scratch design (``ECO_SCRATCH_CHECK``, off on the design). Its report
-(build/eco_example/flow/reports/eco_example.txt, made by eco/scripts/eco_example_report.py),
+(build/eco_example/flow/reports/eco_example.txt, made by eco/scripts/eco_example_report.py; copied to runs/eco_example.txt),
 from the run of that commit in the work tree, 4 threads:
 
 - run 1: 15 markers on the spliced design (corner spacing 11, end-of-line keep-out 3, metal

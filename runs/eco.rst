@@ -270,10 +270,12 @@ What failed or went unchecked
   fill stage was rerun on that build with the fix (its final DEF came out byte for byte the
   same), but the floorplan check was not run again before that build was lost with its
   machine;
-- the scripts of commit 338236c (checker loop, taps on frozen drivers' nets) have not run on
-  the design: the frozen design's final database is rebuilt from the committed files on each
-  new machine, which took this machine over five hours up to its second repair round, and the ECO
-  starts from it;
+- the scripts of commit 338236c (checker loop, taps on frozen drivers' nets) ran on the design
+  once, in the make signoff of that commit: the edit added 203 cells (60 buffers, 28 on frozen
+  drivers' nets) and listed 379 nets to route, 7 cells removed; the routing's first run left 38
+  router violations and released 25 held nets, and the second run's detailed routing was killed
+  by the kernel at 49 GB of memory, so there is no routed ECO layout, no checker figure and no
+  sign-off of it;
 - the drc deck ran on 107 of 532 windows, as it does for the frozen design.
 
 The picture (runs/eco_cells.png, made by ``make eco-image`` from eco/scripts/eco_image.tcl)

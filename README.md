@@ -41,16 +41,20 @@ on M2 and M3), six slew misses on one frozen net (338.1 ps against 320), and the
 size of the change (256 cells added against 132, 459 nets rerouted against 300). Those items
 stand in signoff/pending. Release 1.0 is not declared and there is no tag v1.0.
 
-Commit 338236c changes the ECO's scripts against two of those misses, and has not yet run on
-the design (runs/eco.rst): the routing stage runs the router's checker on each spliced routing
-and routes the held nets in its markers again, and the edit taps a frozen driver's net at its
-frozen pin nearest the patch's loads, with no buffer within 25 um and otherwise through a buffer
-that keeps its size. The builds that the figures above come from were lost with their machine;
-a clean `make signoff SIGNOFF_JOBS=14` of commit 338236c (build/ empty) was started on the new
-machine. When this paragraph was written it had reached the second repair round of the frozen
-design (stage 5_4_eco) after 5 h 13 min, with every stage's input hash equal to those of the
-signed-off build; its sign-off of the frozen design, its ECO and the ECO's sign-off had not
-run, so no figure here comes from it.
+Commit 338236c changes the ECO's scripts against two of those misses (runs/eco.rst). A
+`make signoff SIGNOFF_JOBS=14` of commit 338236c, started from an empty build/ and resumed in
+the same build folder after a session stop during stage 5_4_eco (every stage's input hash equal
+to those of the signed-off build), gave on the frozen design SIGNOFF FAIL with 27 checks passed
+and one failed: faults, whose Murphi pipeline model entry could not build its model because
+Rumur is not installed on that machine (make exit 127, a missing tool, not a design miss). Own
+checks on that frozen build passed (floorplan, scan shift, SLVT share, clock, four-state). Its
+ECO edit added 203 cells (60 buffers, 28 of them on frozen drivers' nets, tapped at their frozen
+pins) against 256 before; its routing stage's first run left 38 router violations and released
+25 held nets, and the second run was killed by the kernel when its detailed routing reached
+49 GB, so the ECO has no routed layout or sign-off from that run. The routing stage's release
+loop was tried on the flow's example design (`make eco-example`, runs/eco_example.txt): the
+checker's markers fell from 15 to 10 to 4 in three runs, the four left on the example's own
+layout too.
 
 ## Targets and measured results
 
@@ -123,7 +127,9 @@ Open (signoff/pending keeps only what still fails):
   SS) and four-state simulation passed; the floorplan check failed on the routing layer range
   that the DEF round trip drops, which commit a5c3610 restores, and was not run again. The
   scripts of commit 338236c (router's checker after each splice, taps on frozen drivers' nets)
-  have not run on the design. Release 1.0 waits for it;
+  ran on the design once: its edit added 203 cells, and its routing's second run ran out of
+  memory (49 GB) after releasing 25 held nets. Rumur must be installed for the faults entry.
+  Release 1.0 waits for it;
 - routing only the nets that a repair round changes: both rounds route the whole design again
   (about 40 minutes each on 12 threads). Extraction in a session of its own let the second
   round route only its changed nets without a violation, but the flop skew rose to 86.4 ps and

@@ -273,9 +273,11 @@ What failed or went unchecked
 - the scripts of commit 338236c (checker loop, taps on frozen drivers' nets) ran on the design
   once, in the make signoff of that commit: the edit added 203 cells (60 buffers, 28 on frozen
   drivers' nets) and listed 379 nets to route, 7 cells removed; the routing's first run left 38
-  router violations and released 25 held nets, and the second run's detailed routing was killed
-  by the kernel at 49 GB of memory, so there is no routed ECO layout, no checker figure and no
-  sign-off of it;
+  router violations and released 25 held nets; the second run ended with no router violation
+  and was spliced, and the router's checker over the whole die (eco/scripts/eco_check_route.tcl)
+  was killed by the kernel at 49 GB of memory, so there is no checker figure, no finished ECO
+  layout and no sign-off of it. The checker has to run in windows on the design
+  (runs/signoff_338236c_run.txt);
 - the drc deck ran on 107 of 532 windows, as it does for the frozen design.
 
 The picture (runs/eco_cells.png, made by ``make eco-image`` from eco/scripts/eco_image.tcl)

@@ -50,8 +50,9 @@ Rumur is not installed on that machine (make exit 127, a missing tool, not a des
 checks on that frozen build passed (floorplan, scan shift, SLVT share, clock, four-state). Its
 ECO edit added 203 cells (60 buffers, 28 of them on frozen drivers' nets, tapped at their frozen
 pins) against 256 before; its routing stage's first run left 38 router violations and released
-25 held nets, and the second run was killed by the kernel when its detailed routing reached
-49 GB, so the ECO has no routed layout or sign-off from that run. The routing stage's release
+25 held nets; the second run routed with no router violation and was spliced, and the router's
+checker over the whole die on the spliced design was then killed by the kernel at 49 GB of
+memory, so that run has no checker figure, no finished ECO layout and no ECO sign-off. The routing stage's release
 loop was tried on the flow's example design (`make eco-example`, runs/eco_example.txt): the
 checker's markers fell from 15 to 10 to 4 in three runs, the four left on the example's own
 layout too.
@@ -127,8 +128,9 @@ Open (signoff/pending keeps only what still fails):
   SS) and four-state simulation passed; the floorplan check failed on the routing layer range
   that the DEF round trip drops, which commit a5c3610 restores, and was not run again. The
   scripts of commit 338236c (router's checker after each splice, taps on frozen drivers' nets)
-  ran on the design once: its edit added 203 cells, and its routing's second run ran out of
-  memory (49 GB) after releasing 25 held nets. Rumur must be installed for the faults entry.
+  ran on the design once: its edit added 203 cells, its routing's second run ended with no
+  router violation, and the checker over the whole die then ran out of memory (49 GB); it needs
+  to run in windows. Rumur must be installed for the faults entry.
   Release 1.0 waits for it;
 - routing only the nets that a repair round changes: both rounds route the whole design again
   (about 40 minutes each on 12 threads). Extraction in a session of its own let the second

@@ -121,19 +121,53 @@ eco-layout: eco-edit
 # are left, and sign-off's routing and drc checks judge it; the reports stay
 # in reports/ and reports/eco_route_runs.txt lists the runs.
 ECO_ROUTE_END_ITERATION ?= 24
-ECO_ROUTE_RUNS ?= 4
+ECO_ROUTE_RUNS ?= 5
 # name of a report in reports/ for the checker on each run's scratch design
 # (empty: not run)
 ECO_SCRATCH_CHECK ?=
 
+# The checker on a run's splice, with the release of the held nets in its
+# markers; a shell fragment of the loop below, run in a subshell. It exits
+# with 1, which ends the loop, when the splice is clean, no run is left or
+# nothing is left to release, and with 2, which fails the stage, when the
+# checker fails.
+ECO_CHECK_STEP = \
+	  $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_check_route.tcl RUN_LOG_NAME_STEM=eco_check_route_$$run \
+		ECO_CHECK_DEF=$(abspath $(ECO_FLOW))/eco_routed.def ECO_CHECK_REPORT=$(abspath $(ECO_FLOW))/reports/eco_check_drc.rpt || exit 2; \
+	  markers=$$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_check_drc.rpt); \
+	  cp $(ECO_FLOW)/reports/eco_check_drc.rpt $(ECO_FLOW)/reports/eco_check_drc.rpt.$$run || exit 2; \
+	  echo "run $$run: no router violation; checker markers on the spliced design: $$markers" >> $(ECO_FLOW)/reports/eco_route_runs.txt; \
+	  test $$markers -gt 0 && test $$run -lt $(ECO_ROUTE_RUNS) && \
+	  python3 eco/scripts/eco_release.py --report $(ECO_FLOW)/reports/eco_check_drc.rpt --netless skip \
+		--routed $(ECO_FLOW)/reports/eco_touched.txt --routed $(ECO_FLOW)/reports/eco_released.txt \
+		--release $(ECO_FLOW)/reports/eco_release.txt
+
+# ECO_ROUTE_RESUME = 1 takes up a loop that was stopped after a run's splice:
+# the routed design, the release lists and the list of runs stay, the checker
+# runs on that splice, and the loop goes on from the next run. The runs before
+# are those of the list, so the result is the one that the whole loop gives.
+ECO_ROUTE_RESUME ?=
+
 eco-route:
 	@test -f $(ECO_FLOW)/eco_edit.def || { echo "no edited design $(ECO_FLOW)/eco_edit.def"; exit 1; }
-	rm -f $(ECO_FLOW)/eco_held_routed.def $(ECO_FLOW)/eco_routed.def \
+	first=1; \
+	if [ -n "$(ECO_ROUTE_RESUME)" ]; then \
+	  test -f $(ECO_FLOW)/eco_routed.def && test -f $(ECO_FLOW)/reports/eco_route_runs.txt && test -f $(ECO_HELD_DEF) \
+	    || { echo "eco-route: nothing to resume in $(ECO_FLOW)"; exit 1; }; \
+	  run=$$(sed -n 's/^run \([0-9]*\): .*/\1/p' $(ECO_FLOW)/reports/eco_route_runs.txt | tail -1); \
+	  tail -1 $(ECO_FLOW)/reports/eco_route_runs.txt | grep -q "^run $$run: no router violation; checker markers" \
+	    && { echo "eco-route: run $$run was checked already"; exit 1; }; \
+	  echo "eco-route: resuming after run $$run"; \
+	  ( $(ECO_CHECK_STEP) ); status=$$?; test $$status -ne 2 || exit 1; \
+	  if [ $$status -eq 0 ]; then first=$$((run + 1)); else first=$$(($(ECO_ROUTE_RUNS) + 1)); fi; \
+	else \
+	  rm -f $(ECO_FLOW)/eco_held_routed.def $(ECO_FLOW)/eco_routed.def \
 		$(ECO_FLOW)/reports/eco_release.txt $(ECO_FLOW)/reports/eco_released.txt $(ECO_FLOW)/reports/eco_route_drc.rpt* \
-		$(ECO_FLOW)/reports/eco_check_drc.rpt* $(ECO_FLOW)/reports/eco_route_runs.txt
-	sed -e 's/^\( *- PLACEMENT\) + SOFT + PARTIAL/\1 + PARTIAL/' $(ECO_FLOW)/eco_edit.def > $(ECO_HELD_DEF)
-	python3 eco/scripts/eco_patches.py --def $(ECO_HELD_DEF) --out $(ECO_FLOW)/eco_held_patches.txt
-	for run in $$(seq 1 $(ECO_ROUTE_RUNS)); do \
+		$(ECO_FLOW)/reports/eco_check_drc.rpt* $(ECO_FLOW)/reports/eco_route_runs.txt; \
+	  sed -e 's/^\( *- PLACEMENT\) + SOFT + PARTIAL/\1 + PARTIAL/' $(ECO_FLOW)/eco_edit.def > $(ECO_HELD_DEF) || exit 1; \
+	  python3 eco/scripts/eco_patches.py --def $(ECO_HELD_DEF) --out $(ECO_FLOW)/eco_held_patches.txt || exit 1; \
+	fi; \
+	for run in $$(seq $$first $(ECO_ROUTE_RUNS)); do \
 	  rm -f $(ECO_FLOW)/reports/eco_route_drc.rpt $(ECO_FLOW)/eco_held_routed.def $(ECO_FLOW)/eco_routed.def; \
 	  if ! $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_route_held_$$run \
 		ECO_HELD_DEF=$(abspath $(ECO_HELD_DEF)) ECO_HELD_PATCHES=$(abspath $(ECO_FLOW))/eco_held_patches.txt \
@@ -153,16 +187,9 @@ eco-route:
 	  $(TIME) python3 eco/scripts/eco_splice.py --edited $(ECO_HELD_DEF) --routed $(ECO_FLOW)/eco_held_routed.def \
 		--touched $(ECO_FLOW)/reports/eco_touched.txt --touched $(ECO_FLOW)/reports/eco_released.txt \
 		--out $(ECO_FLOW)/eco_routed.def --report $(ECO_FLOW)/reports/eco_splice.txt || exit 1; \
-	  $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_check_route.tcl RUN_LOG_NAME_STEM=eco_check_route_$$run \
-		ECO_CHECK_DEF=$(abspath $(ECO_FLOW))/eco_routed.def ECO_CHECK_REPORT=$(abspath $(ECO_FLOW))/reports/eco_check_drc.rpt || exit 1; \
-	  markers=$$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_check_drc.rpt); \
-	  cp $(ECO_FLOW)/reports/eco_check_drc.rpt $(ECO_FLOW)/reports/eco_check_drc.rpt.$$run; \
-	  echo "run $$run: no router violation; checker markers on the spliced design: $$markers" >> $(ECO_FLOW)/reports/eco_route_runs.txt; \
-	  test $$markers -gt 0 || break; \
-	  test $$run -lt $(ECO_ROUTE_RUNS) || break; \
-	  python3 eco/scripts/eco_release.py --report $(ECO_FLOW)/reports/eco_check_drc.rpt --netless skip \
-		--routed $(ECO_FLOW)/reports/eco_touched.txt --routed $(ECO_FLOW)/reports/eco_released.txt \
-		--release $(ECO_FLOW)/reports/eco_release.txt || break; \
+	  echo "run $$run: no router violation; spliced" >> $(ECO_FLOW)/reports/eco_route_runs.txt; \
+	  ( $(ECO_CHECK_STEP) ); status=$$?; test $$status -ne 2 || exit 1; \
+	  test $$status -eq 0 || break; \
 	done
 	cat $(ECO_FLOW)/reports/eco_route_runs.txt
 	@test -f $(ECO_FLOW)/eco_routed.def

@@ -121,3 +121,37 @@ foreach marker $merged {
 }
 close $file
 puts "eco: the router's checker left [llength $merged] markers on the spliced design"
+
+# markers that touch an edge of the checker's tiles (every seven cells of the
+# grid), where it also reports false ones, and the others
+set dbu [$block getDbUnitsPerMicron]
+proc on_line {low high lines} {
+    foreach line $lines {
+        if {$low <= $line && $line <= $high} {
+            return 1
+        }
+    }
+    return 0
+}
+set xlines {}
+for {set i 0} {$i < [llength $xs]} {incr i 7} {
+    lappend xlines [lindex $xs $i]
+}
+set ylines {}
+for {set i 0} {$i < [llength $ys]} {incr i 7} {
+    lappend ylines [lindex $ys $i]
+}
+set edge 0
+foreach marker $merged {
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker all x1 y1 x2 y2]} {
+        error "a marker's box could not be read: $marker"
+    }
+    set x1 [expr {round($x1 * $dbu)}]
+    set y1 [expr {round($y1 * $dbu)}]
+    set x2 [expr {round($x2 * $dbu)}]
+    set y2 [expr {round($y2 * $dbu)}]
+    if {[on_line $x1 $x2 $xlines] || [on_line $y1 $y2 $ylines]} {
+        incr edge
+    }
+}
+puts "eco: $edge of them touch an edge of the checker's tiles, [expr {[llength $merged] - $edge}] do not"

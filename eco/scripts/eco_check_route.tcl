@@ -122,12 +122,17 @@ foreach marker $merged {
 close $file
 puts "eco: the router's checker left [llength $merged] markers on the spliced design"
 
-# markers that touch an edge of the checker's tiles (every seven cells of the
-# grid), where it also reports false ones, and the others
+# markers within 50 nm of an edge of the checker's tiles (every seven cells
+# of the grid), where it also reports false ones, and the others: on the
+# splice of the design's second routing run 1,300 of 1,415 markers lay 0 to
+# 36 nm from such an edge, most of them between two held nets, whose wires
+# are the frozen design's, which sign-off's routing check passed
 set dbu [$block getDbUnitsPerMicron]
+set near [expr {round(0.05 * $dbu)}]
 proc on_line {low high lines} {
+    global near
     foreach line $lines {
-        if {$low <= $line && $line <= $high} {
+        if {$low - $near <= $line && $line <= $high + $near} {
             return 1
         }
     }
@@ -154,4 +159,4 @@ foreach marker $merged {
         incr edge
     }
 }
-puts "eco: $edge of them touch an edge of the checker's tiles, [expr {[llength $merged] - $edge}] do not"
+puts "eco: $edge of them lie within 50 nm of an edge of the checker's tiles, [expr {[llength $merged] - $edge}] farther"

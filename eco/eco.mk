@@ -102,9 +102,9 @@ eco-edit: eco-synth eco-compare
 # reads has them as partial ones; the fill stage makes them soft again.
 ECO_HELD_DEF = $(ECO_FLOW)/eco_held.def
 
-.PHONY: eco-route eco-finish
+.PHONY: eco-route eco-fix eco-finish
 eco-layout: eco-edit
-	$(MAKE) --no-print-directory eco-route eco-finish
+	$(MAKE) --no-print-directory eco-route eco-fix eco-finish
 
 # A run that ends with violations between a routed net and a held one lists
 # the held nets (eco/scripts/eco_release.py), and the next run routes them
@@ -193,6 +193,43 @@ eco-route:
 	done
 	cat $(ECO_FLOW)/reports/eco_route_runs.txt
 	@test -f $(ECO_FLOW)/eco_routed.def
+
+# corner-spacing patches on the rerouted nets
+# The release loop moves the corner-spacing misses outward without ending
+# them on the design (runs/eco.rst, Routing). eco/scripts/eco_corner_fix.py
+# lengthens the rerouted net's end at each such marker of the checker past the
+# held net's end, the checker runs on the patched design, and the patched
+# design replaces the spliced one only when the checker leaves fewer markers
+# on it; reports/eco_route_runs.txt says which. The checker runs first on the
+# spliced design when the loop's last run was not checked.
+ECO_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+eco-fix:
+	@test -f $(ECO_FLOW)/eco_routed.def || { echo "no routed ECO design $(ECO_FLOW)/eco_routed.def"; exit 1; }
+	@test -f $(ECO_TECH_LEF) || { echo "no technology LEF $(ECO_TECH_LEF)"; exit 1; }
+	touch $(ECO_FLOW)/reports/eco_released.txt
+	if ! tail -1 $(ECO_FLOW)/reports/eco_route_runs.txt | grep -q "checker markers on the spliced design"; then \
+	  $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_check_route.tcl RUN_LOG_NAME_STEM=eco_check_route_fix_before \
+		ECO_CHECK_DEF=$(abspath $(ECO_FLOW))/eco_routed.def ECO_CHECK_REPORT=$(abspath $(ECO_FLOW))/reports/eco_check_drc.rpt || exit 1; \
+	  echo "before the corner fix: checker markers on the routed design: $$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_check_drc.rpt)" \
+		>> $(ECO_FLOW)/reports/eco_route_runs.txt; \
+	fi
+	python3 eco/scripts/eco_corner_fix.py --def $(ECO_FLOW)/eco_routed.def --report $(ECO_FLOW)/reports/eco_check_drc.rpt \
+		--routed $(ECO_FLOW)/reports/eco_touched.txt --routed $(ECO_FLOW)/reports/eco_released.txt --lef $(ECO_TECH_LEF) \
+		--out $(ECO_FLOW)/eco_fixed.def --log $(ECO_FLOW)/reports/eco_corner_fix.txt
+	$(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_check_route.tcl RUN_LOG_NAME_STEM=eco_check_route_fix \
+		ECO_CHECK_DEF=$(abspath $(ECO_FLOW))/eco_fixed.def ECO_CHECK_REPORT=$(abspath $(ECO_FLOW))/reports/eco_check_fixed.rpt
+	before=$$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_check_drc.rpt); \
+	after=$$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_check_fixed.rpt); \
+	if [ $$after -lt $$before ]; then \
+	  mv $(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/eco_routed_unfixed.def && mv $(ECO_FLOW)/eco_fixed.def $(ECO_FLOW)/eco_routed.def && \
+	  cp $(ECO_FLOW)/reports/eco_check_drc.rpt $(ECO_FLOW)/reports/eco_check_unfixed.rpt && \
+	  cp $(ECO_FLOW)/reports/eco_check_fixed.rpt $(ECO_FLOW)/reports/eco_check_drc.rpt || exit 1; \
+	  kept="the patched design stands"; left=$$after; \
+	else kept="the patched design is dropped"; left=$$before; fi; \
+	echo "corner fix: $$(head -1 $(ECO_FLOW)/reports/eco_corner_fix.txt | sed 's/^# [^:]*: //'); checker markers: $$before before, $$after after; $$kept; checker markers on the spliced design: $$left" \
+		>> $(ECO_FLOW)/reports/eco_route_runs.txt
+	tail -1 $(ECO_FLOW)/reports/eco_route_runs.txt
 
 eco-finish:
 	@test -f $(ECO_FLOW)/eco_routed.def || { echo "no routed ECO design $(ECO_FLOW)/eco_routed.def"; exit 1; }

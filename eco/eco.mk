@@ -121,7 +121,7 @@ eco-layout: eco-edit
 # are left, and sign-off's routing and drc checks judge it; the reports stay
 # in reports/ and reports/eco_route_runs.txt lists the runs.
 ECO_ROUTE_END_ITERATION ?= 24
-ECO_ROUTE_RUNS ?= 4
+ECO_ROUTE_RUNS ?= 5
 # name of a report in reports/ for the checker on each run's scratch design
 # (empty: not run)
 ECO_SCRATCH_CHECK ?=

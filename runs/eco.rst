@@ -13,14 +13,22 @@ their own (eco/eco.mk):
 3. ``eco-route`` (eco/scripts/eco_route_held.tcl) routes the touched nets in a scratch design
    read from the edited DEF, in which every other net is held as special wires, and
    eco/scripts/eco_splice.py puts their new wiring into the edited DEF. The router's checker
-   then runs on the spliced design (eco/scripts/eco_check_route.tcl), and the held nets in its
-   markers with a rerouted net are routed in the next run (from commit 338236c).
-4. ``eco-finish`` fills (eco/scripts/eco_fill.tcl), extracts and reports
+   then runs on the spliced design (eco/scripts/eco_check_route.tcl, window by window from
+   commit 2bfa29f), and the held nets in its markers with a rerouted net are routed in the next
+   run (from commit 338236c), five runs at most.
+4. ``eco-fix`` (eco/scripts/eco_corner_fix.py, from commit 27fe5bb) lengthens the rerouted net's
+   line end at each corner-spacing marker of the checker past the held net's end, and keeps the
+   patched design only when the checker leaves fewer markers on it.
+5. ``eco-finish`` fills (eco/scripts/eco_fill.tcl), extracts and reports
    (eco/scripts/eco_extract.tcl) and streams the GDS.
 
-Every figure below names its run. The builds were made in the work tree on the signed-off
-frozen database (the closure build's final database, whose layout equals that of the clean
-``make signoff`` of commit 5deac8d).
+Every figure below names its run. The builds up to commit c5aa81b were made in the work tree
+on the signed-off frozen database (the closure build's final database, whose layout equals that
+of the clean ``make signoff`` of commit 5deac8d). The last build (the 9b583a8 build below) stands
+on the frozen final database of the ``make signoff`` of commit 338236c, whose stages hashed as
+those of the signed-off build: its edit and first two routing runs are that make signoff's, and
+the work tree took the routing up after its second run with the scripts of commit 9b583a8
+(``make eco-route ECO_ROUTE_RESUME=1``, then ``eco-fix`` and ``eco-finish``).
 
 Changed registers
 -----------------
@@ -186,10 +194,63 @@ nets of the markers, rerouted and held, and holds the rest) did not converge: it
 5 corner-spacing markers over five repair runs. Holding the nets as ordinary routed nets with
 their guides cleared did not hold them: the router changed 114 of the 401 held nets.
 
+The release loop and the corner fix on the design (9b583a8 build)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checker over the whole die passed 49 GB and was killed in the make signoff of commit
+338236c. It keeps the workers of every tile of its box until the box is done, so from commit
+2bfa29f it runs in 15 windows of 16 by 16 of its tiles (a tile is seven global-routing cells, about
+4 um), one after the other in one session, each checked in a box one tile wider and the reports
+merged. On the design it took 10 to 12 minutes and 21 GB a check. On the example design it
+gives the same markers as the whole-die check (15, 10 and 4 in the three runs). The wider box is
+needed: a tile's worker can report a marker outside its own tile, and the checker keeps only the
+markers inside its box, so windows of one tile without the margin lost all four of the
+example's remaining markers.
+
+Most of the checker's markers on the design are false ones at the edges of its tiles: 1,300 of
+the 1,415 on the splice of the second run and 1,301 of the 1,395 on that of the fifth lay within
+50 nm of a tile edge (most of them 12 or 30 nm away), most between two held nets, whose wires are the frozen
+design's, which sign-off's routing check passed. The ones farther away were corner-spacing
+markers, each with a rerouted net: 114 after run 2 (104 with a rerouted net), 95 after run 3 and 94
+after run 5 (these counts were taken from the reports with the same 50 nm rule). The release loop
+(runs/eco_route_runs.txt):
+
+- run 1 (the make signoff of 338236c): 38 router violations, 25 held nets released;
+- run 2 (the same make signoff): no router violation, spliced; the checker in windows (work tree)
+  left 1,415 markers, and 120 held nets were released;
+- run 3: no router violation; 1,382 markers; 99 held nets released;
+- run 4: 4 router violations (metal spacing and end-of-line keep-out on M2 between a rerouted
+  and a held net); 1 held net released;
+- run 5: no router violation; 1,395 markers; the last run, so nothing was released.
+
+The loop does not converge on the design: each released net is routed again beside other held
+nets, and the corner-spacing misses move outward with it (94 of them left after five runs). It
+also raised the nets rerouted from 379 to 624.
+
+``eco-fix`` therefore closes them where they are. Each corner-spacing marker is two line ends on
+neighbouring tracks, 18 nm apart across the tracks on M2 and M3 and staggered by 0 to 14 nm along
+them, against a corner spacing of 20 nm. eco/scripts/eco_corner_fix.py finds the rerouted net's
+shape whose corner lies at the marker, and lengthens that end along its track past the held
+net's end by 10 nm, with a patch of the shape's own width, so the two ends run side by side at the
+tracks' own spacing. No held net changes. On the splice of run 5 it patched 99 of the 189
+corner-spacing markers on 81 rerouted nets, every one that had a rerouted net; the 90 left were
+between two held nets, all within 50 nm of a tile edge. The checker then left 1,299 markers,
+all within 50 nm of a tile edge, so the patched design stood. Sign-off's routing check and the
+drc deck found no miss on it (Sign-off below). On the example design, after one routing run,
+the fix patched 11 of 11 corner-spacing markers and the checker went from 15 markers to 5: the
+four of the example's own layout and one corner-spacing marker 12 nm from a tile edge
+(``make eco-route eco-fix ECO_FLOW=build/eco_example/fix ECO_ROUTE_RUNS=1`` on a copy of the
+example's edit, work tree).
+
+Fixing the markers by patches was the third way tried against this miss, after the release of
+held nets on the router's violations (c5aa81b) and on the checker's markers (338236c), which left
+141 and 94 of them.
+
 Timing
 ------
 
-Sign-off's figures (runs/signoff_eco_run.txt) against the frozen design's clean run:
+Sign-off's figures (runs/signoff_eco_run.txt for the c5aa81b build, runs/signoff_eco_9b583a8_run.txt
+for the 9b583a8 build) against the frozen design's clean run:
 
 .. list-table::
    :header-rows: 1
@@ -197,27 +258,35 @@ Sign-off's figures (runs/signoff_eco_run.txt) against the frozen design's clean 
    * - figure
      - frozen design (clean make signoff, 5deac8d)
      - ECO design (work tree, c5aa81b)
+     - ECO design (9b583a8 build)
    * - setup, worst, SS, both modes (ps)
      - +5.8
      - +3.0
+     - +4.6
    * - hold, worst (ps)
      - +4.9
      - +1.9
+     - +2.4
    * - setup through the patch, flow extraction (ps)
      - no path
      - +169.0, drop_data[17] to lookup_keep[0]
+     - +156.3, drop_data[66] to lookup_keep[1]
    * - hold through the patch, flow extraction, FF (ps)
      - no path
      - +26.3, rows[1] to an accumulator bank's pin_data[26]
+     - +26.3, the same path
    * - slew, worst, SS (ps, limit 320)
-     - within
+     - 310.7 at _089511_/A (make signoff of 338236c)
      - 338.1 at _101041_/B, 6 pins over
+     - 329.5 at eco_buffer_20/A and _134557_/A, 3 pins over
    * - power (mW)
      - see runs/signoff.csv
+     - 81.7
      - 81.7
    * - design area (um2, flow report)
      - see runs/signoff_clean_run.txt
      - 24,744
+     - 24,739
 
 The worst setup and hold paths of the ECO design are frozen paths whose slack moved by a few
 picoseconds, since 452 nets were routed again. The six slew misses are one frozen net,
@@ -228,21 +297,35 @@ size. From commit 338236c the edit taps a frozen driver's net at its frozen pin 
 one of its loads) nearest the mean place of the patch's loads, where the frozen wire already
 runs: loads within 25 um of such a pin are connected with no buffer, others through a buffer
 placed there, which keeps its size (BUFx4, BUFx8 beyond 60 um) and its RVT cell through the
-sizing step. That net's patch load lies beside its frozen loads in the lookup stage, so it is
-now connected there directly. This edit had not yet run on the design at that commit.
+sizing step.
+
+In the 9b583a8 build the same net misses again, by less: 329.5 ps at the tap buffer
+``eco_buffer_20`` (a BUFx4 beside the frozen loads in the lookup stage) and at the frozen gate
+``_134557_``, three pins in each mode. The cause is the route, not the load: the frozen design
+ran the net's trunk on M6 (95.3 um of its 104.0 um), and the scratch design's router, which sees
+the net as a new one, put it on M4 (95.6 um of 106.8 um), where the wire is narrower and its
+resistance higher (wire lengths by layer read from both final databases). A tapped frozen net
+should keep its frozen wire and gain only a branch to the new pin, or be routed in guides from its
+frozen path; neither was built.
 
 Sign-off
 --------
 
-``signoff run signoff/yucay_gemv_eco.toml -j 14 --record`` on that build gave SIGNOFF FAIL,
-26 checks passed, failed: routing, drc, electrical and goals (runs/signoff_eco_run.txt, and the
-ECO's rows in runs/signoff.csv). Passed among them: slack, equiv (every output and 14,469
-register next states proved equal to the synthesised ECO netlist), frozen (pins, pin order,
-outline, placement, M8 and M9 unchanged; cells moved 0, resized 0, removed 12), lvs, gatesim,
-rtl, bench, coverage, mutants, faults, ir, power, clocks, sdc and structure. The goals on the
-size of the change missed: cells added 256 against 132, nets rerouted 459 against 300. The
-failed items stand in signoff/pending with their figures and causes, so a run with that list
-ends SIGNOFF OPEN, not PASS.
+``signoff run signoff/yucay_gemv_eco.toml -j 14 --record`` on the 9b583a8 build gave SIGNOFF
+OPEN, 28 checks passed, open: electrical and goals (runs/signoff_eco_9b583a8_run.txt, and the
+ECO's rows in runs/signoff.csv). Passed among them: routing (no router violation, no open or
+short) and drc (in the 107 of 532 windows that the deck ran, as for the frozen design), slack
+(setup +4.6 ps, hold +2.4 ps), equiv, frozen (pins, pin order, outline, placement, M8 and M9
+unchanged; no cell moved or resized), lvs, gatesim, rtl, bench, coverage, mutants, faults, ir,
+power, clocks, sdc and structure. Open, each with its pending row: the slew limit on the
+tapped frozen net (329.5 ps, three pins in each mode) and the goals cells added (208 against
+132) and nets rerouted (619 against 300). The first run on the same build, with the pending list
+of the c5aa81b build, ended SIGNOFF FAIL with 26 passed, only because the three corner-spacing
+rows of routing and drc had nothing left to fail under them; they were removed.
+
+The c5aa81b build, with the same command, gave SIGNOFF FAIL, 26 checks passed, failed: routing,
+drc, electrical and goals (runs/signoff_eco_run.txt): 141 corner-spacing misses, the slew limit
+at 338.1 ps, cells added 256 and nets rerouted 459.
 
 Metal-only
 ----------
@@ -254,30 +337,31 @@ lie far from the spares, and the long nets need buffers.
 What failed or went unchecked
 -----------------------------
 
-- corner spacing between rerouted and held nets (routing check, drc deck), see Routing;
-- the slew limit on one frozen net, 338.1 ps against 320, see Timing;
+In the 9b583a8 build, the last one:
+
+- the slew limit on one frozen net, 329.5 ps against 320 (338.1 ps in the c5aa81b build), see
+  Timing;
 - the goals on the size of the change, which came from the plan to build the patch in the
-  strip: cells added 256 against 132, nets rerouted 459 against 300;
+  strip: cells added 208 against 132 (256 in the c5aa81b build), nets rerouted 619 against 300
+  (459 before; the release loop added held nets);
 - the plan itself: new cells outside the strip (see Placement of the patch);
-- the ECO design was not built by one ``make signoff`` from a clean checkout; its build was
-  made stage by stage in the work tree on the signed-off frozen database (the edit in a folder
-  of its own, then moved into build/eco/flow), with the scripts of commit c5aa81b;
-- own checks on that build (``make own-checks OWN_FLOW=build/eco/flow OWN_TREE=build/eco/tree``
-  steps, run one by one): scan shift through every chain, SLVT share (14.1%), clock check (flop
-  skew 51.1 ps at SS) and four-state simulation passed; the floorplan check failed, reading
-  signals routed up to level -1, since the DEF round trip of the routing stage drops the
-  block's routing layer range. Commit a5c3610 sets the range again in the fill stage; the
-  fill stage was rerun on that build with the fix (its final DEF came out byte for byte the
-  same), but the floorplan check was not run again before that build was lost with its
-  machine;
-- the scripts of commit 338236c (checker loop, taps on frozen drivers' nets) ran on the design
-  once, in the make signoff of that commit: the edit added 203 cells (60 buffers, 28 on frozen
-  drivers' nets) and listed 379 nets to route, 7 cells removed; the routing's first run left 38
-  router violations and released 25 held nets; the second run ended with no router violation
-  and was spliced, and the router's checker over the whole die (eco/scripts/eco_check_route.tcl)
-  was killed by the kernel at 49 GB of memory, so there is no checker figure, no finished ECO
-  layout and no sign-off of it. The checker has to run in windows on the design
-  (runs/signoff_338236c_run.txt);
+- the ECO design was not built by one ``make signoff`` from a clean checkout: its edit and
+  first two routing runs are those of the make signoff of commit 338236c on its own frozen
+  build, and the rest was made in the work tree with the scripts of commit 9b583a8, on that
+  frozen build;
+- the release loop did not converge on the design (114, 95 and 94 corner-spacing markers away
+  from tile edges after runs 2, 3 and 5); the corner fix closed the 99 that had a rerouted net;
+- the checker's markers within 50 nm of its tile edges (1,299 after the fix) were not read one
+  by one; sign-off's routing check, which leaves out such false markers, passed;
+- a tile's worker can report a marker more than one tile outside its window, and the windowed
+  checker would then lose it; sign-off's routing check reads the whole design;
+- own checks on that build (``make own-checks OWN_FLOW=build/eco/flow OWN_TREE=build/eco/tree``)
+  all passed: floorplan (61.5% placed over the L), scan shift (14,470 flops on 8 chains),
+  SLVT share 14.1%, clock (flop skew 48.7 ps at SS, 45.1 ps at FF) and four-state simulation;
+- the scripts of commit 338236c ran on the design once, in the make signoff of that commit: the
+  edit added 203 cells (60 buffers, 28 on frozen drivers' nets), listed 379 nets to route and
+  removed 7 cells; the router's checker over the whole die was killed at 49 GB
+  (runs/signoff_338236c_run.txt), which the windows mend;
 - the drc deck ran on 107 of 532 windows, as it does for the frozen design.
 
 The picture (runs/eco_cells.png, made by ``make eco-image`` from eco/scripts/eco_image.tcl)

@@ -27,17 +27,17 @@ yucay_gemv_eco,bench_outlier_records_per_cycle_64_rows,1.893
 yucay_gemv_eco,bench_tile_cycles,32808
 yucay_gemv_eco,bench_tile_end_ns,41344.4
 yucay_gemv_eco,bench_tile_start_ns,334.375
-yucay_gemv_eco,cell_area_um2,13294.8
+yucay_gemv_eco,cell_area_um2,13289.4
 yucay_gemv_eco,core_area_um2,49478
 yucay_gemv_eco,die_area_um2,51459.7
 yucay_gemv_eco,die_aspect_ratio,1.5
 yucay_gemv_eco,excepted_endpoints,0
 yucay_gemv_eco,exceptions,2
-yucay_gemv_eco,hold_slack_ns,0.001915
+yucay_gemv_eco,hold_slack_ns,0.002377
 yucay_gemv_eco,period_ns,1.25
-yucay_gemv_eco,power_mw,81.6739
-yucay_gemv_eco,setup_slack_ns,0.003035
+yucay_gemv_eco,power_mw,81.6679
+yucay_gemv_eco,setup_slack_ns,0.004582
 yucay_gemv_eco,synth_cells,77477
 yucay_gemv_eco,tile_cycles_at_8_columns,16404
 yucay_gemv_eco,timed_endpoints,62286
-yucay_gemv_eco,wire_length_um,793269
+yucay_gemv_eco,wire_length_um,791219

@@ -29,33 +29,33 @@ which the first repair round stood paused for 88 min while an ECO routing trial 
 memory. Its layout, timing and clock figures equal those of the earlier closure build
 (runs/signoff_closure_run.txt).
 
-**The ECO design is not signed off.** Its layout is built on the signed-off frozen database by
-the scripts of commit c5aa81b (runs/eco.rst): the changed registers' cones copied from the new
-synthesis, placed at their pins with 108 buffers, and only the touched nets routed, in a scratch
-design that holds every other net as special wires. `signoff run signoff/yucay_gemv_eco.toml`
-on that build, made stage by stage in the work tree, gave SIGNOFF FAIL with 26 checks passed
-(runs/signoff_eco_run.txt): setup +3.0 ps, hold +1.9 ps, equiv, frozen (no frozen cell moved or
-resized; pins, outline, M8 and M9 unchanged), lvs, gatesim, rtl, bench, mutants and ir among
-them. It failed on 141 corner-spacing misses between rerouted and held nets (routing, and drc
-on M2 and M3), six slew misses on one frozen net (338.1 ps against 320), and the goals on the
-size of the change (256 cells added against 132, 459 nets rerouted against 300). Those items
-stand in signoff/pending. Release 1.0 is not declared and there is no tag v1.0.
+**The ECO design is not signed off.** It is built on the frozen final database by
+`make eco-layout` (runs/eco.rst): the changed registers' cones copied from the new synthesis and
+placed at their pins (203 new cells, 60 of them buffers), only the touched nets routed, in a
+scratch design that holds every other net as special wires, the router's checker run on each
+splice in windows, the held nets in its markers routed again (five runs), and the last
+corner-spacing misses closed by patches on the rerouted nets' line ends (`eco-fix`). The last
+build (runs/eco_route_runs.txt) is that of the make signoff of commit 338236c up to its second
+routing run, taken up in the work tree with the scripts of commit 9b583a8
+(`make eco-route ECO_ROUTE_RESUME=1`, `make eco-fix`, `make eco-finish`). `signoff run
+signoff/yucay_gemv_eco.toml -j 14 --record` on it (runs/signoff_eco_9b583a8_run.txt) passed
+routing (no router violation, no open or short) and drc, which the earlier builds failed on 141
+corner-spacing misses, and setup (+4.6 ps), hold (+2.4 ps), equiv, frozen (no frozen cell moved
+or resized; pins, outline, M8 and M9 unchanged), lvs, gatesim, rtl, bench, mutants, faults and ir.
+It misses the slew limit on one frozen net (329.5 ps against 320, three pins: the tapped net's
+trunk moved from M6 to M4 when it was routed again) and the ECO's goals on the size of the
+change (208 cells added against 132, 619 nets rerouted against 300). Those three items stand in
+signoff/pending. Own checks on it passed (floorplan, scan shift, SLVT share 14.1%, clock with a
+flop skew of 48.7 ps at SS, four-state). Release 1.0 is not declared and there is no tag v1.0.
 
-Commit 338236c changes the ECO's scripts against two of those misses (runs/eco.rst). A
-`make signoff SIGNOFF_JOBS=14` of commit 338236c, started from an empty build/ and resumed in
-the same build folder after a session stop during stage 5_4_eco (every stage's input hash equal
-to those of the signed-off build), gave on the frozen design SIGNOFF FAIL with 27 checks passed
-and one failed: faults, whose Murphi pipeline model entry could not build its model because
-Rumur is not installed on that machine (make exit 127, a missing tool, not a design miss). Own
-checks on that frozen build passed (floorplan, scan shift, SLVT share, clock, four-state). Its
-ECO edit added 203 cells (60 buffers, 28 of them on frozen drivers' nets, tapped at their frozen
-pins) against 256 before; its routing stage's first run left 38 router violations and released
-25 held nets; the second run routed with no router violation and was spliced, and the router's
-checker over the whole die on the spliced design was then killed by the kernel at 49 GB of
-memory, so that run has no checker figure, no finished ECO layout and no ECO sign-off. The routing stage's release
-loop was tried on the flow's example design (`make eco-example`, runs/eco_example.txt): the
-checker's markers fell from 15 to 10 to 4 in three runs, the four left on the example's own
-layout too.
+The frozen design's make signoff of commit 338236c (started from an empty build/ and resumed in
+the same build folder after a session stop, every stage's input hash equal to those of the
+signed-off build) gave SIGNOFF FAIL with 27 checks passed and one failed: faults, whose Murphi
+pipeline model entry could not build because Rumur was not installed on that machine (make exit
+127). With Rumur installed, `signoff run --only faults` on the same build passed 8 of 8
+(runs/faults_338236c_run.txt); no whole run of that build has been made since. Its own checks
+passed. The routing stage's release loop and corner fix were also run on the flow's example
+design (`make eco-example`, runs/eco_example.txt; runs/eco.rst).
 
 ## Targets and measured results
 
@@ -83,17 +83,17 @@ layout too.
 | SLVT share, own check | at most 35% of cells | 13.9% (13,655 of 98,124 standard cells) | make slvt-share (make own-checks) on the final database | 5deac8d |
 | scan chains, own check | every flop on a chain, 8 of about equal length | passed: 14,470 flops on 8 chains of 1,807 to 1,809, a pattern flushed through each in the final netlist | make scan-shift (make own-checks) | 5deac8d |
 
-The ECO design beside it (signoff/yucay_gemv_eco.toml, work tree at commit c5aa81b, runs/signoff_eco_run.txt):
+The ECO design beside it (signoff/yucay_gemv_eco.toml; the 9b583a8 build, runs/signoff_eco_9b583a8_run.txt):
 
 | target | specification | ECO design | frozen design |
 |---|---|---|---|
-| core_clk at SS, 800 MHz | no setup miss | passed: +3.0 ps (+169.0 ps through the patch, flow extraction) | +5.8 ps |
-| hold | no miss | passed: +1.9 ps | +4.9 ps |
-| slew | at most 320 ps | **missed**: 338.1 ps on one frozen net, 6 pins | passed |
-| DRC, routing | clean | **missed**: 141 corner-spacing misses (M2, M3, M5); drc M2.S.6 4 and M3.S.6 58 in the windows run | passed |
+| core_clk at SS, 800 MHz | no setup miss | passed: +4.6 ps (+156.3 ps through the patch, flow extraction) | +5.8 ps |
+| hold | no miss | passed: +2.4 ps | +4.9 ps |
+| slew | at most 320 ps | **missed**: 329.5 ps on one frozen net, 3 pins in each mode | passed |
+| DRC, routing | clean | passed: no router violation, no open or short; drc in the windows that the deck ran | passed |
 | LVS, equiv, rtl, gatesim, bench | pass | passed | passed |
-| frozen: pins, pin order, outline, placement, M8, M9 | unchanged | passed: 0 changes, 0 cells moved or resized | not applicable |
-| cells added, nets rerouted (the ECO's own goals) | at most 132 and 300 | **missed**: 256 and 459 | not applicable |
+| frozen: pins, pin order, outline, placement, M8, M9 | unchanged | passed: 0 cells moved or resized | not applicable |
+| cells added, nets rerouted (the ECO's own goals) | at most 132 and 300 | **missed**: 208 and 619 | not applicable |
 | IR drop, power | at most 2% | passed; 81.7 mW | passed |
 
 ## Status
@@ -119,19 +119,15 @@ settling assertion), and SLVT share (its fault build stopped on a dont_touch spa
 run and was caught in the second). The clock skew and insertion check passes on the closure build (flop skew 47.9 ps at SS).
 
 Open (signoff/pending keeps only what still fails):
-- the ECO's layout (runs/eco.rst): corner spacing between rerouted and held nets (141 misses;
-  the router does not check the rule against the held special wires), one frozen net over the
-  slew limit (338.1 ps; its patch buffer was sized to BUFx10), and the goals on the size of the
-  change (256 cells, 459 nets), all in signoff/pending, measured on the build of commit c5aa81b's
-  scripts. The ECO build was made stage by stage in the work tree, not by one clean
-  `make signoff`. Own checks on it: scan shift, SLVT share (14.1%), clock (flop skew 51.1 ps at
-  SS) and four-state simulation passed; the floorplan check failed on the routing layer range
-  that the DEF round trip drops, which commit a5c3610 restores, and was not run again. The
-  scripts of commit 338236c (router's checker after each splice, taps on frozen drivers' nets)
-  ran on the design once: its edit added 203 cells, its routing's second run ended with no
-  router violation, and the checker over the whole die then ran out of memory (49 GB); it needs
-  to run in windows. Rumur must be installed for the faults entry.
-  Release 1.0 waits for it;
+- the ECO's layout (runs/eco.rst, the 9b583a8 build): the slew limit on the tapped frozen net
+  `_004357_` (329.5 ps; best of three builds, 338.1 ps before; the router of the scratch design
+  moved its 95 um trunk from M6 to M4, and a route that keeps the frozen path was not built), and
+  the goals on the size of the change (208 cells added against 132: the cones lie 130 to 170 um
+  apart and are placed at their pins, not in the strip; 619 nets rerouted against 300: the release
+  loop added 245 held nets), all in signoff/pending. The ECO build was made by resuming the make
+  signoff of 338236c in the work tree, not by one clean `make signoff`. The frozen design's last
+  whole run (338236c) failed only its faults entry, for want of Rumur, which passed alone once
+  Rumur was installed. Release 1.0 waits for both designs to pass in one clean `make signoff`;
 - routing only the nets that a repair round changes: both rounds route the whole design again
   (about 40 minutes each on 12 threads). Extraction in a session of its own let the second
   round route only its changed nets without a violation, but the flop skew rose to 86.4 ps and
@@ -183,7 +179,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 (global and detailed routing), `make 5_3_eco` and `make 5_4_eco` (the two repair rounds on extracted wires), `make gds` (fill,
 final views and the GDS), `make signoff` (the flow to GDS, the bump sources from the final
 grid, the whole `signoff run signoff/yucay_gemv.toml --record` and `make own-checks`, then the
-ECO on the frozen final database, `make eco-layout`, signed off with
+ECO on the frozen final database, `make eco-layout` (edit, routing with its checker and release
+loop, `eco-fix`, fill, extraction and GDS), signed off with
 signoff/yucay_gemv_eco.toml), `make views` (GDS, LEF abstract, Liberty at SS, TT and FF,
 netlists, SPEF and mode SDCs of both designs, in build/views/frozen and build/views/eco), `make pin-order` and `make pin-order-check` (the
 pin lists of doc/pins), `make eco-bench` (the ECO design's testbench), `make unit-cells` (the

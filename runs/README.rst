@@ -348,3 +348,33 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - 0 (router); 141 corner spacing (routing), 62 in the drc windows
      - 13,295
      - eco.rst, signoff_eco_run.txt
+   * - make signoff of 338236c from an empty build/, frozen design; faults failed for want of Rumur, and passed alone once it was installed
+     - 338236c
+     - GDS, whole sign-off run
+     - +0.006
+     - 0.000
+     - +0.005
+     - none
+     - 0 (router), routing and drc clean
+     - 13,268
+     - signoff_338236c_run.txt, faults_338236c_run.txt
+   * - ECO of the make signoff of 338236c (edit, two routing runs; the whole-die checker killed at 49 GB)
+     - 338236c
+     - ECO routing, second run spliced
+     - not read
+     - not read
+     - not read
+     - none
+     - 38 then 0 (router)
+     - not read
+     - signoff_338236c_run.txt, eco.rst
+   * - ECO, that build taken up: windowed checker, routing runs 3 to 5, corner-spacing patches; whole sign-off run
+     - 9b583a8
+     - ECO GDS
+     - +0.005
+     - 0.000
+     - +0.002
+     - none
+     - 0 (router); routing check and drc windows clean; slew 329.5 ps on one frozen net
+     - 13,289
+     - eco.rst, eco_route_runs.txt, signoff_eco_9b583a8_run.txt

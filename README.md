@@ -45,7 +45,8 @@ or resized; pins, outline, M8 and M9 unchanged), lvs, gatesim, rtl, bench, mutan
 It misses the slew limit on one frozen net (329.5 ps against 320, three pins: the tapped net's
 trunk moved from M6 to M4 when it was routed again) and the ECO's goals on the size of the
 change (208 cells added against 132, 619 nets rerouted against 300). Those three items stand in
-signoff/pending. Own checks on it passed (floorplan, scan shift, SLVT share 14.1%, clock with a
+signoff/pending, and the verdict was SIGNOFF OPEN (28 checks passed, open: electrical and goals),
+not PASS. Own checks on it passed (floorplan, scan shift, SLVT share 14.1%, clock with a
 flop skew of 48.7 ps at SS, four-state). Release 1.0 is not declared and there is no tag v1.0.
 
 The frozen design's make signoff of commit 338236c (started from an empty build/ and resumed in
@@ -54,8 +55,8 @@ signed-off build) gave SIGNOFF FAIL with 27 checks passed and one failed: faults
 pipeline model entry could not build because Rumur was not installed on that machine (make exit
 127). With Rumur installed, `signoff run --only faults` on the same build passed 8 of 8
 (runs/faults_338236c_run.txt); no whole run of that build has been made since. Its own checks
-passed. The routing stage's release loop and corner fix were also run on the flow's example
-design (`make eco-example`, runs/eco_example.txt; runs/eco.rst).
+passed. The routing stage's release loop runs on the flow's example design by `make eco-example`
+(runs/eco_example.txt), and the corner fix was run there by hand after one routing run (runs/eco.rst).
 
 ## Targets and measured results
 

@@ -102,9 +102,9 @@ eco-edit: eco-synth eco-compare
 # reads has them as partial ones; the fill stage makes them soft again.
 ECO_HELD_DEF = $(ECO_FLOW)/eco_held.def
 
-.PHONY: eco-route eco-fix eco-finish
+.PHONY: eco-route eco-tapped eco-fix eco-finish
 eco-layout: eco-edit
-	$(MAKE) --no-print-directory eco-route eco-fix eco-finish
+	$(MAKE) --no-print-directory eco-route eco-tapped eco-fix eco-finish
 
 # A run that ends with violations between a routed net and a held one lists
 # the held nets (eco/scripts/eco_release.py), and the next run routes them
@@ -161,14 +161,15 @@ eco-route:
 	  ( $(ECO_CHECK_STEP) ); status=$$?; test $$status -ne 2 || exit 1; \
 	  if [ $$status -eq 0 ]; then first=$$((run + 1)); else first=$$(($(ECO_ROUTE_RUNS) + 1)); fi; \
 	else \
-	  rm -f $(ECO_FLOW)/eco_held_routed.def $(ECO_FLOW)/eco_routed.def \
+	  rm -f $(ECO_FLOW)/eco_held_routed.def $(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/eco_routed_untapped.def $(ECO_FLOW)/eco_routed_unfixed.def \
 		$(ECO_FLOW)/reports/eco_release.txt $(ECO_FLOW)/reports/eco_released.txt $(ECO_FLOW)/reports/eco_route_drc.rpt* \
 		$(ECO_FLOW)/reports/eco_check_drc.rpt* $(ECO_FLOW)/reports/eco_route_runs.txt; \
 	  sed -e 's/^\( *- PLACEMENT\) + SOFT + PARTIAL/\1 + PARTIAL/' $(ECO_FLOW)/eco_edit.def > $(ECO_HELD_DEF) || exit 1; \
 	  python3 eco/scripts/eco_patches.py --def $(ECO_HELD_DEF) --out $(ECO_FLOW)/eco_held_patches.txt || exit 1; \
 	fi; \
 	for run in $$(seq $$first $(ECO_ROUTE_RUNS)); do \
-	  rm -f $(ECO_FLOW)/reports/eco_route_drc.rpt $(ECO_FLOW)/eco_held_routed.def $(ECO_FLOW)/eco_routed.def; \
+	  rm -f $(ECO_FLOW)/reports/eco_route_drc.rpt $(ECO_FLOW)/eco_held_routed.def $(ECO_FLOW)/eco_routed.def \
+		$(ECO_FLOW)/eco_routed_untapped.def $(ECO_FLOW)/eco_routed_unfixed.def; \
 	  if ! $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_route_held_$$run \
 		ECO_HELD_DEF=$(abspath $(ECO_HELD_DEF)) ECO_HELD_PATCHES=$(abspath $(ECO_FLOW))/eco_held_patches.txt \
 		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_SCRATCH_CHECK=$(ECO_SCRATCH_CHECK:%=$(abspath $(ECO_FLOW))/reports/%.$$run); then \
@@ -193,6 +194,45 @@ eco-route:
 	done
 	cat $(ECO_FLOW)/reports/eco_route_runs.txt
 	@test -f $(ECO_FLOW)/eco_routed.def
+
+# tapped frozen nets routed again along their frozen wire
+# A frozen net that the patch taps is routed in the loop as a new net, on
+# layers of the router's choice: the frozen design's 95 um trunk of net
+# _004357_ on M6 came back on M4 and broke the slew limit (runs/eco.rst,
+# Timing). eco/scripts/eco_tapped_frozen.tcl reads each tapped net's frozen
+# wire from the frozen database; eco/scripts/eco_route_held.tcl, with
+# ECO_TAPPED_FROZEN, routes those nets again on the loop's routed design with
+# every other net held, in guides built from the frozen wire plus a branch to
+# each new pin (eco/scripts/eco_tapped_guides.tcl), and their new wiring is
+# spliced in. The loop's design stays as eco_routed_untapped.def, which is the
+# stage's input when it runs again.
+ECO_TAPPED_FROZEN = $(ECO_FLOW)/reports/eco_tapped_frozen.txt
+
+eco-tapped:
+	@test -f $(ECO_FLOW)/eco_routed.def || test -f $(ECO_FLOW)/eco_routed_untapped.def || { echo "no routed ECO design $(ECO_FLOW)/eco_routed.def"; exit 1; }
+	@test -f $(ECO_FROZEN_DB) || { echo "no frozen database $(ECO_FROZEN_DB)"; exit 1; }
+	test -f $(ECO_FLOW)/eco_routed_untapped.def || mv $(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/eco_routed_untapped.def
+	rm -f $(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/eco_tapped_routed.def $(ECO_FLOW)/reports/eco_tapped_drc.rpt* $(ECO_TAPPED_FROZEN)
+	$(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_tapped_frozen.tcl RUN_LOG_NAME_STEM=eco_tapped_frozen \
+		ECO_FROZEN_DB=$(abspath $(ECO_FROZEN_DB)) ECO_TOUCHED=$(abspath $(ECO_FLOW))/reports/eco_touched.txt \
+		ECO_TAPPED_FROZEN=$(abspath $(ECO_TAPPED_FROZEN))
+	@test -f $(ECO_TAPPED_FROZEN)
+	python3 eco/scripts/eco_patches.py --def $(ECO_FLOW)/eco_routed_untapped.def --out $(ECO_FLOW)/eco_tapped_patches.txt
+	if $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_route_tapped \
+		ECO_HELD_DEF=$(abspath $(ECO_FLOW))/eco_routed_untapped.def ECO_HELD_PATCHES=$(abspath $(ECO_FLOW))/eco_tapped_patches.txt \
+		ECO_TAPPED_FROZEN=$(abspath $(ECO_TAPPED_FROZEN)) ECO_TAPPED_ROUTED=$(abspath $(ECO_FLOW))/eco_tapped_routed.def \
+		ECO_TAPPED_DRC=$(abspath $(ECO_FLOW))/reports/eco_tapped_drc.rpt ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION); then \
+	  $(TIME) python3 eco/scripts/eco_splice.py --edited $(ECO_FLOW)/eco_routed_untapped.def --routed $(ECO_FLOW)/eco_tapped_routed.def \
+		--touched $(ECO_FLOW)/reports/eco_tapped_nets.txt --out $(ECO_FLOW)/eco_routed.def --report $(ECO_FLOW)/reports/eco_tapped_splice.txt || exit 1; \
+	  echo "tapped frozen nets: $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_nets.txt) routed again along their frozen wire, no router violation; spliced" \
+		>> $(ECO_FLOW)/reports/eco_route_runs.txt; \
+	  tail -1 $(ECO_FLOW)/reports/eco_tapped.txt; \
+	else \
+	  test -f $(ECO_FLOW)/reports/eco_tapped_drc.rpt || exit 1; \
+	  echo "tapped frozen nets: router violations left: $$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_tapped_drc.rpt); the loop's design stands" \
+		>> $(ECO_FLOW)/reports/eco_route_runs.txt; \
+	  cp $(ECO_FLOW)/eco_routed_untapped.def $(ECO_FLOW)/eco_routed.def; \
+	fi
 
 # corner-spacing patches on the rerouted nets
 # The release loop moves the corner-spacing misses outward without ending

@@ -6,6 +6,13 @@
 # its wires as special wires, which the global and detailed routers hold as
 # fixed shapes, and only the touched nets are routed. eco/scripts/eco_splice.py
 # then puts the touched nets' new wiring into the edited DEF.
+#
+# With ECO_TAPPED_FROZEN set (eco/scripts/eco_tapped_frozen.tcl), the stage
+# routes the tapped frozen nets again on a routed design: those nets are the
+# ones routed, every other net is held, nothing is released, and each tapped
+# net's route guides are rebuilt from its frozen wire, on the frozen layers,
+# with a branch on M2 and M3 to each pin that the patch gave it.
+set eco_scripts [file dirname [file normalize [info script]]]
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -15,19 +22,62 @@ read_def $::env(ECO_HELD_DEF)
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 
+set tapped_mode [expr {[info exists ::env(ECO_TAPPED_FROZEN)] && $::env(ECO_TAPPED_FROZEN) ne ""}]
+set routed_def $::env(FLOW_DIR)/eco_held_routed.def
+set drc_report $reports/eco_route_drc.rpt
 set touched {}
-set list [open $reports/eco_touched.txt]
-foreach name [split [string trim [read $list]] \n] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "touched net $name is not in the edited design"
+if {$tapped_mode} {
+    set routed_def $::env(ECO_TAPPED_ROUTED)
+    set drc_report $::env(ECO_TAPPED_DRC)
+    # frozen pins and shapes of each tapped net
+    set frozen_pins {}
+    set frozen_shapes {}
+    set list [open $::env(ECO_TAPPED_FROZEN)]
+    while {[gets $list line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        # split at blanks: names keep their escapes
+        set fields [regexp -all -inline {\S+} $line]
+        set kind [lindex $fields 0]
+        set name [lindex $fields 1]
+        switch -- $kind {
+            pin {dict set frozen_pins $name "[lindex $fields 2]/[lindex $fields 3]" 1}
+            wire - via {dict lappend frozen_shapes $name [concat $kind [lrange $fields 2 6]]}
+            default {error "unparsed line of $::env(ECO_TAPPED_FROZEN): $line"}
+        }
     }
-    if {![$net isSpecial]} {
+    close $list
+    foreach name [dict keys $frozen_shapes] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            error "tapped frozen net $name is not a signal net of the routed design"
+        }
         dict set touched $name $net
     }
+    # their present wires go; the new ones follow the frozen wire
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] tapped frozen nets to route along their frozen wire"
+} else {
+    set list [open $reports/eco_touched.txt]
+    foreach name [split [string trim [read $list]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "touched net $name is not in the edited design"
+        }
+        if {![$net isSpecial]} {
+            dict set touched $name $net
+        }
+    }
+    close $list
+    puts "eco: [dict size $touched] touched signal nets"
 }
-close $list
-puts "eco: [dict size $touched] touched signal nets"
+if {[dict size $touched] == 0} {
+    error "no net to route"
+}
 
 # cells of the patch
 # The new cells stand where fillers were, under wires that crossed the fillers,
@@ -69,7 +119,11 @@ if {$cells == 0} {
 puts "eco: $cells cells of the patch"
 
 proc over_patch {layer x1 y1 x2 y2} {
-    global buckets bucket
+    global buckets bucket tapped_mode
+    # On a routed design every wire already clears the patch's cells.
+    if {$tapped_mode} {
+        return 0
+    }
     switch -- $layer {
         M1 - V1 {set kind M1}
         M2 {set kind M2}
@@ -94,7 +148,7 @@ proc over_patch {layer x1 y1 x2 y2} {
 # (eco/scripts/eco_release.py) are released too.
 set released {}
 set release_file $reports/eco_release.txt
-if {[file exists $release_file]} {
+if {!$tapped_mode && [file exists $release_file]} {
     set list [open $release_file]
     foreach name [split [string trim [read $list]] \n] {
         if {$name ne ""} {
@@ -185,20 +239,30 @@ dict for {name state} $released {
 }
 set routed_again [dict keys [dict filter $released value routed]]
 puts "eco: [llength $routed_again] untouched nets released and routed again"
-set list [open $reports/eco_released.txt w]
-foreach name [lsort $routed_again] {
-    puts $list $name
+if {$tapped_mode} {
+    if {[llength $routed_again] > 0} {
+        error "the tapped nets' run released other nets"
+    }
+} else {
+    set list [open $reports/eco_released.txt w]
+    foreach name [lsort $routed_again] {
+        puts $list $name
+    }
+    close $list
 }
-close $list
 
 # The path iterator leaves out the wires' patches, which
 # eco/scripts/eco_patches.py lists from the DEF.
 set tech [[ord::get_db] getTech]
+set routed_names {}
+foreach name [dict keys $touched] {
+    dict set routed_names [string map {\\ {}} $name] 1
+}
 set patches 0
 set list [open $::env(ECO_HELD_PATCHES)]
 while {[gets $list line] >= 0} {
     lassign $line name layer_name x1 y1 x2 y2
-    if {[dict exists $released $name]} continue
+    if {[dict exists $released $name] || [dict exists $routed_names $name]} continue
     if {![dict exists $held_wires $name]} {
         error "patch of net $name, which holds no wire"
     }
@@ -221,10 +285,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment M2 $::env(M2_ROUTING_ADJUSTMENT)
 set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ROUTING_ADJUSTMENT)
 global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
+if {$tapped_mode} {
+    source [file join $eco_scripts eco_tapped_guides.tcl]
+}
 
 # detailed routes
 set_thread_count $::env(DETAILED_ROUTE_THREADS)
-detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 4 \
+detailed_route -output_drc $drc_report -drc_report_iter_step 4 \
     -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 set unrouted 0
 dict for {name net} $touched {
@@ -236,7 +303,58 @@ dict for {name net} $touched {
 if {$unrouted > 0} {
     error "$unrouted touched nets are left unrouted"
 }
-write_def $::env(FLOW_DIR)/eco_held_routed.def
+write_def $routed_def
+
+# wire length by layer of each tapped net, frozen and new
+# A segment counts its longer side less its width (its end extensions).
+if {$tapped_mode} {
+    proc add_length {table layer x1 y1 x2 y2} {
+        upvar $table lengths
+        set width [expr {min($x2 - $x1, $y2 - $y1)}]
+        set length [expr {max($x2 - $x1, $y2 - $y1) - $width}]
+        dict incr lengths $layer $length
+    }
+    proc layer_text {table} {
+        set text {}
+        foreach layer [lsort [dict keys $table]] {
+            lappend text "$layer [format %.1f [expr {[dict get $table $layer] / 1000.0}]]"
+        }
+        return [join $text ", "]
+    }
+    set list [open $reports/eco_tapped_nets.txt w]
+    set report [open $reports/eco_tapped.txt w]
+    puts $report "# tapped frozen nets routed again along their frozen wire (generated by eco/scripts/eco_route_held.tcl)"
+    puts $report "# net: frozen wire length by layer (um) | new wire length by layer (um)"
+    set frozen_total {}
+    set new_total {}
+    dict for {name net} $touched {
+        puts $list $name
+        set frozen {}
+        foreach shape [dict get $frozen_shapes $name] {
+            lassign $shape kind layer x1 y1 x2 y2
+            if {$kind eq "wire"} {
+                add_length frozen $layer $x1 $y1 $x2 $y2
+            }
+        }
+        set new {}
+        set wire [$net getWire]
+        $itr begin $wire
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} continue
+                set box [$shape getBox]
+                add_length new [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+        dict for {layer length} $frozen {dict incr frozen_total $layer $length}
+        dict for {layer length} $new {dict incr new_total $layer $length}
+        puts $report "$name: [layer_text $frozen] | [layer_text $new]"
+    }
+    puts $report "all: [layer_text $frozen_total] | [layer_text $new_total]"
+    close $report
+    close $list
+}
 
 # The router's checker on the scratch design itself, where the held nets are
 # special wires, shows which of the spliced design's markers the router could
@@ -253,7 +371,7 @@ if {[info exists ::env(ECO_SCRATCH_CHECK)] && $::env(ECO_SCRATCH_CHECK) ne ""} {
 }
 
 # The router's report lists each violation that it left, held wires included.
-set report [open $reports/eco_route_drc.rpt]
+set report [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts "eco: $violations routing violations left"

@@ -11,7 +11,16 @@ of the two shapes belongs to a net that the ECO routed again, this script
 lengthens that shape's end along the track past the other's end, so that the
 two run side by side at the tracks' own spacing and no longer meet corner to
 corner. The lengthening is a patch (a RECT in the net's routing) of the
-shape's own width; nothing of a held net changes.
+shape's own width.
+
+A lengthened end must keep its end-of-line clearances: no other net's shape
+may lie on the patch, or ahead of the new end within the layer's end-to-end
+spacing (or its end-of-line keep-out, where that reaches farther) and
+within the keep-out's side extension across the track (LEF58_SPACING
+ENDTOEND and LEF58_EOLKEEPOUT of the technology LEF). A patch that would
+break them is not made; the held net's end is then lengthened instead,
+with the same test, and the report says so. Where neither is clear, the
+marker is left with the net in the way.
 
 Input: the spliced DEF, the router's checker report on it
 (eco/scripts/eco_check_route.tcl), the lists of rerouted nets and the
@@ -73,6 +82,74 @@ def read_lef(path, dbu):
     return routing, vias
 
 
+def read_eol(path, dbu):
+    """Each routing layer's end-of-line clearance: (ahead of the end, beside the line)."""
+    text = open(path).read()
+    clearances = {}
+    for name, body in re.findall(r"^\s*LAYER (\S+)\s*$(.*?)^\s*END \1\s*$", text, re.M | re.S):
+        if not re.search(r"TYPE ROUTING", body):
+            continue
+        ahead = 0
+        side = 0
+        end_to_end = re.search(r"ENDTOEND ([\d.]+)", body)
+        if end_to_end:
+            ahead = round(float(end_to_end.group(1)) * dbu)
+        keepout = re.search(r"EOLKEEPOUT [\d.]+ EXTENSION ([\d.]+) ([\d.]+) ([\d.]+)", body)
+        if keepout:
+            side = round(float(keepout.group(2)) * dbu + 0.4999)
+            ahead = max(ahead, round(float(keepout.group(3)) * dbu))
+        if ahead:
+            clearances[name] = (ahead, side)
+    if not clearances:
+        raise SystemExit(f"eco_corner_fix: no end-of-line rule read from {path}")
+    return clearances
+
+
+class ShapeIndex:
+    """Every net's regular wiring on some layers, in buckets of a micron."""
+
+    def __init__(self, lines, entry, layers, vias, wanted, bucket, rules):
+        self.bucket = bucket
+        self.table = {}
+        self.unread = []
+        for name, (first, after) in entry.items():
+            text = "\n".join(lines[first:after])
+            try:
+                shapes = net_shapes(text, layers, vias)
+            except SystemExit as error:
+                self.unread.append(f"{name}: {error}")
+                continue
+            # a net of a non-default rule is kept at its own wider spacing: its shapes
+            # grow by the excess over the layer's spacing, taken as the layer's width
+            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
+            if rule and rule.group(1) not in rules:
+                self.unread.append(f"{name}: non-default rule {rule.group(1)} not in the DEF")
+                continue
+            for layer, x1, y1, x2, y2 in shapes:
+                if layer in wanted:
+                    grow = 0
+                    if rule:
+                        grow = max(0, rules[rule.group(1)].get(layer, 0) - layers[layer]["width"])
+                    self.add(layer, (x1 - grow, y1 - grow, x2 + grow, y2 + grow, name))
+
+    def keys(self, x1, y1, x2, y2):
+        for i in range(x1 // self.bucket, x2 // self.bucket + 1):
+            for j in range(y1 // self.bucket, y2 // self.bucket + 1):
+                yield i, j
+
+    def add(self, layer, shape):
+        for key in self.keys(*shape[:4]):
+            self.table.setdefault((layer, key), []).append(shape)
+
+    def other(self, layer, net, x1, y1, x2, y2):
+        """A net other than net with a shape overlapping the box, or None."""
+        for key in self.keys(x1, y1, x2, y2):
+            for sx1, sy1, sx2, sy2, name in self.table.get((layer, key), ()):
+                if name != net and sx1 < x2 and sx2 > x1 and sy1 < y2 and sy2 > y1:
+                    return name
+        return None
+
+
 def def_vias(lines, start, end):
     """Vias of the DEF's VIAS section, each as its list of layer rectangles."""
     vias = {}
@@ -105,6 +182,8 @@ def net_shapes(text, layers, vias):
         words = statement.split(None, 1)
         layer = words[0]
         rest = words[1] if len(words) > 1 else ""
+        # a segment at the layer's default width within a non-default net
+        rest = re.sub(r"^(TAPER|TAPERRULE \S+)\s+", "", rest)
         if layer not in layers:
             raise SystemExit(f"eco_corner_fix: unknown layer in routing: {statement[:80]}")
         width = layers[layer]["width"]
@@ -212,10 +291,32 @@ def main():
     markers = MARKER.findall(open(args.report).read())
     if not markers and "violation type:" in open(args.report).read():
         raise SystemExit("eco_corner_fix: the report's markers could not be read")
+    clearances = read_eol(args.lef, dbu)
+    wanted = {m[6] for m in markers if m[0] == "Corner Spacing"}
+    rules = {}
+    in_rules = False
+    current = None
+    for line in lines[:starts["NETS"]]:
+        if line.startswith("NONDEFAULTRULES"):
+            in_rules = True
+        elif line.startswith("END NONDEFAULTRULES"):
+            break
+        elif in_rules:
+            named = re.match(r"^\s*- (\S+)", line)
+            spacing = re.match(r"^\s*\+ LAYER (\S+) WIDTH \d+ SPACING (\d+)", line)
+            if named:
+                current = rules.setdefault(named.group(1), {})
+            elif spacing and current is not None:
+                current[spacing.group(1)] = int(spacing.group(2))
+    index = ShapeIndex(lines, entry, layers, vias, wanted, dbu, rules)
+    if index.unread:
+        raise SystemExit(f"eco_corner_fix: the wiring of {len(index.unread)} nets could not be read, "
+                         f"so the patches' clearances can't be judged; first: {index.unread[0]}")
     cache = {}
     patches = {}
     log = []
     patched = 0
+    held_patched = 0
     for kind, sources, bx1, by1, bx2, by2, layer in markers:
         if kind != "Corner Spacing":
             continue
@@ -226,6 +327,9 @@ def main():
         if not candidates:
             log.append(f"left: {label}: no rerouted net")
             continue
+        # the held net's end, where the rerouted one can't be lengthened clear
+        candidates += [n for n in nets if n not in order and n not in ("VDD", "VSS")]
+        blocked = []
         if layer not in layers:
             log.append(f"left: {label}: not a routing layer")
             continue
@@ -268,17 +372,36 @@ def main():
                         continue
                 if rect[0] >= rect[2] or rect[1] >= rect[3]:
                     continue
+                # the patch and the clearance ahead of its new end, with the side extension
+                ahead, side = clearances.get(layer, (0, 0))
+                if vertical:
+                    zone = (rect[0] - side, rect[1] - (ahead if rect[1] < sy1 else 0),
+                            rect[2] + side, rect[3] + (ahead if rect[3] > sy2 else 0))
+                else:
+                    zone = (rect[0] - (ahead if rect[0] < sx1 else 0), rect[1] - side,
+                            rect[2] + (ahead if rect[2] > sx2 else 0), rect[3] + side)
+                in_way = index.other(layer, net, *zone)
+                if in_way is not None:
+                    blocked.append(f"{net} meets {in_way}")
+                    continue
                 patches.setdefault(net, []).append((layer, rect))
-                log.append(f"patched: {label}: {net} on {layer} lengthened to "
+                index.add(layer, (*rect, net))
+                kind_of = "rerouted" if net in order else "held"
+                log.append(f"patched: {label}: {kind_of} net {net} on {layer} lengthened to "
                            f"({rect[0]}, {rect[1]}) - ({rect[2]}, {rect[3]}), across-track gap {gap_x if vertical else gap_y}, "
                            f"along-track stagger {gap_y if vertical else gap_x}")
                 patched += 1
+                if net not in order:
+                    held_patched += 1
                 done = True
                 break
             if done:
                 break
         if not done:
-            log.append(f"left: {label}: no shape of a rerouted net has its corner at the marker")
+            if blocked:
+                log.append(f"left: {label}: no lengthening keeps its end-of-line clearance ({'; '.join(blocked)})")
+            else:
+                log.append(f"left: {label}: no shape of either net has its corner at the marker")
 
     for net, rects in patches.items():
         first, after = entry[net]
@@ -296,10 +419,10 @@ def main():
         handle.write("\n".join(lines))
     corner = sum(1 for m in markers if m[0] == "Corner Spacing")
     with open(args.log, "w") as handle:
-        handle.write(f"# eco/scripts/eco_corner_fix.py: {corner} corner-spacing markers, {patched} patched, "
-                     f"{corner - patched} left, on {len(patches)} nets\n")
+        handle.write(f"# eco/scripts/eco_corner_fix.py: {corner} corner-spacing markers, {patched} patched "
+                     f"({held_patched} on the held net), {corner - patched} left, on {len(patches)} nets\n")
         handle.write("\n".join(log) + "\n")
-    print(f"eco_corner_fix: {corner} corner-spacing markers, {patched} patched on {len(patches)} rerouted nets, {corner - patched} left")
+    print(f"eco_corner_fix: {corner} corner-spacing markers, {patched} patched ({held_patched} on the held net) on {len(patches)} nets, {corner - patched} left")
 
 
 if __name__ == "__main__":

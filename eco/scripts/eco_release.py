@@ -13,8 +13,6 @@ The router's checker on the spliced design (eco/scripts/eco_check_route.tcl)
 writes a report of the same format, in which every net is an ordinary one;
 there a marker may name a cell's obstruction and no net, and --netless skip
 counts such markers and leaves them to the next check instead of failing.
---except-kind leaves the markers of a kind out (those that a later stage
-closes otherwise: the corner fix of eco/scripts/eco_corner_fix.py).
 """
 import argparse
 import re
@@ -38,8 +36,6 @@ def main():
                         help="a list of the nets that the run routed; may be given more than once")
     parser.add_argument("--release", required=True)
     parser.add_argument("--netless", choices=("fail", "skip"), default="fail")
-    parser.add_argument("--except-kind", action="append", default=[],
-                        help="a violation type whose markers release nothing; may be given more than once")
     args = parser.parse_args()
 
     routed = set()
@@ -54,11 +50,7 @@ def main():
         raise SystemExit("eco_release: the report lists no violation")
     add = set()
     netless = 0
-    excepted = 0
     for kind, sources in violations:
-        if kind.strip() in args.except_kind:
-            excepted += 1
-            continue
         nets = [name.replace("\\", "") for name in re.findall(r"net:(\S+)", sources)]
         if not nets:
             if args.netless == "skip":
@@ -68,8 +60,6 @@ def main():
         if any(net in routed for net in nets):
             add |= {net for net in nets if net not in routed and net not in SUPPLIES}
     add -= released
-    if excepted:
-        print(f"eco_release: {excepted} violations of the kinds {', '.join(args.except_kind)} release nothing")
     if netless:
         print(f"eco_release: {netless} violations name no net and release nothing")
     if not add:

@@ -370,12 +370,13 @@ Open items
 ----------
 
 - The frozen design's SIGNOFF PASS is that of one ``make signoff`` from a clean checkout of
-  commit 5deac8d; the whole run of commit 338236c failed only its faults entry, for want of
-  Rumur on that machine (runs/faults_338236c_run.txt).
-- The ECO design is not signed off (runs/eco.rst): one frozen net over the slew limit
-  (329.5 ps against 320 ps) and the goals on the size of the change stand in signoff/pending;
-  its routing and drc pass from the corner-spacing patches of ``eco-fix``. Its views are built
-  from that layout by ``make views``, and carry those misses.
+  commit 5deac8d; the make signoff of commit 338236c failed only its faults entry, for want of
+  Rumur on that machine, and the whole sign-off run on that build, once Rumur was installed,
+  gave SIGNOFF PASS (runs/signoff_338236c_frozen_run.txt).
+- The ECO design is not signed off (runs/eco.rst): one held net over the slew limit at one pin
+  (322.4 ps against 320 ps) and the goals on the size of the change stand in signoff/pending;
+  its routing and drc pass. Its views are built from that layout by ``make views``, and carry
+  those misses.
 - The abstract's ``SIZE`` is the bounding box, so a top that checks overlaps by bounding box
   sees the weight-fetch block in the notch as an overlap.
 - The bump offset of the top is not known yet, and the sources assume the one that feeds the

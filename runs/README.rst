@@ -378,3 +378,23 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - 0 (router); routing check and drc windows clean; slew 329.5 ps on one frozen net
      - 13,289
      - eco.rst, eco_route_runs.txt, signoff_eco_9b583a8_run.txt
+   * - frozen design of the make signoff of 338236c, whole sign-off run again once Rumur was installed: SIGNOFF PASS, 29 checks
+     - 338236c
+     - whole sign-off run
+     - +0.006
+     - 0.000
+     - +0.005
+     - none
+     - 0 (router), routing and drc clean
+     - 13,268
+     - signoff_338236c_frozen_run.txt
+   * - ECO, the 9b583a8 build's loop taken up: tapped frozen nets routed in guides from their frozen wire, corner fix with end-of-line clearances; whole sign-off run, SIGNOFF OPEN
+     - 0c89059
+     - ECO GDS
+     - +0.003
+     - 0.000
+     - +0.001
+     - none
+     - 0 (router); routing check and drc windows clean; slew 322.4 ps at one pin of a held net
+     - 13,289
+     - eco.rst, eco_route_runs.txt, signoff_eco_0c89059_run.txt

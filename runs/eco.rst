@@ -16,19 +16,25 @@ their own (eco/eco.mk):
    then runs on the spliced design (eco/scripts/eco_check_route.tcl, window by window from
    commit 2bfa29f), and the held nets in its markers with a rerouted net are routed in the next
    run (from commit 338236c), five runs at most.
-4. ``eco-fix`` (eco/scripts/eco_corner_fix.py, from commit 27fe5bb) lengthens the rerouted net's
-   line end at each corner-spacing marker of the checker past the held net's end, and keeps the
-   patched design only when the checker leaves fewer markers on it.
-5. ``eco-finish`` fills (eco/scripts/eco_fill.tcl), extracts and reports
+4. ``eco-tapped`` (from commit 751b410) routes the tapped frozen nets again on the loop's
+   design, every other net held, in guides built from their frozen wire
+   (eco/scripts/eco_tapped_frozen.tcl, eco/scripts/eco_tapped_guides.tcl).
+5. ``eco-fix`` (eco/scripts/eco_corner_fix.py, from commit 27fe5bb) lengthens the rerouted net's
+   line end at each corner-spacing marker of the checker past the held net's end (from commit
+   0c89059 only where the new end keeps its end-of-line clearances, and else the held net's end),
+   and keeps the patched design only when the checker leaves fewer markers on it.
+6. ``eco-finish`` fills (eco/scripts/eco_fill.tcl), extracts and reports
    (eco/scripts/eco_extract.tcl) and streams the GDS.
 
 Every figure below names its run. The builds up to commit c5aa81b were made in the work tree
 on the signed-off frozen database (the closure build's final database, whose layout equals that
-of the clean ``make signoff`` of commit 5deac8d). The last build (the 9b583a8 build below) stands
-on the frozen final database of the ``make signoff`` of commit 338236c, whose stages hashed as
-those of the signed-off build: its edit and first two routing runs are that make signoff's, and
-the work tree took the routing up after its second run with the scripts of commit 9b583a8
-(``make eco-route ECO_ROUTE_RESUME=1``, then ``eco-fix`` and ``eco-finish``).
+of the clean ``make signoff`` of commit 5deac8d). The 9b583a8 build stands on the frozen final
+database of the ``make signoff`` of commit 338236c, whose stages hashed as those of the
+signed-off build: its edit and first two routing runs are that make signoff's, and the work tree
+took the routing up after its second run with the scripts of commit 9b583a8 (``make eco-route
+ECO_ROUTE_RESUME=1``, then ``eco-fix`` and ``eco-finish``). The last build, the 0c89059 build,
+takes the 9b583a8 build's loop design (its fifth run's splice) through ``make eco-tapped`` of
+commit 751b410 and ``make eco-fix eco-finish`` of commit 0c89059, in the work tree.
 
 Changed registers
 -----------------
@@ -246,11 +252,81 @@ Fixing the markers by patches was the third way tried against this miss, after t
 held nets on the router's violations (c5aa81b) and on the checker's markers (338236c), which left
 141 and 94 of them.
 
+The tapped frozen nets and the corner fix's clearances (0c89059 build)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frozen net that the patch taps (a touched net that the frozen design also has: 175 of the
+379) loses its wire in the edit and is routed in the loop as a new net, on layers of the
+router's choice. That moved the 95 um trunk of ``_004357_`` from M6 to M4 and broke the slew
+limit (Timing). From commit 751b410 the stage ``eco-tapped`` runs between the loop and the
+corner fix: eco/scripts/eco_tapped_frozen.tcl writes each tapped net's frozen pins and wire
+shapes from the frozen final database, and eco/scripts/eco_route_held.tcl, with
+``ECO_TAPPED_FROZEN``, destroys those nets' wires on the loop's routed design, holds every
+other net, and routes them again in guides rebuilt from the frozen wire
+(eco/scripts/eco_tapped_guides.tcl): each frozen shape on its own layer over the global-routing
+cells that it spans and one cell round them, and a branch on M2 and M3 from each new pin to the
+nearest frozen shape on M1 to M3. The new wiring is spliced into the loop's design, which stays
+as eco_routed_untapped.def. On the design (work tree, the build that follows the 9b583a8 one):
+8,319 guides and 185 branches for the 175 nets, no router violation left after six iterations (780 in the first), 16 min
+and 16 GB. Wire of the 175 nets by layer, in um (reports/eco_tapped.txt, and the same measure on
+the 9b583a8 build's final DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - frozen design
+     - the loop (9b583a8 build)
+     - eco-tapped
+   * - M2
+     - 253
+     - 848
+     - 622
+   * - M3
+     - 835
+     - 1,278
+     - 1,399
+   * - M4
+     - 1,889
+     - 1,840
+     - 1,864
+   * - M5
+     - 178
+     - 278
+     - 267
+   * - M6
+     - 1,063
+     - 968
+     - 1,210
+   * - M7
+     - 32
+     - 12
+     - 39
+
+``_004357_`` came back to M6: 92.9 um of 103.3 um (95.3 of 104.0 in the frozen design, 1.0 of
+106.8 after the loop). The nets are longer than the frozen ones by the branches to the patch's
+pins, which lie up to 25 um from the frozen wire.
+
+The checker on the splice left 1,439 markers, 131 of them farther than 50 nm from a tile edge,
+all corner spacing between a rerouted and a held net. The corner fix of commit 27fe5bb patched
+144 of them, but one patch ran a line end of the tapped net ``_000110_`` on M2 26 nm short of
+the end of the held net ``_041868_`` on the same track, against the end-to-end spacing of 31 nm:
+the checker then left 4 end-of-line markers there. From commit 0c89059 the fix tests each
+lengthened end against every other net's wiring, on the patch and ahead of the new end within
+the layer's end-to-end spacing or end-of-line keep-out and the keep-out's side extension
+(LEF58_SPACING and LEF58_EOLKEEPOUT of the technology LEF, read by the script; nets of a
+non-default rule grow by their extra spacing), and where the rerouted net's end can't be
+lengthened clear it lengthens the held net's end instead, with the same test. On the splice it
+patched 144 of the 234 corner-spacing markers, one of them on the held net ``_000519_`` in place
+of ``_000110_``; the 90 left are between two held nets at tile edges. The checker then left
+1,298 markers, all within 50 nm of a tile edge (runs/eco_route_runs.txt).
+
 Timing
 ------
 
 Sign-off's figures (runs/signoff_eco_run.txt for the c5aa81b build, runs/signoff_eco_9b583a8_run.txt
-for the 9b583a8 build) against the frozen design's clean run:
+for the 9b583a8 build, runs/signoff_eco_0c89059_run.txt for the 0c89059 build) against the frozen
+design's clean run:
 
 .. list-table::
    :header-rows: 1
@@ -259,33 +335,41 @@ for the 9b583a8 build) against the frozen design's clean run:
      - frozen design (clean make signoff, 5deac8d)
      - ECO design (work tree, c5aa81b)
      - ECO design (9b583a8 build)
+     - ECO design (0c89059 build)
    * - setup, worst, SS, both modes (ps)
      - +5.8
      - +3.0
      - +4.6
+     - +3.5
    * - hold, worst (ps)
      - +4.9
      - +1.9
      - +2.4
+     - +1.2
    * - setup through the patch, flow extraction (ps)
      - no path
      - +169.0, drop_data[17] to lookup_keep[0]
      - +156.3, drop_data[66] to lookup_keep[1]
+     - +170.2, res_tready to res_tuser[2]
    * - hold through the patch, flow extraction, FF (ps)
      - no path
      - +26.3, rows[1] to an accumulator bank's pin_data[26]
+     - +26.3, the same path
      - +26.3, the same path
    * - slew, worst, SS (ps, limit 320)
      - 310.7 at _089511_/A (make signoff of 338236c)
      - 338.1 at _101041_/B, 6 pins over
      - 329.5 at eco_buffer_20/A and _134557_/A, 3 pins over
+     - 322.4 at u_act_buffer.pin_address[59]/D, 1 pin over
    * - power (mW)
      - see runs/signoff.csv
+     - 81.7
      - 81.7
      - 81.7
    * - design area (um2, flow report)
      - see runs/signoff_clean_run.txt
      - 24,744
+     - 24,739
      - 24,739
 
 The worst setup and hold paths of the ECO design are frozen paths whose slack moved by a few
@@ -306,12 +390,35 @@ ran the net's trunk on M6 (95.3 um of its 104.0 um), and the scratch design's ro
 the net as a new one, put it on M4 (95.6 um of 106.8 um), where the wire is narrower and its
 resistance higher (wire lengths by layer read from both final databases). A tapped frozen net
 should keep its frozen wire and gain only a branch to the new pin, or be routed in guides from its
-frozen path; neither was built.
+frozen path.
+
+The 0c89059 build routes the tapped nets in guides from their frozen path (``eco-tapped``, Routing
+above). ``_004357_`` is back on M6 and no longer misses, but one held net does: 322.4 ps at the D
+pin of ``u_act_buffer.pin_address[59]``, one pin in each mode. Its net ``_019543_`` is an AO21x1
+driving an 80 um wire whose M6 trunk runs at y = 97.104 um; its wire is the frozen one, line for
+line. The tapped net ``net2286`` ran on M6 at y = 97.360 um in the frozen design and now runs at
+y = 97.168 um, the next track, beside that trunk for 50 um: its guides allow any track of the
+frozen cells and the one round them. OpenROAD's timer on the flow's extraction at SS (a script of
+the work tree, not committed) reads the net's wire capacitance as 16.01 fF in the frozen design and
+19.60 fF in the ECO design, and the driver's output slew as 260.3 and 317.6 ps; the driver's input
+slews are unchanged. Guides keep a net's layers and cells but not its track. The route that would
+keep every frozen wire, a branch from a frozen pin to each new pin with the tapped net's frozen
+wire held, is the next step; it is not built.
 
 Sign-off
 --------
 
-``signoff run signoff/yucay_gemv_eco.toml -j 14 --record`` on the 9b583a8 build gave SIGNOFF
+``signoff run signoff/yucay_gemv_eco.toml -j 14 --record`` on the 0c89059 build gave SIGNOFF OPEN,
+28 checks passed, open: electrical and goals (runs/signoff_eco_0c89059_run.txt, and the ECO's rows
+in runs/signoff.csv). Passed: routing and drc (in the windows that the deck ran), slack (setup
++3.5 ps, hold +1.2 ps), equiv, frozen, lvs, gatesim, rtl, bench, coverage, mutants, faults, ir,
+power, clocks, sdc, constrained, exceptions, corners, crossings, structure, placement, size,
+grid, macros, parasitics and lock. Open, each with its pending row: the slew limit at one pin of
+the held net ``_019543_`` (322.4 ps, Timing) and the goals cells added (208 against 132) and nets
+rerouted (620 against 300; one more than before, the held net whose line end the corner fix
+lengthened). The ECO design is not signed off.
+
+The same command on the 9b583a8 build gave SIGNOFF
 OPEN, 28 checks passed, open: electrical and goals (runs/signoff_eco_9b583a8_run.txt, and the
 ECO's rows in runs/signoff.csv). Passed among them: routing (no router violation, no open or
 short) and drc (in the 107 of 532 windows that the deck ran, as for the frozen design), slack
@@ -337,13 +444,16 @@ lie far from the spares, and the long nets need buffers.
 What failed or went unchecked
 -----------------------------
 
-In the 9b583a8 build, the last one:
+In the 0c89059 build, the last one:
 
-- the slew limit on one frozen net, 329.5 ps against 320 (338.1 ps in the c5aa81b build), see
-  Timing;
+- the slew limit at one pin, 322.4 ps against 320, on a held net beside a tapped net that
+  eco-tapped moved to the next track (Timing); 329.5 ps in the 9b583a8 build and 338.1 ps in the
+  c5aa81b build, on the tapped net ``_004357_`` itself;
 - the goals on the size of the change, which came from the plan to build the patch in the
-  strip: cells added 208 against 132 (256 in the c5aa81b build), nets rerouted 619 against 300
-  (459 before; the release loop added held nets);
+  strip: cells added 208 against 132 (256 in the c5aa81b build), nets rerouted 620 against 300
+  (459 in the c5aa81b build; the release loop added held nets);
+- eco-tapped and the corner fix's clearance test ran once on the design, in the work tree, on
+  the loop's design of the 9b583a8 build; the make signoff of commit 338236c had neither;
 - the plan itself: new cells outside the strip (see Placement of the patch);
 - the ECO design was not built by one ``make signoff`` from a clean checkout: its edit and
   first two routing runs are those of the make signoff of commit 338236c on its own frozen
@@ -351,13 +461,14 @@ In the 9b583a8 build, the last one:
   frozen build;
 - the release loop did not converge on the design (114, 95 and 94 corner-spacing markers away
   from tile edges after runs 2, 3 and 5); the corner fix closed the 99 that had a rerouted net;
-- the checker's markers within 50 nm of its tile edges (1,299 after the fix) were not read one
-  by one; sign-off's routing check, which leaves out such false markers, passed;
+- the checker's markers within 50 nm of its tile edges (1,298 after the fix in the 0c89059
+  build, 1,299 in the 9b583a8 build) were not read one by one; sign-off's routing check passed;
 - a tile's worker can report a marker more than one tile outside its window, and the windowed
   checker would then lose it; sign-off's routing check reads the whole design;
-- own checks on that build (``make own-checks OWN_FLOW=build/eco/flow OWN_TREE=build/eco/tree``)
+- own checks on the 0c89059 build (``make own-checks OWN_FLOW=build/eco/flow OWN_TREE=build/eco/tree``)
   all passed: floorplan (61.5% placed over the L), scan shift (14,470 flops on 8 chains),
-  SLVT share 14.1%, clock (flop skew 48.7 ps at SS, 45.1 ps at FF) and four-state simulation;
+  SLVT share 14.1% (13,819 of 98,320 standard cells), clock (flop skew 51.4 ps at SS and 44.8 ps
+  at FF, against 48.7 and 45.1 ps in the 9b583a8 build) and four-state simulation;
 - the scripts of commit 338236c ran on the design once, in the make signoff of that commit: the
   edit added 203 cells (60 buffers, 28 on frozen drivers' nets), listed 379 nets to route and
   removed 7 cells; the router's checker over the whole die was killed at 49 GB

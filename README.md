@@ -33,30 +33,39 @@ memory. Its layout, timing and clock figures equal those of the earlier closure 
 `make eco-layout` (runs/eco.rst): the changed registers' cones copied from the new synthesis and
 placed at their pins (203 new cells, 60 of them buffers), only the touched nets routed, in a
 scratch design that holds every other net as special wires, the router's checker run on each
-splice in windows, the held nets in its markers routed again (five runs), and the last
-corner-spacing misses closed by patches on the rerouted nets' line ends (`eco-fix`). The last
-build (runs/eco_route_runs.txt) is that of the make signoff of commit 338236c up to its second
-routing run, taken up in the work tree with the scripts of commit 9b583a8
-(`make eco-route ECO_ROUTE_RESUME=1`, `make eco-fix`, `make eco-finish`). `signoff run
-signoff/yucay_gemv_eco.toml -j 14 --record` on it (runs/signoff_eco_9b583a8_run.txt) passed
-routing (no router violation, no open or short) and drc, which the earlier builds failed on 141
-corner-spacing misses, and setup (+4.6 ps), hold (+2.4 ps), equiv, frozen (no frozen cell moved
-or resized; pins, outline, M8 and M9 unchanged), lvs, gatesim, rtl, bench, mutants, faults and ir.
-It misses the slew limit on one frozen net (329.5 ps against 320, three pins: the tapped net's
-trunk moved from M6 to M4 when it was routed again) and the ECO's goals on the size of the
-change (208 cells added against 132, 619 nets rerouted against 300). Those three items stand in
-signoff/pending, and the verdict was SIGNOFF OPEN (28 checks passed, open: electrical and goals),
-not PASS. Own checks on it passed (floorplan, scan shift, SLVT share 14.1%, clock with a
-flop skew of 48.7 ps at SS, four-state). Release 1.0 is not declared and there is no tag v1.0.
+splice in windows, the held nets in its markers routed again (five runs), the 175 tapped frozen
+nets routed again in guides from their frozen wire (`eco-tapped`), and the last corner-spacing
+misses closed by patches on line ends that keep their end-of-line clearances (`eco-fix`). The
+last build, the 0c89059 build (runs/eco_route_runs.txt), is that of the make signoff of commit
+338236c up to its second routing run, taken up in the work tree: runs 3 to 5 with the scripts of
+commit 9b583a8 (`make eco-route ECO_ROUTE_RESUME=1`), then `make eco-tapped` of 751b410 and
+`make eco-fix eco-finish` of 0c89059. `signoff run signoff/yucay_gemv_eco.toml -j 14 --record`
+on it (runs/signoff_eco_0c89059_run.txt) gave SIGNOFF OPEN, 28 checks passed, open: electrical
+and goals. It passed routing and drc, setup (+3.5 ps), hold (+1.2 ps), equiv, frozen (no frozen
+cell moved or resized; pins, outline, M8 and M9 unchanged), lvs, gatesim, rtl, bench, mutants,
+faults and ir. It misses the slew limit at one pin (322.4 ps against 320: a held net's wire
+capacitance rose from 16.0 to 19.6 fF where eco-tapped put a tapped net on the next M6 track for
+50 um; the tapped net that missed before, `_004357_`, is back on M6) and the ECO's goals on the
+size of the change (208 cells added against 132, 620 nets rerouted against 300). Those three
+items stand in signoff/pending with their best figures after three builds. Own checks on it
+passed (floorplan, scan shift, SLVT share 14.1%, clock with a flop skew of 51.4 ps at SS,
+four-state). Release 1.0 is not declared
+and there is no tag v1.0.
 
 The frozen design's make signoff of commit 338236c (started from an empty build/ and resumed in
 the same build folder after a session stop, every stage's input hash equal to those of the
 signed-off build) gave SIGNOFF FAIL with 27 checks passed and one failed: faults, whose Murphi
 pipeline model entry could not build because Rumur was not installed on that machine (make exit
-127). With Rumur installed, `signoff run --only faults` on the same build passed 8 of 8
-(runs/faults_338236c_run.txt); no whole run of that build has been made since. Its own checks
-passed. The routing stage's release loop runs on the flow's example design by `make eco-example`
-(runs/eco_example.txt), and the corner fix was run there by hand after one routing run (runs/eco.rst).
+127). With Rumur installed, the whole `signoff run signoff/yucay_gemv.toml -j 14 --record` on
+that same build gave SIGNOFF PASS, 29 checks passed, faults 8 of 8, with the same figures as the
+clean run of 5deac8d (runs/signoff_338236c_frozen_run.txt). Its own checks passed. The routing
+stage's release loop runs on the flow's example design by `make eco-example` (runs/eco_example.txt),
+and the corner fix was run there by hand after one routing run (runs/eco.rst).
+
+A new `make signoff SIGNOFF_JOBS=14` from an empty build/ of a clone of commit 2246b9b was started
+in this session (its stages up to global routing made first by `make 5_1_global_route` at
+751b410, whose flow files are the same); it had not ended when these figures were written, and
+nothing here comes from it.
 
 ## Targets and measured results
 
@@ -84,17 +93,17 @@ passed. The routing stage's release loop runs on the flow's example design by `m
 | SLVT share, own check | at most 35% of cells | 13.9% (13,655 of 98,124 standard cells) | make slvt-share (make own-checks) on the final database | 5deac8d |
 | scan chains, own check | every flop on a chain, 8 of about equal length | passed: 14,470 flops on 8 chains of 1,807 to 1,809, a pattern flushed through each in the final netlist | make scan-shift (make own-checks) | 5deac8d |
 
-The ECO design beside it (signoff/yucay_gemv_eco.toml; the 9b583a8 build, runs/signoff_eco_9b583a8_run.txt):
+The ECO design beside it (signoff/yucay_gemv_eco.toml; the 0c89059 build, runs/signoff_eco_0c89059_run.txt, work tree):
 
 | target | specification | ECO design | frozen design |
 |---|---|---|---|
-| core_clk at SS, 800 MHz | no setup miss | passed: +4.6 ps (+156.3 ps through the patch, flow extraction) | +5.8 ps |
-| hold | no miss | passed: +2.4 ps | +4.9 ps |
-| slew | at most 320 ps | **missed**: 329.5 ps on one frozen net, 3 pins in each mode | passed |
+| core_clk at SS, 800 MHz | no setup miss | passed: +3.5 ps (+170.2 ps through the patch, flow extraction) | +5.8 ps |
+| hold | no miss | passed: +1.2 ps | +4.9 ps |
+| slew | at most 320 ps | **missed**: 322.4 ps at one pin in each mode (329.5 and 338.1 ps in the earlier builds) | passed |
 | DRC, routing | clean | passed: no router violation, no open or short; drc in the windows that the deck ran | passed |
 | LVS, equiv, rtl, gatesim, bench | pass | passed | passed |
 | frozen: pins, pin order, outline, placement, M8, M9 | unchanged | passed: 0 cells moved or resized | not applicable |
-| cells added, nets rerouted (the ECO's own goals) | at most 132 and 300 | **missed**: 208 and 619 | not applicable |
+| cells added, nets rerouted (the ECO's own goals) | at most 132 and 300 | **missed**: 208 and 620 | not applicable |
 | IR drop, power | at most 2% | passed; 81.7 mW | passed |
 
 ## Status
@@ -120,15 +129,16 @@ settling assertion), and SLVT share (its fault build stopped on a dont_touch spa
 run and was caught in the second). The clock skew and insertion check passes on the closure build (flop skew 47.9 ps at SS).
 
 Open (signoff/pending keeps only what still fails):
-- the ECO's layout (runs/eco.rst, the 9b583a8 build): the slew limit on the tapped frozen net
-  `_004357_` (329.5 ps; best of three builds, 338.1 ps before; the router of the scratch design
-  moved its 95 um trunk from M6 to M4, and a route that keeps the frozen path was not built), and
-  the goals on the size of the change (208 cells added against 132: the cones lie 130 to 170 um
-  apart and are placed at their pins, not in the strip; 619 nets rerouted against 300: the release
-  loop added 245 held nets), all in signoff/pending. The ECO build was made by resuming the make
-  signoff of 338236c in the work tree, not by one clean `make signoff`. The frozen design's last
-  whole run (338236c) failed only its faults entry, for want of Rumur, which passed alone once
-  Rumur was installed. Release 1.0 waits for both designs to pass in one clean `make signoff`;
+- the ECO's layout (runs/eco.rst, the 0c89059 build): the slew limit at one pin of a held net,
+  322.4 ps (best of three builds: 338.1 and 329.5 ps before, on the tapped net `_004357_`, which
+  the guides of eco-tapped brought back to M6); the held net now misses because a tapped net was
+  routed on the next M6 track beside it for 50 um, and the route that keeps each tapped net's
+  frozen wire and adds only a branch to the new pin is not built. The goals on the size of the
+  change: 208 cells added against 132 (the cones lie 130 to 170 um apart and are placed at their
+  pins, not in the strip) and 620 nets rerouted against 300 (the release loop added 245 held
+  nets). All three are in signoff/pending. The ECO build was made by resuming the make signoff of
+  338236c in the work tree, not by one clean `make signoff`. Release 1.0 waits for both designs
+  to pass in one clean `make signoff`;
 - routing only the nets that a repair round changes: both rounds route the whole design again
   (about 40 minutes each on 12 threads). Extraction in a session of its own let the second
   round route only its changed nets without a violation, but the flop skew rose to 86.4 ps and
@@ -181,7 +191,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 final views and the GDS), `make signoff` (the flow to GDS, the bump sources from the final
 grid, the whole `signoff run signoff/yucay_gemv.toml --record` and `make own-checks`, then the
 ECO on the frozen final database, `make eco-layout` (edit, routing with its checker and release
-loop, `eco-fix`, fill, extraction and GDS), signed off with
+loop, `eco-tapped`, `eco-fix`, fill, extraction and GDS), signed off with
 signoff/yucay_gemv_eco.toml), `make views` (GDS, LEF abstract, Liberty at SS, TT and FF,
 netlists, SPEF and mode SDCs of both designs, in build/views/frozen and build/views/eco), `make pin-order` and `make pin-order-check` (the
 pin lists of doc/pins), `make eco-bench` (the ECO design's testbench), `make unit-cells` (the

@@ -202,29 +202,50 @@ eco-route:
 # Timing). eco/scripts/eco_tapped_frozen.tcl reads each tapped net's frozen
 # wire from the frozen database; eco/scripts/eco_route_held.tcl, with
 # ECO_TAPPED_FROZEN, routes those nets again on the loop's routed design with
-# every other net held, in guides built from the frozen wire plus a branch to
-# each new pin (eco/scripts/eco_tapped_guides.tcl), and their new wiring is
-# spliced in. The loop's design stays as eco_routed_untapped.def, which is the
-# stage's input when it runs again.
+# every other net held. A tapped net that kept all its frozen pins and gained
+# new ones gets its frozen routing back (eco/scripts/eco_tapped_keep.py),
+# which is held too, and only a branch from its frozen wire to the new pins is
+# routed (ECO_TAPPED_KEEP): guides moved the trunk of a tapped net to the next
+# track beside a held net's and broke the slew limit there (runs/eco.rst,
+# Timing). The other tapped nets are routed in guides built from the frozen
+# wire plus a branch to each new pin (eco/scripts/eco_tapped_guides.tcl). Their
+# new wiring is spliced in, and eco/scripts/eco_tapped_merge.py joins the
+# branches to the kept nets' frozen routing. The loop's design stays as
+# eco_routed_untapped.def, which is the stage's input when it runs again.
 ECO_TAPPED_FROZEN = $(ECO_FLOW)/reports/eco_tapped_frozen.txt
+ECO_FROZEN_DEF ?= $(basename $(ECO_FROZEN_DB)).def
+# a kept net's branch pin: its length along the frozen segment, the held
+# wire's gap beyond each of its ends, and the room that the cut keeps from the
+# net's own vias, patches and other segments
+ECO_BRANCH_PIN_NM ?= 120
+ECO_BRANCH_GAP_NM ?= 100
+ECO_BRANCH_CLEAR_NM ?= 40
 
 eco-tapped:
 	@test -f $(ECO_FLOW)/eco_routed.def || test -f $(ECO_FLOW)/eco_routed_untapped.def || { echo "no routed ECO design $(ECO_FLOW)/eco_routed.def"; exit 1; }
 	@test -f $(ECO_FROZEN_DB) || { echo "no frozen database $(ECO_FROZEN_DB)"; exit 1; }
 	test -f $(ECO_FLOW)/eco_routed_untapped.def || mv $(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/eco_routed_untapped.def
-	rm -f $(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/eco_tapped_routed.def $(ECO_FLOW)/reports/eco_tapped_drc.rpt* $(ECO_TAPPED_FROZEN)
+	@test -f $(ECO_FROZEN_DEF) || { echo "no frozen DEF $(ECO_FROZEN_DEF)"; exit 1; }
+	rm -f $(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/eco_tapped_routed.def $(ECO_FLOW)/reports/eco_tapped_drc.rpt* $(ECO_TAPPED_FROZEN) \
+		$(ECO_FLOW)/reports/eco_tapped_keep.txt $(ECO_FLOW)/reports/eco_tapped_branches.txt
 	$(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_tapped_frozen.tcl RUN_LOG_NAME_STEM=eco_tapped_frozen \
 		ECO_FROZEN_DB=$(abspath $(ECO_FROZEN_DB)) ECO_TOUCHED=$(abspath $(ECO_FLOW))/reports/eco_touched.txt \
 		ECO_TAPPED_FROZEN=$(abspath $(ECO_TAPPED_FROZEN))
 	@test -f $(ECO_TAPPED_FROZEN)
-	python3 eco/scripts/eco_patches.py --def $(ECO_FLOW)/eco_routed_untapped.def --out $(ECO_FLOW)/eco_tapped_patches.txt
+	python3 eco/scripts/eco_tapped_keep.py --def $(ECO_FLOW)/eco_routed_untapped.def --frozen-def $(ECO_FROZEN_DEF) \
+		--frozen $(ECO_TAPPED_FROZEN) --out $(ECO_FLOW)/eco_tapped_input.def --keep $(ECO_FLOW)/reports/eco_tapped_keep.txt
+	python3 eco/scripts/eco_patches.py --def $(ECO_FLOW)/eco_tapped_input.def --out $(ECO_FLOW)/eco_tapped_patches.txt
 	if $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_route_tapped \
-		ECO_HELD_DEF=$(abspath $(ECO_FLOW))/eco_routed_untapped.def ECO_HELD_PATCHES=$(abspath $(ECO_FLOW))/eco_tapped_patches.txt \
+		ECO_HELD_DEF=$(abspath $(ECO_FLOW))/eco_tapped_input.def ECO_HELD_PATCHES=$(abspath $(ECO_FLOW))/eco_tapped_patches.txt \
 		ECO_TAPPED_FROZEN=$(abspath $(ECO_TAPPED_FROZEN)) ECO_TAPPED_ROUTED=$(abspath $(ECO_FLOW))/eco_tapped_routed.def \
+		ECO_TAPPED_KEEP=$(abspath $(ECO_FLOW))/reports/eco_tapped_keep.txt ECO_TAPPED_BRANCHES=$(abspath $(ECO_FLOW))/reports/eco_tapped_branches.txt \
+		ECO_BRANCH_PIN_NM=$(ECO_BRANCH_PIN_NM) ECO_BRANCH_GAP_NM=$(ECO_BRANCH_GAP_NM) ECO_BRANCH_CLEAR_NM=$(ECO_BRANCH_CLEAR_NM) \
 		ECO_TAPPED_DRC=$(abspath $(ECO_FLOW))/reports/eco_tapped_drc.rpt ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION); then \
-	  $(TIME) python3 eco/scripts/eco_splice.py --edited $(ECO_FLOW)/eco_routed_untapped.def --routed $(ECO_FLOW)/eco_tapped_routed.def \
-		--touched $(ECO_FLOW)/reports/eco_tapped_nets.txt --out $(ECO_FLOW)/eco_routed.def --report $(ECO_FLOW)/reports/eco_tapped_splice.txt || exit 1; \
-	  echo "tapped frozen nets: $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_nets.txt) routed again along their frozen wire, no router violation; spliced" \
+	  $(TIME) python3 eco/scripts/eco_splice.py --edited $(ECO_FLOW)/eco_tapped_input.def --routed $(ECO_FLOW)/eco_tapped_routed.def \
+		--touched $(ECO_FLOW)/reports/eco_tapped_nets.txt --out $(ECO_FLOW)/eco_tapped_spliced.def --report $(ECO_FLOW)/reports/eco_tapped_splice.txt || exit 1; \
+	  python3 eco/scripts/eco_tapped_merge.py --def $(ECO_FLOW)/eco_tapped_spliced.def --routed $(ECO_FLOW)/eco_tapped_routed.def \
+		--branches $(ECO_FLOW)/reports/eco_tapped_branches.txt --out $(ECO_FLOW)/eco_routed.def || exit 1; \
+	  echo "tapped frozen nets: $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_branches.txt) keep their frozen wire with a branch to the new pins, $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_nets.txt) routed again along their frozen wire; no router violation; spliced" \
 		>> $(ECO_FLOW)/reports/eco_route_runs.txt; \
 	  tail -1 $(ECO_FLOW)/reports/eco_tapped.txt; \
 	else \
@@ -325,3 +346,28 @@ eco-example: $(EXAMPLE_ORFS_DB)
 	$(MAKE) --no-print-directory eco-route ECO_FLOW=$(EXAMPLE_DIR)/flow ECO_THREADS=$(EXAMPLE_THREADS) DETAILED_ROUTE_THREADS=$(EXAMPLE_THREADS) \
 		ECO_SCRATCH_CHECK=eco_scratch_check.rpt
 	python3 eco/scripts/eco_example_report.py --dir $(EXAMPLE_DIR)/flow/reports | tee $(EXAMPLE_DIR)/flow/reports/eco_example.txt
+
+# the tapped nets' stage on the flow's example design
+# EXAMPLE_TAPS routed nets of gcd gain an inverter in a decap's place
+# (eco/scripts/eco_tapped_example_prep.tcl), eco-tapped routes them again with
+# the example's final database as the frozen one, and the router's checker
+# runs on the result. The list of runs is in
+# build/eco_tapped_example/flow/reports/eco_route_runs.txt.
+TAPPED_EXAMPLE_DIR = build/eco_tapped_example
+EXAMPLE_TAPS ?= 8
+
+.PHONY: eco-tapped-example
+eco-tapped-example: $(EXAMPLE_ORFS_DB)
+	rm -rf $(TAPPED_EXAMPLE_DIR)/flow
+	mkdir -p $(TAPPED_EXAMPLE_DIR)/flow/reports
+	EXAMPLE_DB=$(abspath $(EXAMPLE_ORFS_DB)) EXAMPLE_TAPS=$(EXAMPLE_TAPS) FLOW_DIR=$(abspath $(TAPPED_EXAMPLE_DIR))/flow \
+		openroad -exit -no_init -no_splash eco/scripts/eco_tapped_example_prep.tcl
+	$(MAKE) --no-print-directory eco-tapped ECO_FLOW=$(TAPPED_EXAMPLE_DIR)/flow ECO_FROZEN_DB=$(EXAMPLE_ORFS_DB) \
+		ECO_THREADS=$(EXAMPLE_THREADS) DETAILED_ROUTE_THREADS=$(EXAMPLE_THREADS)
+	$(ECO_ORFS) ECO_FLOW=$(TAPPED_EXAMPLE_DIR)/flow FLOW_DIR=$(abspath $(TAPPED_EXAMPLE_DIR))/flow WORK_HOME=$(abspath $(TAPPED_EXAMPLE_DIR))/flow/orfs \
+		run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_check_route.tcl RUN_LOG_NAME_STEM=tapped_example_check \
+		ECO_CHECK_DEF=$(abspath $(TAPPED_EXAMPLE_DIR))/flow/eco_routed.def \
+		ECO_CHECK_REPORT=$(abspath $(TAPPED_EXAMPLE_DIR))/flow/reports/eco_check_drc.rpt DETAILED_ROUTE_THREADS=$(EXAMPLE_THREADS)
+	echo "checker markers on the result: $$(grep -c 'violation type:' $(TAPPED_EXAMPLE_DIR)/flow/reports/eco_check_drc.rpt)" \
+		>> $(TAPPED_EXAMPLE_DIR)/flow/reports/eco_route_runs.txt
+	cat $(TAPPED_EXAMPLE_DIR)/flow/reports/eco_route_runs.txt

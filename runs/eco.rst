@@ -18,7 +18,9 @@ their own (eco/eco.mk):
    run (from commit 338236c), five runs at most.
 4. ``eco-tapped`` (from commit 751b410) routes the tapped frozen nets again on the loop's
    design, every other net held, in guides built from their frozen wire
-   (eco/scripts/eco_tapped_frozen.tcl, eco/scripts/eco_tapped_guides.tcl).
+   (eco/scripts/eco_tapped_frozen.tcl, eco/scripts/eco_tapped_guides.tcl); later, a tapped net
+   that only gained pins keeps its frozen wire and gains a branch to them
+   (eco/scripts/eco_tapped_keep.py, eco/scripts/eco_tapped_merge.py).
 5. ``eco-fix`` (eco/scripts/eco_corner_fix.py, from commit 27fe5bb) lengthens the rerouted net's
    line end at each corner-spacing marker of the checker past the held net's end (from commit
    0c89059 only where the new end keeps its end-of-line clearances, and else the held net's end),
@@ -320,6 +322,34 @@ lengthened clear it lengthens the held net's end instead, with the same test. On
 patched 144 of the 234 corner-spacing markers, one of them on the held net ``_000519_`` in place
 of ``_000110_``; the 90 left are between two held nets at tile edges. The checker then left
 1,298 markers, all within 50 nm of a tile edge (runs/eco_route_runs.txt).
+
+Kept tapped nets: the frozen wire and a branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Guides keep a tapped net's layers and global-routing cells but not its tracks, and in the
+0c89059 build one tapped net moved next to a held net's trunk (Timing). From the commit that adds
+eco/scripts/eco_tapped_keep.py, ``eco-tapped`` keeps the frozen wire of every tapped net that
+still has all its frozen pins and gained new ones. The script puts that net's frozen routing,
+from the frozen final DEF, back into a copy of the loop's design; the scratch design holds it
+like any other net, and the new pins move to a branch net of their own whose other pin is drawn
+on the frozen segment nearest to them (on any routing layer, 120 nm along the track,
+``ECO_BRANCH_PIN_NM``). The held wire is cut there and 100 nm beyond each end of the pin
+(``ECO_BRANCH_GAP_NM``), so that the branch's via can land anywhere on the pin, and the cut keeps
+40 nm from the net's own vias, patches and other segments (``ECO_BRANCH_CLEAR_NM``); a segment
+without such room, or a frozen wire over a cell of the patch, sends the net back to the guides.
+The router leaves violations between a branch and its own kept net, which become one net, so the
+stage counts those apart and fails on any other. eco/scripts/eco_tapped_merge.py then appends
+each branch's routing to its kept net's frozen routing in the spliced design.
+
+``make eco-tapped-example`` runs the stage on the flow's example design gcd: eight routed nets
+gain an inverter in a decap's place near one of their loads (eco/scripts/eco_tapped_example_prep.tcl),
+and the stage routes them with gcd's final database as the frozen one. Four kept their frozen
+wire and gained a branch, four went to the guides (their segments, under 0.4 um, have no room
+for the pin), the router left no violation, and the checker left on the result the same five
+markers, line for line, that it leaves on gcd's own layout (runs/eco_tapped_example.txt). The
+first versions there failed and were changed: a cut only as long as the pin left a short
+between the branch's via and the held wire on six of six nets, and a gap of 60 nm left an
+end-of-line violation on one.
 
 Timing
 ------

@@ -53,10 +53,23 @@ if {$tapped_mode} {
         }
         dict set touched $name $net
     }
-    # their present wires go; the new ones follow the frozen wire
+    # nets whose frozen routing eco/scripts/eco_tapped_keep.py put back
+    set keep {}
+    if {[info exists ::env(ECO_TAPPED_KEEP)] && $::env(ECO_TAPPED_KEEP) ne ""} {
+        set list [open $::env(ECO_TAPPED_KEEP)]
+        foreach name [split [string trim [read $list]] \n] {
+            if {$name eq ""} continue
+            if {![dict exists $touched $name]} {
+                error "kept net $name is not a tapped net"
+            }
+            dict set keep $name 1
+        }
+        close $list
+    }
+    # the others' present wires go; their new ones follow the frozen wire
     dict for {name net} $touched {
         set wire [$net getWire]
-        if {$wire ne "NULL"} {
+        if {$wire ne "NULL" && ![dict exists $keep $name]} {
             odb::dbWire_destroy $wire
         }
     }
@@ -119,11 +132,15 @@ if {$cells == 0} {
 puts "eco: $cells cells of the patch"
 
 proc over_patch {layer x1 y1 x2 y2} {
-    global buckets bucket tapped_mode
+    global tapped_mode
     # On a routed design every wire already clears the patch's cells.
     if {$tapped_mode} {
         return 0
     }
+    return [patch_hit $layer $x1 $y1 $x2 $y2]
+}
+proc patch_hit {layer x1 y1 x2 y2} {
+    global buckets bucket
     switch -- $layer {
         M1 - V1 {set kind M1}
         M2 {set kind M2}
@@ -144,6 +161,200 @@ proc over_patch {layer x1 y1 x2 y2} {
     return 0
 }
 
+set itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+
+# a box less the part of it across the cut (the cut spans the segment's width)
+proc cut_box {cut layer_name x1 y1 x2 y2} {
+    lassign $cut cut_layer u1 v1 u2 v2
+    if {$cut_layer ne $layer_name || $x1 >= $u2 || $x2 <= $u1 || $y1 >= $v2 || $y2 <= $v1} {
+        return [list [list $x1 $y1 $x2 $y2]]
+    }
+    set pieces {}
+    if {$x2 - $x1 > $y2 - $y1} {
+        if {$x1 < $u1} {lappend pieces [list $x1 $y1 $u1 $y2]}
+        if {$x2 > $u2} {lappend pieces [list $u2 $y1 $x2 $y2]}
+    } else {
+        if {$y1 < $v1} {lappend pieces [list $x1 $y1 $x2 $v1]}
+        if {$y2 > $v2} {lappend pieces [list $x1 $v2 $x2 $y2]}
+    }
+    return $pieces
+}
+
+# kept tapped nets: frozen wire held, a branch to the new pins
+# A kept net's frozen wire is held like any other, unless it lies over a cell
+# of the patch as above, and then the net is routed in guides like the other
+# tapped nets. Its new pins go to a branch net of their own, whose other pin
+# is drawn on a segment of the frozen wire (on a routing layer, the one nearest
+# the new pins) over ECO_BRANCH_PIN_NM along the track. The held wire is cut
+# there and ECO_BRANCH_GAP_NM beyond each end of the pin, so that the branch's
+# via can land anywhere on the pin clear of the held wire, and no via, patch or
+# other segment of the net lies within ECO_BRANCH_CLEAR_NM of the cut.
+# eco/scripts/eco_tapped_merge.py joins each branch's routing to the net's
+# frozen routing afterwards.
+set branches {}
+set cuts {}
+if {$tapped_mode && [dict size $keep] > 0} {
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set pin_half [expr {round($::env(ECO_BRANCH_PIN_NM) * $dbu / 2000.0)}]
+    set clear [expr {round($::env(ECO_BRANCH_CLEAR_NM) * $dbu / 1000.0)}]
+    set gap [expr {round($::env(ECO_BRANCH_GAP_NM) * $dbu / 1000.0)}]
+    set keep_patches {}
+    set list [open $::env(ECO_HELD_PATCHES)]
+    while {[gets $list line] >= 0} {
+        lassign $line name layer_name x1 y1 x2 y2
+        dict lappend keep_patches $name [list $layer_name $x1 $y1 $x2 $y2]
+    }
+    close $list
+    # the routing layers
+    set pin_layers {}
+    set low [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+    set high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+            lappend pin_layers [$layer getName]
+        }
+    }
+    set demoted 0
+    set k 0
+    foreach name [dict keys $keep] {
+        set net [dict get $touched $name]
+        set segments {}
+        set via_boxes {}
+        set hit 0
+        $itr begin [$net getWire]
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                set box [$shape getBox]
+                set coords [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                        lappend via_boxes [concat [$layer getName] $coords]
+                        if {[patch_hit [$layer getName] {*}$coords]} {
+                            set hit 1
+                        }
+                    }
+                } else {
+                    set layer [$shape getTechLayer]
+                    lappend segments [concat [$layer getName] $coords]
+                    if {[patch_hit [$layer getName] {*}$coords]} {
+                        set hit 1
+                    }
+                }
+            }
+        }
+        set new_pins {}
+        set cx 0
+        set cy 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $frozen_pins $name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} continue
+            lappend new_pins $iterm
+            set box [$iterm getBBox]
+            set cx [expr {$cx + ([$box xMin] + [$box xMax]) / 2}]
+            set cy [expr {$cy + ([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $new_pins] == 0} {
+            error "kept net $name has no new pin"
+        }
+        set cx [expr {$cx / [llength $new_pins]}]
+        set cy [expr {$cy / [llength $new_pins]}]
+        set others [concat $via_boxes [expr {[dict exists $keep_patches [string map {\\ {}} $name]] ? [dict get $keep_patches [string map {\\ {}} $name]] : {}}]]
+        set best {}
+        set best_distance {}
+        if {!$hit} {
+            foreach segment $segments {
+                lassign $segment layer_name x1 y1 x2 y2
+                if {[lsearch -exact $pin_layers $layer_name] < 0} continue
+                set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
+                if {$horizontal} {
+                    lassign [list $x1 $x2 $cx $y1 $y2 $cy] a1 a2 ca b1 b2 cb
+                } else {
+                    lassign [list $y1 $y2 $cy $x1 $x2 $cx] a1 a2 ca b1 b2 cb
+                }
+                set low [expr {$a1 + $pin_half + $gap + $clear}]
+                set high [expr {$a2 - $pin_half - $gap - $clear}]
+                if {$low > $high} continue
+                # the point nearest the new pins, or the nearest one clear of the
+                # net's vias, patches and other segments there, in steps of the pin
+                set start [expr {min(max($ca, $low), $high)}]
+                set step [expr {2 * $pin_half}]
+                set tries {}
+                for {set i 0} {$start - $i * $step >= $low || $start + $i * $step <= $high} {incr i} {
+                    foreach p [list [expr {$start - $i * $step}] [expr {$start + $i * $step}]] {
+                        if {$p >= $low && $p <= $high && [lsearch -exact $tries $p] < 0} {
+                            lappend tries $p
+                        }
+                    }
+                }
+                foreach p $tries {
+                    set distance [expr {abs($p - $ca) + abs(($b1 + $b2) / 2 - $cb)}]
+                    if {$best_distance ne "" && $distance >= $best_distance} break
+                    if {$horizontal} {
+                        set pin [list [expr {$p - $pin_half}] $y1 [expr {$p + $pin_half}] $y2]
+                        set cut [list [expr {$p - $pin_half - $gap}] $y1 [expr {$p + $pin_half + $gap}] $y2]
+                    } else {
+                        set pin [list $x1 [expr {$p - $pin_half}] $x2 [expr {$p + $pin_half}]]
+                        set cut [list $x1 [expr {$p - $pin_half - $gap}] $x2 [expr {$p + $pin_half + $gap}]]
+                    }
+                    lassign $cut u1 v1 u2 v2
+                    set free 1
+                    foreach other [concat $others $segments] {
+                        lassign $other other_layer o1 o2 o3 o4
+                        if {$other_layer ne $layer_name || $other eq $segment} continue
+                        if {$o1 < $u2 + $clear && $o3 > $u1 - $clear && $o2 < $v2 + $clear && $o4 > $v1 - $clear} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {$free} {
+                        set best [list $layer_name $pin $cut]
+                        set best_distance $distance
+                        break
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            # routed in guides from the frozen wire, as the other tapped nets
+            odb::dbWire_destroy [$net getWire]
+            dict unset keep $name
+            incr demoted
+            puts "eco: kept net $name is routed in guides: [expr {$hit ? {its frozen wire lies over a cell of the patch} : {no segment on a routing layer has room for the branch pin}}]"
+            continue
+        }
+        set branch "eco_branch_$k"
+        incr k
+        if {[$block findNet $branch] ne "NULL"} {
+            error "the design already has a net $branch"
+        }
+        set branch_net [odb::dbNet_create $block $branch]
+        $branch_net setSigType SIGNAL
+        set bterm [odb::dbBTerm_create $branch_net $branch]
+        $bterm setIoType INPUT
+        $bterm setSigType SIGNAL
+        set bpin [odb::dbBPin_create $bterm]
+        lassign $best layer_name pin cut
+        odb::dbBox_create $bpin [$tech findLayer $layer_name] {*}$pin
+        $bpin setPlacementStatus PLACED
+        foreach iterm $new_pins {
+            $iterm disconnect
+            $iterm connect $branch_net
+        }
+        dict unset touched $name
+        dict set touched $branch $branch_net
+        dict set cuts $name [list $layer_name {*}$cut]
+        lappend branches [list $name $branch]
+    }
+    puts "eco: [llength $branches] kept tapped nets hold their frozen wire and gain a branch; $demoted routed in guides"
+}
+
 # Nets that an earlier run of this stage left in violations with a touched net
 # (eco/scripts/eco_release.py) are released too.
 set released {}
@@ -160,10 +371,8 @@ if {!$tapped_mode && [file exists $release_file]} {
 
 # held nets
 # Each shape of the net's wire becomes a special box: segments as rectangles
-# with their end extensions, vias as vias at their points.
-set itr [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
+# with their end extensions, vias as vias at their points; a kept net's
+# segment is cut at its branch pin.
 set held 0
 set held_wires {}
 set shapes 0
@@ -200,7 +409,13 @@ foreach net [$block getNets] {
                     if {[over_patch [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
                         set release 1
                     }
-                    lappend items [list box $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+                    if {[dict exists $cuts $name]} {
+                        set pieces [cut_box [dict get $cuts $name] [$layer getName] {*}[lindex $pieces 0]]
+                    }
+                    foreach piece $pieces {
+                        lappend items [list box $layer {*}$piece]
+                    }
                 }
             }
         }
@@ -325,10 +540,20 @@ if {$tapped_mode} {
     set report [open $reports/eco_tapped.txt w]
     puts $report "# tapped frozen nets routed again along their frozen wire (generated by eco/scripts/eco_route_held.tcl)"
     puts $report "# net: frozen wire length by layer (um) | new wire length by layer (um)"
+    puts $report "# a kept net: frozen wire length by layer | its frozen wire length plus its branch's"
     set frozen_total {}
     set new_total {}
-    dict for {name net} $touched {
-        puts $list $name
+    set kept_as {}
+    foreach pair $branches {
+        dict set kept_as [lindex $pair 1] [lindex $pair 0]
+    }
+    dict for {routed_name net} $touched {
+        set name $routed_name
+        if {[dict exists $kept_as $routed_name]} {
+            set name [dict get $kept_as $routed_name]
+        } else {
+            puts $list $name
+        }
         set frozen {}
         foreach shape [dict get $frozen_shapes $name] {
             lassign $shape kind layer x1 y1 x2 y2
@@ -337,6 +562,9 @@ if {$tapped_mode} {
             }
         }
         set new {}
+        if {$name ne $routed_name} {
+            set new $frozen
+        }
         set wire [$net getWire]
         $itr begin $wire
         while {[$itr getNextPath $path]} {
@@ -349,10 +577,19 @@ if {$tapped_mode} {
         }
         dict for {layer length} $frozen {dict incr frozen_total $layer $length}
         dict for {layer length} $new {dict incr new_total $layer $length}
-        puts $report "$name: [layer_text $frozen] | [layer_text $new]"
+        if {$name ne $routed_name} {
+            puts $report "$name (kept, branch $routed_name): [layer_text $frozen] | [layer_text $new]"
+        } else {
+            puts $report "$name: [layer_text $frozen] | [layer_text $new]"
+        }
     }
     puts $report "all: [layer_text $frozen_total] | [layer_text $new_total]"
     close $report
+    close $list
+    set list [open $::env(ECO_TAPPED_BRANCHES) w]
+    foreach pair $branches {
+        puts $list [join $pair " "]
+    }
     close $list
 }
 
@@ -371,10 +608,34 @@ if {[info exists ::env(ECO_SCRATCH_CHECK)] && $::env(ECO_SCRATCH_CHECK) ne ""} {
 }
 
 # The router's report lists each violation that it left, held wires included.
+# One between a kept net's held wire and its own branch is between two parts
+# of one net once they are joined, and the checker judges the joined design:
+# such violations are counted apart.
 set report [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
+set text [read $report]
 close $report
-puts "eco: $violations routing violations left"
+set own_pairs {}
+foreach pair $branches {
+    lassign $pair kept branch
+    dict set own_pairs [lsort [list [string map {\\ {}} $kept] $branch]] 1
+}
+set violations 0
+set own 0
+foreach {all kind sources} [regexp -all -inline -line {^\s*violation type: (.*)\n\s*srcs: (.*)$} $text] {
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend nets [string map {\\ {}} $name]
+    }
+    if {[dict exists $own_pairs [lsort -unique $nets]]} {
+        incr own
+    } else {
+        incr violations
+    }
+}
+if {$violations + $own != [regexp -all -line {^\s*violation type:} $text]} {
+    error "the router's report $drc_report could not be read"
+}
+puts "eco: $violations routing violations left, and $own between a kept net and its own branch"
 if {$violations > 0} {
     error "$violations routing violations left in the scratch design"
 }

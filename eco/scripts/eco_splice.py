@@ -54,6 +54,44 @@ def connections(text):
     return " ".join(text.split("+", 1)[0].split())
 
 
+def via_definitions(lines, found):
+    """The VIAS section's entries by name, each as its lines."""
+    if "VIAS_start" not in found:
+        return {}
+    return {name: lines[first:last] for name, first, last in entries(lines, found["VIAS_start"], found["VIAS_end"])}
+
+
+def rewrite(lines, found, replace, vias, source_vias, tool):
+    """The DEF's lines with entries replaced and the named vias' definitions added.
+
+    replace maps an entry's first line to (the line after its last, new lines);
+    vias are the names of the vias that the new lines use, and those that the
+    DEF does not define are copied from source_vias.
+    """
+    added = sorted(set(vias) - set(via_definitions(lines, found)))
+    if added and "VIAS_start" not in found:
+        raise SystemExit(f"{tool}: new vias but the DEF has no VIAS section")
+    out = []
+    number = 0
+    while number < len(lines):
+        if number in replace:
+            last, new = replace[number]
+            out.extend(new)
+            number = last
+            continue
+        line = lines[number]
+        if added and number == found["VIAS_start"]:
+            out.append(f"VIAS {int(line.split()[1]) + len(added)} ;")
+        elif added and number == found["VIAS_end"]:
+            for name in added:
+                out.extend(source_vias[name])
+            out.append(line)
+        else:
+            out.append(line)
+        number += 1
+    return out, added
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--edited", required=True)
@@ -113,42 +151,9 @@ def main():
             raise SystemExit(f"eco_splice: touched net {name} is in neither NETS nor SPECIALNETS")
 
     # vias of the new wiring
-    defined = set()
-    if "VIAS_start" in edited_at:
-        defined = {name for name, _, _ in entries(edited, edited_at["VIAS_start"], edited_at["VIAS_end"])}
-    routed_vias = {}
-    if "VIAS_start" in routed_at:
-        routed_vias = {name: routed[first:last] for name, first, last in
-                       entries(routed, routed_at["VIAS_start"], routed_at["VIAS_end"])}
-    used = set()
-    for _, lines in replace.values():
-        for line in lines:
-            for word in line.split():
-                if word in routed_vias:
-                    used.add(word)
-    added_vias = sorted(used - defined)
-
-    out = []
-    number = 0
-    while number < len(edited):
-        if number in replace:
-            last, lines = replace[number]
-            out.extend(lines)
-            number = last
-            continue
-        line = edited[number]
-        if added_vias and "VIAS_start" in edited_at and number == edited_at["VIAS_start"]:
-            count = int(line.split()[1]) + len(added_vias)
-            out.append(f"VIAS {count} ;")
-        elif added_vias and "VIAS_start" in edited_at and number == edited_at["VIAS_end"]:
-            for name in added_vias:
-                out.extend(routed_vias[name])
-            out.append(line)
-        else:
-            out.append(line)
-        number += 1
-    if added_vias and "VIAS_start" not in edited_at:
-        raise SystemExit("eco_splice: new vias but the edited DEF has no VIAS section")
+    routed_vias = via_definitions(routed, routed_at)
+    used = {word for _, lines in replace.values() for line in lines for word in line.split() if word in routed_vias}
+    out, added_vias = rewrite(edited, edited_at, replace, used, routed_vias, "eco_splice")
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))

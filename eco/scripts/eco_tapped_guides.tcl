@@ -1,6 +1,7 @@
 # route guides of the tapped frozen nets from their frozen wire
 # Sourced by eco/scripts/eco_route_held.tcl after global routing, with
-# ECO_TAPPED_FROZEN set. For each tapped net (dict touched), the global
+# ECO_TAPPED_FROZEN set. For each tapped net routed whole (dict touched; a
+# kept net's branch is left to the global router's guides), the global
 # router's guides are replaced by:
 #   - each shape of the frozen wire (dict frozen_shapes), on its own layer,
 #     over the gcells that it spans and ECO_TAPPED_GUIDE_MARGIN gcells round
@@ -69,8 +70,12 @@ proc routing_layer {name} {
 }
 
 set guides 0
-set branches 0
+set branch_guides 0
+set guided 0
 dict for {name net} $touched {
+    # a kept net's branch keeps the global router's guides
+    if {![dict exists $frozen_shapes $name]} continue
+    incr guided
     $net clearGuides
     set low_shapes {}
     set all_shapes {}
@@ -122,10 +127,10 @@ dict for {name net} $touched {
                 incr guides
             }
         }
-        incr branches
+        incr branch_guides
     }
 }
-puts "eco: route guides of [dict size $touched] tapped nets rebuilt from their frozen wire: $guides guides, $branches branches to new pins"
-if {$guides == 0} {
+puts "eco: route guides of $guided tapped nets rebuilt from their frozen wire: $guides guides, $branch_guides branches to new pins"
+if {$guided > 0 && $guides == 0} {
     error "no guide rebuilt"
 }

@@ -217,6 +217,11 @@ ECO_FROZEN_DEF ?= $(basename $(ECO_FROZEN_DB)).def
 # a kept net's branch pin: its length along the frozen segment, the held
 # wire's gap beyond each of its ends, and the room that the cut keeps from the
 # net's own vias, patches and other segments
+# Three runs at most: the kept nets with their branches; the same with the kept
+# nets whose branch the router left in a violation with another net routed in
+# guides instead; and every tapped net in guides. ECO_TAPPED_DEMOTE_FROM names
+# a list of kept nets to route in guides from the first run.
+ECO_TAPPED_DEMOTE_FROM ?=
 ECO_BRANCH_PIN_NM ?= 120
 ECO_BRANCH_GAP_NM ?= 100
 ECO_BRANCH_CLEAR_NM ?= 40
@@ -235,23 +240,38 @@ eco-tapped:
 	python3 eco/scripts/eco_tapped_keep.py --def $(ECO_FLOW)/eco_routed_untapped.def --frozen-def $(ECO_FROZEN_DEF) \
 		--frozen $(ECO_TAPPED_FROZEN) --out $(ECO_FLOW)/eco_tapped_input.def --keep $(ECO_FLOW)/reports/eco_tapped_keep.txt
 	python3 eco/scripts/eco_patches.py --def $(ECO_FLOW)/eco_tapped_input.def --out $(ECO_FLOW)/eco_tapped_patches.txt
-	if $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_route_tapped \
+	rm -f $(ECO_FLOW)/reports/eco_tapped_demote.txt; touch $(ECO_FLOW)/reports/eco_tapped_demote.txt
+	test -z "$(ECO_TAPPED_DEMOTE_FROM)" || cp $(ECO_TAPPED_DEMOTE_FROM) $(ECO_FLOW)/reports/eco_tapped_demote.txt
+	done=0; \
+	for run in 1 2 3; do \
+	  keep=$(abspath $(ECO_FLOW))/reports/eco_tapped_keep.txt; \
+	  if [ $$run -eq 2 ] && [ ! -s $(ECO_FLOW)/reports/eco_tapped_offenders.txt ]; then continue; fi; \
+	  if [ $$run -eq 3 ]; then keep=; fi; \
+	  rm -f $(ECO_FLOW)/eco_tapped_routed.def $(ECO_FLOW)/reports/eco_tapped_drc.rpt $(ECO_FLOW)/reports/eco_tapped_offenders.txt; \
+	  if $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_route_tapped_$$run \
 		ECO_HELD_DEF=$(abspath $(ECO_FLOW))/eco_tapped_input.def ECO_HELD_PATCHES=$(abspath $(ECO_FLOW))/eco_tapped_patches.txt \
 		ECO_TAPPED_FROZEN=$(abspath $(ECO_TAPPED_FROZEN)) ECO_TAPPED_ROUTED=$(abspath $(ECO_FLOW))/eco_tapped_routed.def \
-		ECO_TAPPED_KEEP=$(abspath $(ECO_FLOW))/reports/eco_tapped_keep.txt ECO_TAPPED_BRANCHES=$(abspath $(ECO_FLOW))/reports/eco_tapped_branches.txt \
+		ECO_TAPPED_KEEP=$$keep ECO_TAPPED_BRANCHES=$(abspath $(ECO_FLOW))/reports/eco_tapped_branches.txt \
+		ECO_TAPPED_DEMOTE=$(abspath $(ECO_FLOW))/reports/eco_tapped_demote.txt ECO_TAPPED_OFFENDERS=$(abspath $(ECO_FLOW))/reports/eco_tapped_offenders.txt \
 		ECO_BRANCH_PIN_NM=$(ECO_BRANCH_PIN_NM) ECO_BRANCH_GAP_NM=$(ECO_BRANCH_GAP_NM) ECO_BRANCH_CLEAR_NM=$(ECO_BRANCH_CLEAR_NM) \
 		ECO_TAPPED_DRC=$(abspath $(ECO_FLOW))/reports/eco_tapped_drc.rpt ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION); then \
-	  $(TIME) python3 eco/scripts/eco_splice.py --edited $(ECO_FLOW)/eco_tapped_input.def --routed $(ECO_FLOW)/eco_tapped_routed.def \
+	    $(TIME) python3 eco/scripts/eco_splice.py --edited $(ECO_FLOW)/eco_tapped_input.def --routed $(ECO_FLOW)/eco_tapped_routed.def \
 		--touched $(ECO_FLOW)/reports/eco_tapped_nets.txt --out $(ECO_FLOW)/eco_tapped_spliced.def --report $(ECO_FLOW)/reports/eco_tapped_splice.txt || exit 1; \
-	  python3 eco/scripts/eco_tapped_merge.py --def $(ECO_FLOW)/eco_tapped_spliced.def --routed $(ECO_FLOW)/eco_tapped_routed.def \
+	    python3 eco/scripts/eco_tapped_merge.py --def $(ECO_FLOW)/eco_tapped_spliced.def --routed $(ECO_FLOW)/eco_tapped_routed.def \
 		--branches $(ECO_FLOW)/reports/eco_tapped_branches.txt --out $(ECO_FLOW)/eco_routed.def || exit 1; \
-	  echo "tapped frozen nets: $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_branches.txt) keep their frozen wire with a branch to the new pins, $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_nets.txt) routed again along their frozen wire; no router violation; spliced" \
+	    echo "tapped run $$run: $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_branches.txt) nets keep their frozen wire with a branch to the new pins, $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_nets.txt) routed again along their frozen wire; no router violation; spliced" \
 		>> $(ECO_FLOW)/reports/eco_route_runs.txt; \
-	  tail -1 $(ECO_FLOW)/reports/eco_tapped.txt; \
-	else \
+	    tail -1 $(ECO_FLOW)/reports/eco_tapped.txt; \
+	    done=1; break; \
+	  fi; \
 	  test -f $(ECO_FLOW)/reports/eco_tapped_drc.rpt || exit 1; \
-	  echo "tapped frozen nets: router violations left: $$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_tapped_drc.rpt); the loop's design stands" \
+	  cp $(ECO_FLOW)/reports/eco_tapped_drc.rpt $(ECO_FLOW)/reports/eco_tapped_drc.rpt.$$run; \
+	  echo "tapped run $$run: router violations left: $$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_tapped_drc.rpt); kept nets whose branch meets another net: $$(cat $(ECO_FLOW)/reports/eco_tapped_offenders.txt 2>/dev/null | wc -l)" \
 		>> $(ECO_FLOW)/reports/eco_route_runs.txt; \
+	  test ! -f $(ECO_FLOW)/reports/eco_tapped_offenders.txt || cat $(ECO_FLOW)/reports/eco_tapped_offenders.txt >> $(ECO_FLOW)/reports/eco_tapped_demote.txt; \
+	done; \
+	if [ $$done -eq 0 ]; then \
+	  echo "tapped frozen nets: no run without router violations; the loop's design stands" >> $(ECO_FLOW)/reports/eco_route_runs.txt; \
 	  cp $(ECO_FLOW)/eco_routed_untapped.def $(ECO_FLOW)/eco_routed.def; \
 	fi
 

@@ -351,6 +351,21 @@ first versions there failed and were changed: a cut only as long as the pin left
 between the branch's via and the held wire on six of six nets, and a gap of 60 nm left an
 end-of-line violation on one.
 
+On the design (work tree, on the loop's design of the 9b583a8 build, commit f80ee3b), 155 of the
+175 tapped nets kept all their frozen pins; 136 kept their frozen wire with a branch and 19 had
+no segment with room for the pin, and went to the guides with the other 20. The router ran all
+24 iterations (46 minutes, 29.8 GB) and left 15 violations: 12 between a kept net and its own
+branch, which the stage counts apart, and 3 shorts between a branch and another net, on M3 and
+M4 (the branches of ``net2255``, of ``_000616_`` beside the clock leaf net
+``clknet_leaf_15_core_clk_regs``, and of ``_041686_`` beside a net of the patch). The stage then
+let the loop's design stand (runs/eco_route_runs.txt). Two first runs on the design had sent too
+many nets to the guides, ``net2286`` among them: the pin was allowed only on M2 to M5, and only
+at the point nearest the new pins; both were changed before this run. From the next commit the
+stage runs again with the kept nets whose branch met another net routed in guides, and then
+with every tapped net in guides, before it lets the loop's design stand; its second run on the
+design, with those three nets given as ``ECO_TAPPED_DEMOTE_FROM``, had not ended when this was
+written.
+
 Timing
 ------
 

@@ -54,6 +54,18 @@ if {$tapped_mode} {
         dict set touched $name $net
     }
     # nets whose frozen routing eco/scripts/eco_tapped_keep.py put back
+    # less those that an earlier run left in violations with held nets
+    # (ECO_TAPPED_DEMOTE), which are routed in guides
+    set demote {}
+    if {[info exists ::env(ECO_TAPPED_DEMOTE)] && $::env(ECO_TAPPED_DEMOTE) ne "" && [file exists $::env(ECO_TAPPED_DEMOTE)]} {
+        set list [open $::env(ECO_TAPPED_DEMOTE)]
+        foreach name [split [string trim [read $list]] \n] {
+            if {$name ne ""} {
+                dict set demote $name 1
+            }
+        }
+        close $list
+    }
     set keep {}
     if {[info exists ::env(ECO_TAPPED_KEEP)] && $::env(ECO_TAPPED_KEEP) ne ""} {
         set list [open $::env(ECO_TAPPED_KEEP)]
@@ -62,9 +74,14 @@ if {$tapped_mode} {
             if {![dict exists $touched $name]} {
                 error "kept net $name is not a tapped net"
             }
-            dict set keep $name 1
+            if {![dict exists $demote $name]} {
+                dict set keep $name 1
+            }
         }
         close $list
+    }
+    if {[dict size $demote] > 0} {
+        puts "eco: [dict size $demote] tapped nets routed in guides, as listed in $::env(ECO_TAPPED_DEMOTE)"
     }
     # the others' present wires go; their new ones follow the frozen wire
     dict for {name net} $touched {
@@ -615,12 +632,15 @@ set report [open $drc_report]
 set text [read $report]
 close $report
 set own_pairs {}
+set kept_of {}
 foreach pair $branches {
     lassign $pair kept branch
     dict set own_pairs [lsort [list [string map {\\ {}} $kept] $branch]] 1
+    dict set kept_of $branch $kept
 }
 set violations 0
 set own 0
+set offenders {}
 foreach {all kind sources} [regexp -all -inline -line {^\s*violation type: (.*)\n\s*srcs: (.*)$} $text] {
     set nets {}
     foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
@@ -630,7 +650,20 @@ foreach {all kind sources} [regexp -all -inline -line {^\s*violation type: (.*)\
         incr own
     } else {
         incr violations
+        foreach name $nets {
+            if {[dict exists $kept_of $name]} {
+                dict set offenders [dict get $kept_of $name] 1
+            }
+        }
     }
+}
+# kept nets whose branch is in a violation with another net, for the next run
+if {$tapped_mode && [info exists ::env(ECO_TAPPED_OFFENDERS)] && $::env(ECO_TAPPED_OFFENDERS) ne ""} {
+    set list [open $::env(ECO_TAPPED_OFFENDERS) w]
+    foreach name [dict keys $offenders] {
+        puts $list $name
+    }
+    close $list
 }
 if {$violations + $own != [regexp -all -line {^\s*violation type:} $text]} {
     error "the router's report $drc_report could not be read"

@@ -62,10 +62,17 @@ clean run of 5deac8d (runs/signoff_338236c_frozen_run.txt). Its own checks passe
 stage's release loop runs on the flow's example design by `make eco-example` (runs/eco_example.txt),
 and the corner fix was run there by hand after one routing run (runs/eco.rst).
 
-A new `make signoff SIGNOFF_JOBS=14` from an empty build/ of a clone of commit 2246b9b was started
-in this session (its stages up to global routing made first by `make 5_1_global_route` at
-751b410, whose flow files are the same); it had not ended when these figures were written, and
-nothing here comes from it.
+A new `make signoff SIGNOFF_JOBS=14` from an empty build/ of a clone of commit 2246b9b reached
+global routing (`make 5_1_global_route`, every stage hash equal to the signed-off build's) and
+was stopped 15 minutes into detailed routing, so that the ECO's next build had the memory; no
+figure here comes from it.
+
+The next ECO build keeps the frozen wire of each tapped net that only gained pins and routes a
+branch to the new pins (runs/eco.rst, Kept tapped nets), which `make eco-tapped-example` ran clean
+on the flow's example design. On the design its first run kept 136 of the 175 tapped nets' frozen
+wires and left 3 shorts between a branch and another net, so the stage let the loop's design
+stand; the run with those three nets in guides had not ended when this was written, and no
+sign-off figure of it stands here.
 
 ## Targets and measured results
 
@@ -194,7 +201,8 @@ ECO on the frozen final database, `make eco-layout` (edit, routing with its chec
 loop, `eco-tapped`, `eco-fix`, fill, extraction and GDS), signed off with
 signoff/yucay_gemv_eco.toml), `make views` (GDS, LEF abstract, Liberty at SS, TT and FF,
 netlists, SPEF and mode SDCs of both designs, in build/views/frozen and build/views/eco), `make pin-order` and `make pin-order-check` (the
-pin lists of doc/pins), `make eco-bench` (the ECO design's testbench), `make unit-cells` (the
+pin lists of doc/pins), `make eco-bench` (the ECO design's testbench), `make eco-example` and `make eco-tapped-example` (the
+ECO's routing stages on the flow's example design gcd), `make unit-cells` (the
 cell count by unit), `make check-clock` (skew
 and insertion delay over the flops and SRAM clock pins of the extracted final database), `make
 scan-shift` (the scan shift simulation through every chain of the final netlist, 4 minutes),

@@ -360,7 +360,7 @@ M4 (the branches of ``net2255``, of ``_000616_`` beside the clock leaf net
 ``clknet_leaf_15_core_clk_regs``, and of ``_041686_`` beside a net of the patch). The stage then
 let the loop's design stand (runs/eco_route_runs.txt). Two first runs on the design had sent too
 many nets to the guides, ``net2286`` among them: the pin was allowed only on M2 to M5, and only
-at the point nearest the new pins; both were changed before this run. From the next commit the
+at the point nearest the new pins; both were changed before this run. From commit 3ae39dc the
 stage runs again with the kept nets whose branch met another net routed in guides, and then
 with every tapped net in guides, before it lets the loop's design stand; its second run on the
 design, with those three nets given as ``ECO_TAPPED_DEMOTE_FROM``, had not ended when this was

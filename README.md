@@ -63,7 +63,8 @@ stage's release loop runs on the flow's example design by `make eco-example` (ru
 and the corner fix was run there by hand after one routing run (runs/eco.rst).
 
 A new `make signoff SIGNOFF_JOBS=14` from an empty build/ of a clone of commit 2246b9b reached
-global routing (`make 5_1_global_route`, every stage hash equal to the signed-off build's) and
+global routing (`make 5_1_global_route`, its 11 stage hashes equal to those of the make signoff of
+338236c) and
 was stopped 15 minutes into detailed routing, so that the ECO's next build had the memory; no
 figure here comes from it.
 
@@ -72,7 +73,9 @@ branch to the new pins (runs/eco.rst, Kept tapped nets), which `make eco-tapped-
 on the flow's example design. On the design its first run kept 136 of the 175 tapped nets' frozen
 wires and left 3 shorts between a branch and another net, so the stage let the loop's design
 stand; the run with those three nets in guides had not ended when this was written, and no
-sign-off figure of it stands here.
+sign-off figure of it stands here. The eco-tapped of this commit therefore differs from the one
+that made the 0c89059 build: that build's stage is now its third run (every tapped net in
+guides), which the stage reaches only when the runs with kept nets leave violations.
 
 ## Targets and measured results
 

@@ -363,8 +363,14 @@ many nets to the guides, ``net2286`` among them: the pin was allowed only on M2 
 at the point nearest the new pins; both were changed before this run. From commit 3ae39dc the
 stage runs again with the kept nets whose branch met another net routed in guides, and then
 with every tapped net in guides, before it lets the loop's design stand; its second run on the
-design, with those three nets given as ``ECO_TAPPED_DEMOTE_FROM``, had not ended when this was
-written.
+design, with those three nets given as ``ECO_TAPPED_DEMOTE_FROM`` (133 nets kept), left 11
+violations: 7 between a kept net and its own branch and 4 shorts between two other nets
+(``_013515_`` and ``act_write_data[91]``, ``_041726_`` and ``net14638``, among them), which no
+branch touches, so no net was sent to the guides and the stage went on to its third run, every
+tapped net in guides, which routed with no violation in 11 minutes and was spliced. The kept-wire
+route did not come through on the design: holding the kept nets' frozen wires leaves the router
+too little room for the nets round them. The corner fix, fill and sign-off were not run on that
+splice.
 
 Timing
 ------

@@ -72,8 +72,9 @@ The next ECO build keeps the frozen wire of each tapped net that only gained pin
 branch to the new pins (runs/eco.rst, Kept tapped nets), which `make eco-tapped-example` ran clean
 on the flow's example design. On the design its first run kept 136 of the 175 tapped nets' frozen
 wires and left 3 shorts between a branch and another net, so the stage let the loop's design
-stand; the run with those three nets in guides had not ended when this was written, and no
-sign-off figure of it stands here. The eco-tapped of this commit therefore differs from the one
+stand. The run with those three nets in guides left 4 shorts between two other nets, and the
+stage's third run, every tapped net in guides, routed clean; the corner fix, fill and sign-off
+were not run on it, and no sign-off figure of it stands here. The eco-tapped of this commit therefore differs from the one
 that made the 0c89059 build: that build's stage is now its third run (every tapped net in
 guides), which the stage reaches only when the runs with kept nets leave violations.
 

@@ -367,7 +367,7 @@ design, with those three nets given as ``ECO_TAPPED_DEMOTE_FROM`` (133 nets kept
 violations: 7 between a kept net and its own branch and 4 shorts between two other nets
 (``_013515_`` and ``act_write_data[91]``, ``_041726_`` and ``net14638``, among them), which no
 branch touches, so no net was sent to the guides and the stage went on to its third run, every
-tapped net in guides, which routed with no violation in 11 minutes and was spliced. The kept-wire
+tapped net in guides, which routed with no violation in 15 minutes and was spliced. The kept-wire
 route did not come through on the design: holding the kept nets' frozen wires leaves the router
 too little room for the nets round them. The corner fix, fill and sign-off were not run on that
 splice.

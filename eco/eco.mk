@@ -217,10 +217,23 @@ ECO_FROZEN_DEF ?= $(basename $(ECO_FROZEN_DB)).def
 # a kept net's branch pin: its length along the frozen segment, the held
 # wire's gap beyond each of its ends, and the room that the cut keeps from the
 # net's own vias, patches and other segments
-# Three runs at most: the kept nets with their branches; the same with the kept
+# Four runs at most: the kept nets with their branches; the same with the kept
 # nets whose branch the router left in a violation with another net routed in
-# guides instead; and every tapped net in guides. ECO_TAPPED_DEMOTE_FROM names
-# a list of kept nets to route in guides from the first run.
+# guides instead; every tapped net in guides, with guard bands beside the held
+# wires (eco/scripts/eco_tapped_guard.tcl); and every tapped net in guides
+# alone. ECO_TAPPED_DEMOTE_FROM names a list of kept nets to route in guides
+# from the first run. The design starts at the third run
+# (ECO_TAPPED_FIRST_RUN): its two runs with kept nets, 45 minutes each, left 3
+# shorts between a branch and another net, then 4 between two other nets
+# (runs/eco.rst, Kept tapped nets).
+ECO_TAPPED_FIRST_RUN ?= 3
+# Guard bands: beside held segments from ECO_TAPPED_GUARD_LOW up, at least
+# ECO_TAPPED_GUARD_UM long (0: none, and no report), in runs 1 to 3. The lower
+# layers are left free for the branches' pin access. Each run reports the held
+# segments that a tapped net's new wire runs beside where its frozen wire did
+# not (reports/eco_tapped_adjacent.txt).
+ECO_TAPPED_GUARD_UM ?= 5
+ECO_TAPPED_GUARD_LOW ?= M4
 ECO_TAPPED_DEMOTE_FROM ?=
 ECO_BRANCH_PIN_NM ?= 120
 ECO_BRANCH_GAP_NM ?= 100
@@ -232,7 +245,7 @@ eco-tapped:
 	test -f $(ECO_FLOW)/eco_routed_untapped.def || mv $(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/eco_routed_untapped.def
 	@test -f $(ECO_FROZEN_DEF) || { echo "no frozen DEF $(ECO_FROZEN_DEF)"; exit 1; }
 	rm -f $(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/eco_tapped_routed.def $(ECO_FLOW)/reports/eco_tapped_drc.rpt* $(ECO_TAPPED_FROZEN) \
-		$(ECO_FLOW)/reports/eco_tapped_keep.txt $(ECO_FLOW)/reports/eco_tapped_branches.txt
+		$(ECO_FLOW)/reports/eco_tapped_keep.txt $(ECO_FLOW)/reports/eco_tapped_branches.txt $(ECO_FLOW)/reports/eco_tapped_guard.txt
 	$(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_tapped_frozen.tcl RUN_LOG_NAME_STEM=eco_tapped_frozen \
 		ECO_FROZEN_DB=$(abspath $(ECO_FROZEN_DB)) ECO_TOUCHED=$(abspath $(ECO_FLOW))/reports/eco_touched.txt \
 		ECO_TAPPED_FROZEN=$(abspath $(ECO_TAPPED_FROZEN))
@@ -243,15 +256,16 @@ eco-tapped:
 	rm -f $(ECO_FLOW)/reports/eco_tapped_demote.txt; touch $(ECO_FLOW)/reports/eco_tapped_demote.txt
 	test -z "$(ECO_TAPPED_DEMOTE_FROM)" || cp $(ECO_TAPPED_DEMOTE_FROM) $(ECO_FLOW)/reports/eco_tapped_demote.txt
 	done=0; \
-	for run in 1 2 3; do \
-	  keep=$(abspath $(ECO_FLOW))/reports/eco_tapped_keep.txt; \
+	for run in $$(seq $(ECO_TAPPED_FIRST_RUN) 4); do \
+	  keep=$(abspath $(ECO_FLOW))/reports/eco_tapped_keep.txt; guard=$$(test "$(ECO_TAPPED_GUARD_UM)" = 0 && echo 0 || echo 1); \
 	  if [ $$run -eq 2 ] && [ ! -s $(ECO_FLOW)/reports/eco_tapped_offenders.txt ]; then continue; fi; \
-	  if [ $$run -eq 3 ]; then keep=; fi; \
-	  rm -f $(ECO_FLOW)/eco_tapped_routed.def $(ECO_FLOW)/reports/eco_tapped_drc.rpt $(ECO_FLOW)/reports/eco_tapped_offenders.txt; \
+	  if [ $$run -ge 3 ]; then keep=; fi; \
+	  if [ $$run -eq 4 ]; then guard=0; fi; \
+	  rm -f $(ECO_FLOW)/eco_tapped_routed.def $(ECO_FLOW)/reports/eco_tapped_drc.rpt $(ECO_FLOW)/reports/eco_tapped_offenders.txt $(ECO_FLOW)/reports/eco_tapped_guard.txt $(ECO_FLOW)/reports/eco_tapped_adjacent.txt; \
 	  if $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_route_tapped_$$run \
 		ECO_HELD_DEF=$(abspath $(ECO_FLOW))/eco_tapped_input.def ECO_HELD_PATCHES=$(abspath $(ECO_FLOW))/eco_tapped_patches.txt \
 		ECO_TAPPED_FROZEN=$(abspath $(ECO_TAPPED_FROZEN)) ECO_TAPPED_ROUTED=$(abspath $(ECO_FLOW))/eco_tapped_routed.def \
-		ECO_TAPPED_KEEP=$$keep ECO_TAPPED_BRANCHES=$(abspath $(ECO_FLOW))/reports/eco_tapped_branches.txt \
+		ECO_TAPPED_KEEP=$$keep ECO_TAPPED_GUARD=$$guard ECO_TAPPED_GUARD_UM=$(ECO_TAPPED_GUARD_UM) ECO_TAPPED_GUARD_LOW=$(ECO_TAPPED_GUARD_LOW) ECO_TAPPED_BRANCHES=$(abspath $(ECO_FLOW))/reports/eco_tapped_branches.txt \
 		ECO_TAPPED_DEMOTE=$(abspath $(ECO_FLOW))/reports/eco_tapped_demote.txt ECO_TAPPED_OFFENDERS=$(abspath $(ECO_FLOW))/reports/eco_tapped_offenders.txt \
 		ECO_BRANCH_PIN_NM=$(ECO_BRANCH_PIN_NM) ECO_BRANCH_GAP_NM=$(ECO_BRANCH_GAP_NM) ECO_BRANCH_CLEAR_NM=$(ECO_BRANCH_CLEAR_NM) \
 		ECO_TAPPED_DRC=$(abspath $(ECO_FLOW))/reports/eco_tapped_drc.rpt ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION); then \
@@ -259,14 +273,14 @@ eco-tapped:
 		--touched $(ECO_FLOW)/reports/eco_tapped_nets.txt --out $(ECO_FLOW)/eco_tapped_spliced.def --report $(ECO_FLOW)/reports/eco_tapped_splice.txt || exit 1; \
 	    python3 eco/scripts/eco_tapped_merge.py --def $(ECO_FLOW)/eco_tapped_spliced.def --routed $(ECO_FLOW)/eco_tapped_routed.def \
 		--branches $(ECO_FLOW)/reports/eco_tapped_branches.txt --out $(ECO_FLOW)/eco_routed.def || exit 1; \
-	    echo "tapped run $$run: $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_branches.txt) nets keep their frozen wire with a branch to the new pins, $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_nets.txt) routed again along their frozen wire; no router violation; spliced" \
+	    echo "tapped run $$run: $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_branches.txt) nets keep their frozen wire with a branch to the new pins, $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_nets.txt) routed again along their frozen wire; $$(tail -1 $(ECO_FLOW)/reports/eco_tapped_guard.txt 2>/dev/null); $$(tail -1 $(ECO_FLOW)/reports/eco_tapped_adjacent.txt 2>/dev/null | sed 's/^# //'); no router violation; spliced" \
 		>> $(ECO_FLOW)/reports/eco_route_runs.txt; \
 	    tail -1 $(ECO_FLOW)/reports/eco_tapped.txt; \
 	    done=1; break; \
 	  fi; \
 	  test -f $(ECO_FLOW)/reports/eco_tapped_drc.rpt || exit 1; \
 	  cp $(ECO_FLOW)/reports/eco_tapped_drc.rpt $(ECO_FLOW)/reports/eco_tapped_drc.rpt.$$run; \
-	  echo "tapped run $$run: router violations left: $$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_tapped_drc.rpt); kept nets whose branch meets another net: $$(cat $(ECO_FLOW)/reports/eco_tapped_offenders.txt 2>/dev/null | wc -l)" \
+	  echo "tapped run $$run: $$(tail -1 $(ECO_FLOW)/reports/eco_tapped_guard.txt 2>/dev/null); router violations left: $$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_tapped_drc.rpt); kept nets whose branch meets another net: $$(cat $(ECO_FLOW)/reports/eco_tapped_offenders.txt 2>/dev/null | wc -l)" \
 		>> $(ECO_FLOW)/reports/eco_route_runs.txt; \
 	  test ! -f $(ECO_FLOW)/reports/eco_tapped_offenders.txt || cat $(ECO_FLOW)/reports/eco_tapped_offenders.txt >> $(ECO_FLOW)/reports/eco_tapped_demote.txt; \
 	done; \
@@ -375,6 +389,11 @@ eco-example: $(EXAMPLE_ORFS_DB)
 # build/eco_tapped_example/flow/reports/eco_route_runs.txt.
 TAPPED_EXAMPLE_DIR = build/eco_tapped_example
 EXAMPLE_TAPS ?= 8
+# The example starts with the kept nets, and its guard bands take segments
+# from 0.5 um on M2 up, since gcd's wires are short and low.
+EXAMPLE_TAPPED_FIRST_RUN ?= 1
+EXAMPLE_GUARD_UM ?= 0.5
+EXAMPLE_GUARD_LOW ?= M2
 
 .PHONY: eco-tapped-example
 eco-tapped-example: $(EXAMPLE_ORFS_DB)
@@ -383,6 +402,7 @@ eco-tapped-example: $(EXAMPLE_ORFS_DB)
 	EXAMPLE_DB=$(abspath $(EXAMPLE_ORFS_DB)) EXAMPLE_TAPS=$(EXAMPLE_TAPS) FLOW_DIR=$(abspath $(TAPPED_EXAMPLE_DIR))/flow \
 		openroad -exit -no_init -no_splash eco/scripts/eco_tapped_example_prep.tcl
 	$(MAKE) --no-print-directory eco-tapped ECO_FLOW=$(TAPPED_EXAMPLE_DIR)/flow ECO_FROZEN_DB=$(EXAMPLE_ORFS_DB) \
+		ECO_TAPPED_FIRST_RUN=$(EXAMPLE_TAPPED_FIRST_RUN) ECO_TAPPED_GUARD_UM=$(EXAMPLE_GUARD_UM) ECO_TAPPED_GUARD_LOW=$(EXAMPLE_GUARD_LOW) \
 		ECO_THREADS=$(EXAMPLE_THREADS) DETAILED_ROUTE_THREADS=$(EXAMPLE_THREADS)
 	$(ECO_ORFS) ECO_FLOW=$(TAPPED_EXAMPLE_DIR)/flow FLOW_DIR=$(abspath $(TAPPED_EXAMPLE_DIR))/flow WORK_HOME=$(abspath $(TAPPED_EXAMPLE_DIR))/flow/orfs \
 		run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_check_route.tcl RUN_LOG_NAME_STEM=tapped_example_check \

@@ -109,6 +109,42 @@ if {[dict size $touched] == 0} {
     error "no net to route"
 }
 
+# guard bands beside held wires (eco/scripts/eco_tapped_guard.tcl), with
+# ECO_TAPPED_GUARD = 1: the held segments that may get them are listed as the
+# held wires are made. The tapped nets' run lists them in any case, to report
+# where a tapped net's new wire runs beside one.
+set guard_on [expr {$tapped_mode && [info exists ::env(ECO_TAPPED_GUARD)] && $::env(ECO_TAPPED_GUARD) == 1}]
+set guard_list [expr {$tapped_mode && [info exists ::env(ECO_TAPPED_GUARD_UM)] && $::env(ECO_TAPPED_GUARD_UM) > 0}]
+if {$guard_on && !$guard_list} {
+    error "guard bands need ECO_TAPPED_GUARD_UM above zero"
+}
+set guard_candidates {}
+if {$guard_list} {
+    set guard_tech [[ord::get_db] getTech]
+    set guard_low [$guard_tech findLayer $::env(ECO_TAPPED_GUARD_LOW)]
+    set guard_high [$guard_tech findLayer $::env(MAX_ROUTING_LAYER)]
+    if {$guard_low eq "NULL" || [$guard_low getType] ne "ROUTING"} {
+        error "ECO_TAPPED_GUARD_LOW $::env(ECO_TAPPED_GUARD_LOW) is no routing layer"
+    }
+    set guard_min [expr {round($::env(ECO_TAPPED_GUARD_UM) * [$block getDbUnitsPerMicron])}]
+}
+proc guard_layer_ok {layer} {
+    global guard_low guard_high
+    return [expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= [$guard_low getRoutingLevel]
+                  && [$layer getRoutingLevel] <= [$guard_high getRoutingLevel]}]
+}
+# a held segment along its layer's direction and at least guard_min long
+proc guard_candidate {layer x1 y1 x2 y2} {
+    global guard_min
+    if {![guard_layer_ok $layer]} {
+        return 0
+    }
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        return [expr {$x2 - $x1 >= $guard_min && $x2 - $x1 > $y2 - $y1}]
+    }
+    return [expr {$y2 - $y1 >= $guard_min && $y2 - $y1 > $x2 - $x1}]
+}
+
 # cells of the patch
 # The new cells stand where fillers were, under wires that crossed the fillers,
 # and the spares taken get pins that had no wire. A held wire on M1 or V1 over
@@ -401,6 +437,7 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     set items {}
+    set net_candidates {}
     set release [dict exists $released [string map {\\ {}} $name]]
     if {$wire ne "NULL"} {
         $itr begin $wire
@@ -432,6 +469,9 @@ foreach net [$block getNets] {
                     }
                     foreach piece $pieces {
                         lappend items [list box $layer {*}$piece]
+                        if {$guard_list && [guard_candidate $layer {*}$piece]} {
+                            lappend net_candidates [list $name $layer {*}$piece]
+                        }
                     }
                 }
             }
@@ -460,6 +500,7 @@ foreach net [$block getNets] {
         }
         odb::dbWire_destroy $wire
         dict set held_wires [string map {\\ {}} $name] $swire
+        lappend guard_candidates {*}$net_candidates
     }
     $net setSpecial
     incr held
@@ -520,6 +561,9 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/eco_cong
 if {$tapped_mode} {
     source [file join $eco_scripts eco_tapped_guides.tcl]
 }
+if {$guard_list} {
+    source [file join $eco_scripts eco_tapped_guard.tcl]
+}
 
 # detailed routes
 set_thread_count $::env(DETAILED_ROUTE_THREADS)
@@ -536,6 +580,9 @@ if {$unrouted > 0} {
     error "$unrouted touched nets are left unrouted"
 }
 write_def $routed_def
+if {$guard_list} {
+    guard_adjacency $reports/eco_tapped_adjacent.txt
+}
 
 # wire length by layer of each tapped net, frozen and new
 # A segment counts its longer side less its width (its end extensions).

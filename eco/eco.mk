@@ -102,9 +102,9 @@ eco-edit: eco-synth eco-compare
 # reads has them as partial ones; the fill stage makes them soft again.
 ECO_HELD_DEF = $(ECO_FLOW)/eco_held.def
 
-.PHONY: eco-route eco-tapped eco-fix eco-finish
+.PHONY: eco-route eco-tapped eco-fix eco-tapped-fix eco-finish
 eco-layout: eco-edit
-	$(MAKE) --no-print-directory eco-route eco-tapped eco-fix eco-finish
+	$(MAKE) --no-print-directory eco-route eco-tapped-fix eco-finish
 
 # A run that ends with violations between a routed net and a held one lists
 # the held nets (eco/scripts/eco_release.py), and the next run routes them
@@ -235,6 +235,8 @@ ECO_TAPPED_FIRST_RUN ?= 3
 ECO_TAPPED_GUARD_UM ?= 5
 ECO_TAPPED_GUARD_LOW ?= M4
 ECO_TAPPED_DEMOTE_FROM ?=
+# held nets routed with the tapped nets (eco-tapped-fix sets it)
+ECO_TAPPED_RELEASE ?=
 ECO_BRANCH_PIN_NM ?= 120
 ECO_BRANCH_GAP_NM ?= 100
 ECO_BRANCH_CLEAR_NM ?= 40
@@ -261,19 +263,21 @@ eco-tapped:
 	  if [ $$run -eq 2 ] && [ ! -s $(ECO_FLOW)/reports/eco_tapped_offenders.txt ]; then continue; fi; \
 	  if [ $$run -ge 3 ]; then keep=; fi; \
 	  if [ $$run -eq 4 ]; then guard=0; fi; \
-	  rm -f $(ECO_FLOW)/eco_tapped_routed.def $(ECO_FLOW)/reports/eco_tapped_drc.rpt $(ECO_FLOW)/reports/eco_tapped_offenders.txt $(ECO_FLOW)/reports/eco_tapped_guard.txt $(ECO_FLOW)/reports/eco_tapped_adjacent.txt; \
+	  rm -f $(ECO_FLOW)/eco_tapped_routed.def $(ECO_FLOW)/reports/eco_tapped_drc.rpt $(ECO_FLOW)/reports/eco_tapped_offenders.txt $(ECO_FLOW)/reports/eco_tapped_guard.txt $(ECO_FLOW)/reports/eco_tapped_adjacent.txt \
+		$(ECO_FLOW)/reports/eco_tapped_released.txt; \
 	  if $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_route_tapped_$$run \
 		ECO_HELD_DEF=$(abspath $(ECO_FLOW))/eco_tapped_input.def ECO_HELD_PATCHES=$(abspath $(ECO_FLOW))/eco_tapped_patches.txt \
 		ECO_TAPPED_FROZEN=$(abspath $(ECO_TAPPED_FROZEN)) ECO_TAPPED_ROUTED=$(abspath $(ECO_FLOW))/eco_tapped_routed.def \
+		ECO_TAPPED_RELEASE=$(if $(ECO_TAPPED_RELEASE),$(abspath $(ECO_TAPPED_RELEASE))) \
 		ECO_TAPPED_KEEP=$$keep ECO_TAPPED_GUARD=$$guard ECO_TAPPED_GUARD_UM=$(ECO_TAPPED_GUARD_UM) ECO_TAPPED_GUARD_LOW=$(ECO_TAPPED_GUARD_LOW) ECO_TAPPED_BRANCHES=$(abspath $(ECO_FLOW))/reports/eco_tapped_branches.txt \
 		ECO_TAPPED_DEMOTE=$(abspath $(ECO_FLOW))/reports/eco_tapped_demote.txt ECO_TAPPED_OFFENDERS=$(abspath $(ECO_FLOW))/reports/eco_tapped_offenders.txt \
 		ECO_BRANCH_PIN_NM=$(ECO_BRANCH_PIN_NM) ECO_BRANCH_GAP_NM=$(ECO_BRANCH_GAP_NM) ECO_BRANCH_CLEAR_NM=$(ECO_BRANCH_CLEAR_NM) \
 		ECO_TAPPED_DRC=$(abspath $(ECO_FLOW))/reports/eco_tapped_drc.rpt ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION); then \
 	    $(TIME) python3 eco/scripts/eco_splice.py --edited $(ECO_FLOW)/eco_tapped_input.def --routed $(ECO_FLOW)/eco_tapped_routed.def \
-		--touched $(ECO_FLOW)/reports/eco_tapped_nets.txt --out $(ECO_FLOW)/eco_tapped_spliced.def --report $(ECO_FLOW)/reports/eco_tapped_splice.txt || exit 1; \
+		--touched $(ECO_FLOW)/reports/eco_tapped_nets.txt --touched $(ECO_FLOW)/reports/eco_tapped_released.txt --out $(ECO_FLOW)/eco_tapped_spliced.def --report $(ECO_FLOW)/reports/eco_tapped_splice.txt || exit 1; \
 	    python3 eco/scripts/eco_tapped_merge.py --def $(ECO_FLOW)/eco_tapped_spliced.def --routed $(ECO_FLOW)/eco_tapped_routed.def \
 		--branches $(ECO_FLOW)/reports/eco_tapped_branches.txt --out $(ECO_FLOW)/eco_routed.def || exit 1; \
-	    echo "tapped run $$run: $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_branches.txt) nets keep their frozen wire with a branch to the new pins, $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_nets.txt) routed again along their frozen wire; $$(tail -1 $(ECO_FLOW)/reports/eco_tapped_guard.txt 2>/dev/null); $$(tail -1 $(ECO_FLOW)/reports/eco_tapped_adjacent.txt 2>/dev/null | sed 's/^# //'); no router violation; spliced" \
+	    echo "tapped run $$run: $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_branches.txt) nets keep their frozen wire with a branch to the new pins, $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_nets.txt) routed again along their frozen wire; $$(tail -1 $(ECO_FLOW)/reports/eco_tapped_guard.txt 2>/dev/null); $$(tail -1 $(ECO_FLOW)/reports/eco_tapped_adjacent.txt 2>/dev/null | sed 's/^# //'); $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_released.txt) held nets released with them; no router violation; spliced" \
 		>> $(ECO_FLOW)/reports/eco_route_runs.txt; \
 	    tail -1 $(ECO_FLOW)/reports/eco_tapped.txt; \
 	    done=1; break; \
@@ -302,7 +306,7 @@ ECO_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 eco-fix:
 	@test -f $(ECO_FLOW)/eco_routed.def || { echo "no routed ECO design $(ECO_FLOW)/eco_routed.def"; exit 1; }
 	@test -f $(ECO_TECH_LEF) || { echo "no technology LEF $(ECO_TECH_LEF)"; exit 1; }
-	touch $(ECO_FLOW)/reports/eco_released.txt
+	touch $(ECO_FLOW)/reports/eco_released.txt $(ECO_FLOW)/reports/eco_tapped_released.txt
 	if ! tail -1 $(ECO_FLOW)/reports/eco_route_runs.txt | grep -q "checker markers on the spliced design"; then \
 	  $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_check_route.tcl RUN_LOG_NAME_STEM=eco_check_route_fix_before \
 		ECO_CHECK_DEF=$(abspath $(ECO_FLOW))/eco_routed.def ECO_CHECK_REPORT=$(abspath $(ECO_FLOW))/reports/eco_check_drc.rpt || exit 1; \
@@ -310,7 +314,8 @@ eco-fix:
 		>> $(ECO_FLOW)/reports/eco_route_runs.txt; \
 	fi
 	python3 eco/scripts/eco_corner_fix.py --def $(ECO_FLOW)/eco_routed.def --report $(ECO_FLOW)/reports/eco_check_drc.rpt \
-		--routed $(ECO_FLOW)/reports/eco_touched.txt --routed $(ECO_FLOW)/reports/eco_released.txt --lef $(ECO_TECH_LEF) \
+		--routed $(ECO_FLOW)/reports/eco_touched.txt --routed $(ECO_FLOW)/reports/eco_released.txt \
+		--routed $(ECO_FLOW)/reports/eco_tapped_released.txt --lef $(ECO_TECH_LEF) \
 		--out $(ECO_FLOW)/eco_fixed.def --log $(ECO_FLOW)/reports/eco_corner_fix.txt
 	$(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_check_route.tcl RUN_LOG_NAME_STEM=eco_check_route_fix \
 		ECO_CHECK_DEF=$(abspath $(ECO_FLOW))/eco_fixed.def ECO_CHECK_REPORT=$(abspath $(ECO_FLOW))/reports/eco_check_fixed.rpt
@@ -325,6 +330,29 @@ eco-fix:
 	echo "corner fix: $$(head -1 $(ECO_FLOW)/reports/eco_corner_fix.txt | sed 's/^# [^:]*: //'); checker markers: $$before before, $$after after; $$kept; checker markers on the spliced design: $$left" \
 		>> $(ECO_FLOW)/reports/eco_route_runs.txt
 	tail -1 $(ECO_FLOW)/reports/eco_route_runs.txt
+
+# the tapped nets' run and the corner fix, in rounds
+# A corner-spacing marker that the fix can't patch, between a rerouted net and
+# a held one, is one that the router could not see, since the held net was a
+# special wire. eco/scripts/eco_tapped_release.py lists such held nets, and
+# the next round routes them with the tapped nets, as ordinary nets, from the
+# loop's design again; ECO_TAPPED_ROUNDS rounds at most, and the last one's
+# markers are left to sign-off.
+ECO_TAPPED_ROUNDS ?= 2
+
+eco-tapped-fix:
+	rm -f $(ECO_FLOW)/reports/eco_tapped_release.txt; touch $(ECO_FLOW)/reports/eco_tapped_release.txt
+	for round in $$(seq 1 $(ECO_TAPPED_ROUNDS)); do \
+	  $(MAKE) --no-print-directory eco-tapped ECO_TAPPED_RELEASE=$(ECO_FLOW)/reports/eco_tapped_release.txt || exit 1; \
+	  $(MAKE) --no-print-directory eco-fix || exit 1; \
+	  test $$round -lt $(ECO_TAPPED_ROUNDS) || break; \
+	  python3 eco/scripts/eco_tapped_release.py --log $(ECO_FLOW)/reports/eco_corner_fix.txt \
+		--routed $(ECO_FLOW)/reports/eco_touched.txt --routed $(ECO_FLOW)/reports/eco_released.txt \
+		--routed $(ECO_FLOW)/reports/eco_tapped_released.txt --release $(ECO_FLOW)/reports/eco_tapped_release.txt; \
+	  status=$$?; test $$status -ne 2 || exit 1; test $$status -eq 0 || break; \
+	  echo "tapped round $$round: the corner fix left markers between a rerouted and a held net; held nets to route with the tapped nets: $$(wc -l < $(ECO_FLOW)/reports/eco_tapped_release.txt)" \
+		>> $(ECO_FLOW)/reports/eco_route_runs.txt; \
+	done
 
 eco-finish:
 	@test -f $(ECO_FLOW)/eco_routed.def || { echo "no routed ECO design $(ECO_FLOW)/eco_routed.def"; exit 1; }

@@ -9,7 +9,7 @@
 #
 # With ECO_TAPPED_FROZEN set (eco/scripts/eco_tapped_frozen.tcl), the stage
 # routes the tapped frozen nets again on a routed design: those nets are the
-# ones routed, every other net is held, nothing is released, and each tapped
+# ones routed, every other net is held, only the nets of ECO_TAPPED_RELEASE are released, and each tapped
 # net's route guides are rebuilt from its frozen wire, on the frozen layers,
 # with a branch on M2 and M3 to each pin that the patch gave it.
 set eco_scripts [file dirname [file normalize [info script]]]
@@ -410,13 +410,24 @@ if {$tapped_mode && [dict size $keep] > 0} {
 
 # Nets that an earlier run of this stage left in violations with a touched net
 # (eco/scripts/eco_release.py) are released too.
+# In the tapped nets' run, the held nets of ECO_TAPPED_RELEASE (the corner
+# markers that the corner fix left; eco/scripts/eco_tapped_release.py) are
+# routed with them.
 set released {}
+set tapped_listed {}
 set release_file $reports/eco_release.txt
-if {!$tapped_mode && [file exists $release_file]} {
+if {$tapped_mode} {
+    set release_file {}
+    if {[info exists ::env(ECO_TAPPED_RELEASE)] && $::env(ECO_TAPPED_RELEASE) ne ""} {
+        set release_file $::env(ECO_TAPPED_RELEASE)
+    }
+}
+if {$release_file ne "" && [file exists $release_file]} {
     set list [open $release_file]
     foreach name [split [string trim [read $list]] \n] {
         if {$name ne ""} {
             dict set released $name listed
+            dict set tapped_listed $name 1
         }
     }
     close $list
@@ -513,9 +524,16 @@ dict for {name state} $released {
 set routed_again [dict keys [dict filter $released value routed]]
 puts "eco: [llength $routed_again] untouched nets released and routed again"
 if {$tapped_mode} {
-    if {[llength $routed_again] > 0} {
-        error "the tapped nets' run released other nets"
+    foreach name $routed_again {
+        if {![dict exists $tapped_listed $name]} {
+            error "the tapped nets' run released a net that ECO_TAPPED_RELEASE does not list: $name"
+        }
     }
+    set list [open $reports/eco_tapped_released.txt w]
+    foreach name [lsort $routed_again] {
+        puts $list $name
+    }
+    close $list
 } else {
     set list [open $reports/eco_released.txt w]
     foreach name [lsort $routed_again] {
@@ -613,6 +631,8 @@ if {$tapped_mode} {
     }
     dict for {routed_name net} $touched {
         set name $routed_name
+        # a released held net is listed in reports/eco_tapped_released.txt
+        if {![dict exists $kept_as $routed_name] && ![dict exists $frozen_shapes $routed_name]} continue
         if {[dict exists $kept_as $routed_name]} {
             set name [dict get $kept_as $routed_name]
         } else {

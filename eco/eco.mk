@@ -338,7 +338,7 @@ eco-fix:
 # the next round routes them with the tapped nets, as ordinary nets, from the
 # loop's design again; ECO_TAPPED_ROUNDS rounds at most, and the last one's
 # markers are left to sign-off.
-ECO_TAPPED_ROUNDS ?= 2
+ECO_TAPPED_ROUNDS ?= 3
 
 eco-tapped-fix:
 	rm -f $(ECO_FLOW)/reports/eco_tapped_release.txt; touch $(ECO_FLOW)/reports/eco_tapped_release.txt

@@ -20,11 +20,16 @@ their own (eco/eco.mk):
    design, every other net held, in guides built from their frozen wire
    (eco/scripts/eco_tapped_frozen.tcl, eco/scripts/eco_tapped_guides.tcl); later, a tapped net
    that only gained pins keeps its frozen wire and gains a branch to them
-   (eco/scripts/eco_tapped_keep.py, eco/scripts/eco_tapped_merge.py).
+   (eco/scripts/eco_tapped_keep.py, eco/scripts/eco_tapped_merge.py), and from commit 0ec18d6
+   guard bands keep the guided nets off the track next to a held wire
+   (eco/scripts/eco_tapped_guard.tcl), which is where the design's stage starts.
 5. ``eco-fix`` (eco/scripts/eco_corner_fix.py, from commit 27fe5bb) lengthens the rerouted net's
    line end at each corner-spacing marker of the checker past the held net's end (from commit
    0c89059 only where the new end keeps its end-of-line clearances, and else the held net's end),
-   and keeps the patched design only when the checker leaves fewer markers on it.
+   and keeps the patched design only when the checker leaves fewer markers on it. From commit
+   e05b8d8 ``eco-tapped-fix`` runs eco-tapped and eco-fix in rounds (three at most): a held net in a
+   marker that the fix could not patch beside a rerouted net is routed with the tapped nets in
+   the next one (eco/scripts/eco_tapped_release.py).
 6. ``eco-finish`` fills (eco/scripts/eco_fill.tcl), extracts and reports
    (eco/scripts/eco_extract.tcl) and streams the GDS.
 
@@ -371,6 +376,63 @@ tapped net in guides, which routed with no violation in 15 minutes and was splic
 route did not come through on the design: holding the kept nets' frozen wires leaves the router
 too little room for the nets round them. The corner fix, fill and sign-off were not run on that
 splice.
+
+Guard bands beside held wires (guard build)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slew miss of the 0c89059 build came from one guided tapped net, ``net2286``, taking the M6
+track next to the held trunk of ``_019543_`` for 50 um, where its frozen wire ran four tracks
+away (Timing). From commit 0ec18d6 the guided run draws guard bands in its scratch design
+(eco/scripts/eco_tapped_guard.tcl): beside each held segment from M4 up
+(``ECO_TAPPED_GUARD_LOW``), along its layer's direction, at least 5 um long
+(``ECO_TAPPED_GUARD_UM``) and inside a tapped net's guides on its layer, a routing obstruction
+covers the next track on each side (from 1 nm off the wire to one pitch less 1 nm, so the track
+after it keeps its spacing). A band leaves out each tapped net's frozen wire that lies in it (a
+pitch beyond its ends), so the net can take its frozen track again, and each pin of a routed
+net. The bands are the scratch design's own; the splice takes only the routed nets' wiring. M2
+and M3 get none, since the branches need their pin access there. Each run now reports where a
+tapped net's new wire runs beside such a held segment, for at least the same length, and its
+frozen wire did not (reports/eco_tapped_adjacent.txt). The design's stage starts at this run
+(``ECO_TAPPED_FIRST_RUN`` = 3); the kept-wire runs stay as runs 1 and 2, and the guided run
+without bands as run 4.
+
+On gcd (``make eco-tapped-example``, runs/eco_tapped_example.txt; bands from 0.5 um on M2 up,
+since gcd's wires are short and low), the kept-wire run with bands routed clean with the
+checker's five markers of gcd's own layout. With segments from 50 nm, the guided run without
+bands put the tapped nets beside held segments in 10 pairs (3.2 um) where their frozen wires
+were not, and with bands in 2 pairs (0.6 um), both beside pins, which the bands leave free.
+
+On the design (work tree, the 0c89059 build's loop design, commit 0ec18d6): 5,715 bands (M4
+3,665, M5 601, M6 1,412, M7 37) beside 1,901 held segments of 1,539 nets, with 327 cuts for the
+tapped nets' frozen wire. The router went from 1,894 violations after its first iteration to
+none, in 20 minutes and 16.3 GB. The report lists 2 pairs, 13.3 um in all: ``net2292`` (7.8 um)
+and ``net2312`` (5.6 um) beside the held net ``net2281``. ``net2286`` no longer runs beside
+``_019543_``. The nets are longer than in the run without bands, and fewer of them follow
+their frozen M4 tracks, since loop nets now hold some of those tracks and the next ones are
+banded. Wire of the 175 nets by layer, in um: M2 898, M3 1,571, M4 1,363, M5 369, M6 1,444,
+M7 89 (frozen: 253, 835, 1,889, 178, 1,063, 32; reports/eco_tapped.txt).
+
+The checker on the splice left 1,444 markers, 140 of them away from tile edges. The corner fix
+patched 150 of 241 corner-spacing markers (2 of them on the held net), and the checker then
+left 1,297, all but one within 50 nm of a tile edge. The one left is a corner-spacing marker on
+M4 between the via pads of the tapped net ``net6942`` and of the held net ``_042852_``, 3 nm
+apart along the track and 24 nm across it, which the fix could not patch with its end-of-line
+clearances kept. Sign-off's routing check found it too (``signoff run --only
+electrical,routing`` on that round's build: routing failed on that one corner-spacing miss on
+M4, electrical passed with no slew miss). From commit e05b8d8 ``eco-tapped-fix`` routes such a
+held net with the tapped nets in the next round (eco/scripts/eco_tapped_release.py), three rounds
+at most (two at that commit, three from the commit of the guard build's sign-off); on gcd a listed held net was routed and spliced so. The guard build's rounds 2 and 3
+were started by hand with the same steps (the release list, then ``make eco-tapped`` and ``make
+eco-fix``), since its first round had been run before that target existed
+(runs/eco_route_runs.txt):
+
+- round 2, ``_042852_`` routed with the tapped nets: no router violation; 1 pair (6.0 um) beside
+  a held segment; the fix patched 146 of 237 corner-spacing markers and left one with a
+  rerouted net, on M5 between a minimum-area patch of the tapped net ``_004357_`` and a via pad
+  of the held net ``_043075_``, level along the track and 24 nm across it;
+- round 3, both held nets routed with the tapped nets: no router violation; 1 pair (7.6 um); the
+  fix patched 147 of 237, and left 90, each between two held nets; the checker then left 1,296
+  markers, every one within 50 nm of a tile edge.
 
 Timing
 ------

@@ -373,10 +373,11 @@ Open items
   commit 5deac8d; the make signoff of commit 338236c failed only its faults entry, for want of
   Rumur on that machine, and the whole sign-off run on that build, once Rumur was installed,
   gave SIGNOFF PASS (runs/signoff_338236c_frozen_run.txt).
-- The ECO design is not signed off (runs/eco.rst): one held net over the slew limit at one pin
-  (322.4 ps against 320 ps) and the goals on the size of the change stand in signoff/pending;
-  its routing and drc pass. Its views are built from that layout by ``make views``, and carry
-  those misses.
+- The ECO design is not signed off (runs/eco.rst): its last build, the a7e30a7 build, passes
+  every check but the goals on the size of the change (208 cells added against 132, 623 nets
+  rerouted against 300), which stand in signoff/pending; its routing, drc, timing and slew pass.
+  The views of ``make views`` were last built from the 0c89059 build's layout, which missed the
+  slew limit at one pin (322.4 ps); they were not built again from the a7e30a7 build.
 - The abstract's ``SIZE`` is the bounding box, so a top that checks overlaps by bounding box
   sees the weight-fetch block in the notch as an overlap.
 - The bump offset of the top is not known yet, and the sources assume the one that feeds the

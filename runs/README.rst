@@ -398,3 +398,13 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - 0 (router); routing check and drc windows clean; slew 322.4 ps at one pin of a held net
      - 13,289
      - eco.rst, eco_route_runs.txt, signoff_eco_0c89059_run.txt
+   * - ECO, the 9b583a8 build's loop taken up: tapped frozen nets routed in guides with guard bands beside held wires, three rounds of eco-tapped-fix (two held nets routed with the tapped nets), corner fix; whole sign-off run, SIGNOFF OPEN (goals only)
+     - a7e30a7
+     - ECO GDS
+     - +0.005
+     - 0.000
+     - +0.004
+     - none
+     - 0 (router); routing check and drc windows clean; no slew miss (311.2 ps worst)
+     - 13,289
+     - eco.rst, eco_route_runs.txt, signoff_eco_a7e30a7_run.txt

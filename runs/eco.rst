@@ -438,8 +438,9 @@ Timing
 ------
 
 Sign-off's figures (runs/signoff_eco_run.txt for the c5aa81b build, runs/signoff_eco_9b583a8_run.txt
-for the 9b583a8 build, runs/signoff_eco_0c89059_run.txt for the 0c89059 build) against the frozen
-design's clean run:
+for the 9b583a8 build, runs/signoff_eco_0c89059_run.txt for the 0c89059 build,
+runs/signoff_eco_a7e30a7_run.txt for the a7e30a7 build, the guard build's third round) against the
+frozen design's clean run:
 
 .. list-table::
    :header-rows: 1
@@ -449,24 +450,29 @@ design's clean run:
      - ECO design (work tree, c5aa81b)
      - ECO design (9b583a8 build)
      - ECO design (0c89059 build)
+     - ECO design (a7e30a7 build)
    * - setup, worst, SS, both modes (ps)
      - +5.8
      - +3.0
      - +4.6
      - +3.5
+     - +4.7
    * - hold, worst (ps)
      - +4.9
      - +1.9
      - +2.4
      - +1.2
+     - +4.0
    * - setup through the patch, flow extraction (ps)
      - no path
      - +169.0, drop_data[17] to lookup_keep[0]
      - +156.3, drop_data[66] to lookup_keep[1]
      - +170.2, res_tready to res_tuser[2]
+     - +169.6, the same path
    * - hold through the patch, flow extraction, FF (ps)
      - no path
      - +26.3, rows[1] to an accumulator bank's pin_data[26]
+     - +26.3, the same path
      - +26.3, the same path
      - +26.3, the same path
    * - slew, worst, SS (ps, limit 320)
@@ -474,14 +480,17 @@ design's clean run:
      - 338.1 at _101041_/B, 6 pins over
      - 329.5 at eco_buffer_20/A and _134557_/A, 3 pins over
      - 322.4 at u_act_buffer.pin_address[59]/D, 1 pin over
+     - 311.2 at _089511_/A, none over
    * - power (mW)
      - see runs/signoff.csv
+     - 81.7
      - 81.7
      - 81.7
      - 81.7
    * - design area (um2, flow report)
      - see runs/signoff_clean_run.txt
      - 24,744
+     - 24,739
      - 24,739
      - 24,739
 
@@ -514,14 +523,29 @@ y = 97.168 um, the next track, beside that trunk for 50 um: its guides allow any
 frozen cells and the one round them. OpenROAD's timer on the flow's extraction at SS (a script of
 the work tree, not committed) reads the net's wire capacitance as 16.01 fF in the frozen design and
 19.60 fF in the ECO design, and the driver's output slew as 260.3 and 317.6 ps; the driver's input
-slews are unchanged. Guides keep a net's layers and cells but not its track. The route that would
-keep every frozen wire, a branch from a frozen pin to each new pin with the tapped net's frozen
-wire held, is the next step; it is not built.
+slews are unchanged. Guides keep a net's layers and cells but not its track. Two ways against it
+were built: keeping each tapped net's frozen wire with a branch to the new pins, whose runs on the
+design left shorts (Kept tapped nets), and guard bands beside the held wires (Guard bands), which
+the a7e30a7 build used. There ``net2286`` no longer runs beside ``_019543_``, no pin misses the
+slew limit, and the worst slew, 311.2 ps at ``_089511_/A``, is the frozen design's worst pin
+(310.7 ps there).
 
 Sign-off
 --------
 
-``signoff run signoff/yucay_gemv_eco.toml -j 14 --record`` on the 0c89059 build gave SIGNOFF OPEN,
+``signoff run signoff/yucay_gemv_eco.toml -j 14 --record`` at commit a7e30a7 on the a7e30a7 build
+gave SIGNOFF OPEN, 29 checks passed, open: goals (runs/signoff_eco_a7e30a7_run.txt, and the ECO's
+rows in runs/signoff.csv). Passed: electrical (no slew, capacitance or fanout miss; worst slew
+311.2 ps at SS), routing and drc (in the 107 of 532 windows that the deck ran), slack (setup
++4.7 ps, hold +4.0 ps), equiv, frozen, lvs, gatesim, rtl (11 of 45,118 compare points on random
+cycles, as the tool notes), bench, coverage, mutants, faults, ir, power, clocks, sdc,
+constrained, exceptions, corners, crossings, structure, placement, size, grid, macros,
+parasitics and lock. Open, each with its pending row: the goals cells added (208 against 132)
+and nets rerouted (623 against 300: three more than the 0c89059 build, the two held nets that
+eco-tapped-fix routed with the tapped nets and a second held net whose line end the corner fix
+lengthened). The ECO design is not signed off. The run took 38 minutes.
+
+The same command on the 0c89059 build gave SIGNOFF OPEN,
 28 checks passed, open: electrical and goals (runs/signoff_eco_0c89059_run.txt, and the ECO's rows
 in runs/signoff.csv). Passed: routing and drc (in the windows that the deck ran), slack (setup
 +3.5 ps, hold +1.2 ps), equiv, frozen, lvs, gatesim, rtl, bench, coverage, mutants, faults, ir,
@@ -557,16 +581,21 @@ lie far from the spares, and the long nets need buffers.
 What failed or went unchecked
 -----------------------------
 
-In the 0c89059 build, the last one:
+In the a7e30a7 build, the last one:
 
-- the slew limit at one pin, 322.4 ps against 320, on a held net beside a tapped net that
-  eco-tapped moved to the next track (Timing); 329.5 ps in the 9b583a8 build and 338.1 ps in the
-  c5aa81b build, on the tapped net ``_004357_`` itself;
 - the goals on the size of the change, which came from the plan to build the patch in the
-  strip: cells added 208 against 132 (256 in the c5aa81b build), nets rerouted 620 against 300
+  strip: cells added 208 against 132 (256 in the c5aa81b build), nets rerouted 623 against 300
   (459 in the c5aa81b build; the release loop added held nets);
-- eco-tapped and the corner fix's clearance test ran once on the design, in the work tree, on
-  the loop's design of the 9b583a8 build; the make signoff of commit 338236c had neither;
+- eco-tapped with guard bands and the rounds of eco-tapped-fix ran once on the design, in the
+  work tree, on the loop's design of the 9b583a8 build; rounds 2 and 3 were started by hand with
+  the target's steps, and the target itself ran only on gcd, where its first round left nothing
+  to release; the make signoff of commit 338236c had none of it;
+- the guarded run still put tapped nets beside held segments where their frozen wire was not,
+  in 1 pair (7.6 um) in round 3, beside pins where the bands are cut; bands cover M4 and up
+  only, and held segments from 5 um;
+- the slew limit was missed in the earlier builds: 322.4 ps at one pin in the 0c89059 build, on a
+  held net beside a tapped net that eco-tapped moved to the next track (Timing); 329.5 ps in the
+  9b583a8 build and 338.1 ps in the c5aa81b build, on the tapped net ``_004357_`` itself;
 - the plan itself: new cells outside the strip (see Placement of the patch);
 - the ECO design was not built by one ``make signoff`` from a clean checkout: its edit and
   first two routing runs are those of the make signoff of commit 338236c on its own frozen
@@ -574,14 +603,16 @@ In the 0c89059 build, the last one:
   frozen build;
 - the release loop did not converge on the design (114, 95 and 94 corner-spacing markers away
   from tile edges after runs 2, 3 and 5); the corner fix closed the 99 that had a rerouted net;
-- the checker's markers within 50 nm of its tile edges (1,298 after the fix in the 0c89059
-  build, 1,299 in the 9b583a8 build) were not read one by one; sign-off's routing check passed;
+- the checker's markers within 50 nm of its tile edges (1,296 after the fix in the a7e30a7
+  build, 1,298 in the 0c89059 build, 1,299 in the 9b583a8 build) were not read one by one;
+  sign-off's routing check passed;
 - a tile's worker can report a marker more than one tile outside its window, and the windowed
   checker would then lose it; sign-off's routing check reads the whole design;
-- own checks on the 0c89059 build (``make own-checks OWN_FLOW=build/eco/flow OWN_TREE=build/eco/tree``)
-  all passed: floorplan (61.5% placed over the L), scan shift (14,470 flops on 8 chains),
-  SLVT share 14.1% (13,819 of 98,320 standard cells), clock (flop skew 51.4 ps at SS and 44.8 ps
-  at FF, against 48.7 and 45.1 ps in the 9b583a8 build) and four-state simulation;
+- own checks on the a7e30a7 build (``make own-checks OWN_FLOW=build/eco/flow OWN_TREE=build/eco/tree``)
+  all passed: floorplan (61.5% placed over the L), scan shift (14,470 flops on 8 chains), SLVT
+  share 14.1% (13,819 of 98,320 standard cells), clock (flop skew 47.6 ps at SS and 45.1 ps at
+  FF) and four-state simulation; on the 0c89059 build they all passed too, with a flop skew
+  of 51.4 ps at SS and 44.8 ps at FF (48.7 and 45.1 ps in the 9b583a8 build);
 - the scripts of commit 338236c ran on the design once, in the make signoff of that commit: the
   edit added 203 cells (60 buffers, 28 on frozen drivers' nets), listed 379 nets to route and
   removed 7 cells; the router's checker over the whole die was killed at 49 GB

@@ -33,11 +33,11 @@ yucay_gemv_eco,die_area_um2,51459.7
 yucay_gemv_eco,die_aspect_ratio,1.5
 yucay_gemv_eco,excepted_endpoints,0
 yucay_gemv_eco,exceptions,2
-yucay_gemv_eco,hold_slack_ns,0.001169
+yucay_gemv_eco,hold_slack_ns,0.003983
 yucay_gemv_eco,period_ns,1.25
-yucay_gemv_eco,power_mw,81.6676
-yucay_gemv_eco,setup_slack_ns,0.003454
+yucay_gemv_eco,power_mw,81.666
+yucay_gemv_eco,setup_slack_ns,0.0047
 yucay_gemv_eco,synth_cells,77477
 yucay_gemv_eco,tile_cycles_at_8_columns,16404
 yucay_gemv_eco,timed_endpoints,62286
-yucay_gemv_eco,wire_length_um,791398
+yucay_gemv_eco,wire_length_um,791730

@@ -29,28 +29,30 @@ which the first repair round stood paused for 88 min while an ECO routing trial 
 memory. Its layout, timing and clock figures equal those of the earlier closure build
 (runs/signoff_closure_run.txt).
 
-**The ECO design is not signed off.** It is built on the frozen final database by
-`make eco-layout` (runs/eco.rst): the changed registers' cones copied from the new synthesis and
-placed at their pins (203 new cells, 60 of them buffers), only the touched nets routed, in a
-scratch design that holds every other net as special wires, the router's checker run on each
-splice in windows, the held nets in its markers routed again (five runs), the 175 tapped frozen
-nets routed again in guides from their frozen wire (`eco-tapped`), and the last corner-spacing
-misses closed by patches on line ends that keep their end-of-line clearances (`eco-fix`). The
-last build, the 0c89059 build (runs/eco_route_runs.txt), is that of the make signoff of commit
-338236c up to its second routing run, taken up in the work tree: runs 3 to 5 with the scripts of
-commit 9b583a8 (`make eco-route ECO_ROUTE_RESUME=1`), then `make eco-tapped` of 751b410 and
-`make eco-fix eco-finish` of 0c89059. `signoff run signoff/yucay_gemv_eco.toml -j 14 --record`
-on it (runs/signoff_eco_0c89059_run.txt) gave SIGNOFF OPEN, 28 checks passed, open: electrical
-and goals. It passed routing and drc, setup (+3.5 ps), hold (+1.2 ps), equiv, frozen (no frozen
-cell moved or resized; pins, outline, M8 and M9 unchanged), lvs, gatesim, rtl, bench, mutants,
-faults and ir. It misses the slew limit at one pin (322.4 ps against 320: a held net's wire
-capacitance rose from 16.0 to 19.6 fF where eco-tapped put a tapped net on the next M6 track for
-50 um; the tapped net that missed before, `_004357_`, is back on M6) and the ECO's goals on the
-size of the change (208 cells added against 132, 620 nets rerouted against 300). Those three
-items stand in signoff/pending with their best figures after three builds. Own checks on it
-passed (floorplan, scan shift, SLVT share 14.1%, clock with a flop skew of 51.4 ps at SS,
-four-state). Release 1.0 is not declared
-and there is no tag v1.0.
+**The ECO design is not signed off, and misses only its own goals on the size of the change.**
+It is built on the frozen final database by `make eco-layout` (runs/eco.rst): the changed
+registers' cones copied from the new synthesis and placed at their pins (203 new cells, 60 of
+them buffers), only the touched nets routed, in a scratch design that holds every other net as
+special wires, the router's checker run on each splice in windows, the held nets in its markers
+routed again (five runs), the 175 tapped frozen nets routed again in guides from their frozen
+wire with guard bands that keep them off the track next to a held wire (`eco-tapped`), and the
+last corner-spacing misses closed by patches on line ends that keep their end-of-line clearances
+(`eco-fix`), in rounds that route a held net with the tapped nets where the fix can't patch its
+marker (`eco-tapped-fix`). The last build, the a7e30a7 build (runs/eco_route_runs.txt), takes the
+9b583a8 build's loop design (whose first two runs are those of the make signoff of 338236c)
+through eco-tapped with guard bands (commit 0ec18d6, then e05b8d8 for rounds 2 and 3, each with
+eco-fix) and eco-finish, in the work tree. `signoff run signoff/yucay_gemv_eco.toml -j 14
+--record` on it at commit a7e30a7 (runs/signoff_eco_a7e30a7_run.txt) gave SIGNOFF OPEN, 29
+checks passed, open: goals. It passed electrical (worst slew 311.2 ps at SS, the frozen design's
+own worst pin; the held net `_019543_` that missed at 322.4 ps in the 0c89059 build no longer
+has a tapped net beside it), routing and drc, setup (+4.7 ps), hold (+4.0 ps), equiv, frozen (no
+frozen cell moved or resized; pins, pin order, outline, placement, M8 and M9 unchanged), lvs,
+gatesim, rtl, bench, coverage, mutants, faults, ir, power and clocks. It misses the ECO's goals
+on the size of the change: 208 cells added against 132 and 623 nets rerouted against 300, both
+in signoff/pending with their causes after three builds. Own checks on it
+passed (`make own-checks OWN_FLOW=build/eco/flow OWN_TREE=build/eco/tree`: floorplan, scan
+shift through 14,470 flops on 8 chains, SLVT share 14.1%, clock with a flop skew of 47.6 ps at SS
+and 45.1 ps at FF, four-state). Release 1.0 is not declared and there is no tag v1.0.
 
 The frozen design's make signoff of commit 338236c (started from an empty build/ and resumed in
 the same build folder after a session stop, every stage's input hash equal to those of the
@@ -68,15 +70,10 @@ global routing (`make 5_1_global_route`, its 11 stage hashes equal to those of t
 was stopped 15 minutes into detailed routing, so that the ECO's next build had the memory; no
 figure here comes from it.
 
-The next ECO build keeps the frozen wire of each tapped net that only gained pins and routes a
-branch to the new pins (runs/eco.rst, Kept tapped nets), which `make eco-tapped-example` ran clean
-on the flow's example design. On the design its first run kept 136 of the 175 tapped nets' frozen
-wires and left 3 shorts between a branch and another net, so the stage let the loop's design
-stand. The run with those three nets in guides left 4 shorts between two other nets, and the
-stage's third run, every tapped net in guides, routed clean; the corner fix, fill and sign-off
-were not run on it, and no sign-off figure of it stands here. The eco-tapped of this commit therefore differs from the one
-that made the 0c89059 build: that build's stage is now its third run (every tapped net in
-guides), which the stage reaches only when the runs with kept nets leave violations.
+The kept-wire route of eco-tapped (each tapped net that only gained pins keeps its frozen wire
+and gains a branch to the new pins; runs/eco.rst, Kept tapped nets) ran clean on the flow's
+example design (`make eco-tapped-example`), but its two runs on the design left shorts, so the
+design's stage starts at its guided run with guard bands (`ECO_TAPPED_FIRST_RUN` = 3).
 
 ## Targets and measured results
 
@@ -104,17 +101,17 @@ guides), which the stage reaches only when the runs with kept nets leave violati
 | SLVT share, own check | at most 35% of cells | 13.9% (13,655 of 98,124 standard cells) | make slvt-share (make own-checks) on the final database | 5deac8d |
 | scan chains, own check | every flop on a chain, 8 of about equal length | passed: 14,470 flops on 8 chains of 1,807 to 1,809, a pattern flushed through each in the final netlist | make scan-shift (make own-checks) | 5deac8d |
 
-The ECO design beside it (signoff/yucay_gemv_eco.toml; the 0c89059 build, runs/signoff_eco_0c89059_run.txt, work tree):
+The ECO design beside it (signoff/yucay_gemv_eco.toml; the a7e30a7 build, runs/signoff_eco_a7e30a7_run.txt, work tree):
 
 | target | specification | ECO design | frozen design |
 |---|---|---|---|
-| core_clk at SS, 800 MHz | no setup miss | passed: +3.5 ps (+170.2 ps through the patch, flow extraction) | +5.8 ps |
-| hold | no miss | passed: +1.2 ps | +4.9 ps |
-| slew | at most 320 ps | **missed**: 322.4 ps at one pin in each mode (329.5 and 338.1 ps in the earlier builds) | passed |
+| core_clk at SS, 800 MHz | no setup miss | passed: +4.7 ps | +5.8 ps |
+| hold | no miss | passed: +4.0 ps | +4.9 ps |
+| slew | at most 320 ps | passed: 311.2 ps worst at SS (322.4 ps in the 0c89059 build, 329.5 and 338.1 ps before) | passed |
 | DRC, routing | clean | passed: no router violation, no open or short; drc in the windows that the deck ran | passed |
 | LVS, equiv, rtl, gatesim, bench | pass | passed | passed |
 | frozen: pins, pin order, outline, placement, M8, M9 | unchanged | passed: 0 cells moved or resized | not applicable |
-| cells added, nets rerouted (the ECO's own goals) | at most 132 and 300 | **missed**: 208 and 620 | not applicable |
+| cells added, nets rerouted (the ECO's own goals) | at most 132 and 300 | **missed**: 208 and 623 | not applicable |
 | IR drop, power | at most 2% | passed; 81.7 mW | passed |
 
 ## Status
@@ -140,16 +137,15 @@ settling assertion), and SLVT share (its fault build stopped on a dont_touch spa
 run and was caught in the second). The clock skew and insertion check passes on the closure build (flop skew 47.9 ps at SS).
 
 Open (signoff/pending keeps only what still fails):
-- the ECO's layout (runs/eco.rst, the 0c89059 build): the slew limit at one pin of a held net,
-  322.4 ps (best of three builds: 338.1 and 329.5 ps before, on the tapped net `_004357_`, which
-  the guides of eco-tapped brought back to M6); the held net now misses because a tapped net was
-  routed on the next M6 track beside it for 50 um, and the route that keeps each tapped net's
-  frozen wire and adds only a branch to the new pin is not built. The goals on the size of the
-  change: 208 cells added against 132 (the cones lie 130 to 170 um apart and are placed at their
-  pins, not in the strip) and 620 nets rerouted against 300 (the release loop added 245 held
-  nets). All three are in signoff/pending. The ECO build was made by resuming the make signoff of
-  338236c in the work tree, not by one clean `make signoff`. Release 1.0 waits for both designs
-  to pass in one clean `make signoff`;
+- the ECO's goals on the size of the change (runs/eco.rst, the a7e30a7 build): 208 cells added
+  against 132 (the cones lie 130 to 170 um apart and are placed at their pins, not in the strip)
+  and 623 nets rerouted against 300 (the release loop added 245 held nets). Both are in
+  signoff/pending; the ECO's other 29 checks pass. The ECO build was made by taking up the make
+  signoff of 338236c in the work tree, not by one clean `make signoff`;
+- one clean `make signoff` of both designs at the present commit: not run. It takes about 12
+  hours here, more than one session; a clone of 2246b9b reached global routing. Release 1.0
+  waits for both designs to pass in one clean `make signoff`, and the ECO's goals make that
+  impossible as they stand;
 - routing only the nets that a repair round changes: both rounds route the whole design again
   (about 40 minutes each on 12 threads). Extraction in a session of its own let the second
   round route only its changed nets without a violation, but the flop skew rose to 86.4 ps and
@@ -202,7 +198,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 final views and the GDS), `make signoff` (the flow to GDS, the bump sources from the final
 grid, the whole `signoff run signoff/yucay_gemv.toml --record` and `make own-checks`, then the
 ECO on the frozen final database, `make eco-layout` (edit, routing with its checker and release
-loop, `eco-tapped`, `eco-fix`, fill, extraction and GDS), signed off with
+loop, `eco-tapped-fix`: `eco-tapped` with guard bands and `eco-fix` in up to three rounds, then fill, extraction and GDS), signed off with
 signoff/yucay_gemv_eco.toml), `make views` (GDS, LEF abstract, Liberty at SS, TT and FF,
 netlists, SPEF and mode SDCs of both designs, in build/views/frozen and build/views/eco), `make pin-order` and `make pin-order-check` (the
 pin lists of doc/pins), `make eco-bench` (the ECO design's testbench), `make eco-example` and `make eco-tapped-example` (the

@@ -13,15 +13,9 @@ import argparse
 import re
 import sys
 
+from eco_release import names
+
 LEFT = re.compile(r"^left: (\S+) \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) (\S+(?: \S+)?): (.*)$")
-
-
-def names(path):
-    try:
-        with open(path) as handle:
-            return {line.strip().replace("\\", "") for line in handle if line.strip()}
-    except FileNotFoundError:
-        return set()
 
 
 def main():

@@ -376,8 +376,9 @@ Open items
 - The ECO design is not signed off (runs/eco.rst): its last build, the a7e30a7 build, passes
   every check but the goals on the size of the change (208 cells added against 132, 623 nets
   rerouted against 300), which stand in signoff/pending; its routing, drc, timing and slew pass.
-  The views of ``make views`` were last built from the 0c89059 build's layout, which missed the
-  slew limit at one pin (322.4 ps); they were not built again from the a7e30a7 build.
+  Its views were built from that build's layout (``make views-design
+  VIEWS_FLOW_DIR=build/eco/flow``), and ``make pin-order-check
+  PIN_ORDER_DB=build/eco/flow/final.odb`` passed on it.
 - The abstract's ``SIZE`` is the bounding box, so a top that checks overlaps by bounding box
   sees the weight-fetch block in the notch as an overlap.
 - The bump offset of the top is not known yet, and the sources assume the one that feeds the

@@ -39,9 +39,13 @@ of the clean ``make signoff`` of commit 5deac8d). The 9b583a8 build stands on th
 database of the ``make signoff`` of commit 338236c, whose stages hashed as those of the
 signed-off build: its edit and first two routing runs are that make signoff's, and the work tree
 took the routing up after its second run with the scripts of commit 9b583a8 (``make eco-route
-ECO_ROUTE_RESUME=1``, then ``eco-fix`` and ``eco-finish``). The last build, the 0c89059 build,
-takes the 9b583a8 build's loop design (its fifth run's splice) through ``make eco-tapped`` of
-commit 751b410 and ``make eco-fix eco-finish`` of commit 0c89059, in the work tree.
+ECO_ROUTE_RESUME=1``, then ``eco-fix`` and ``eco-finish``). The 0c89059 build takes the 9b583a8
+build's loop design (its fifth run's splice) through ``make eco-tapped`` of commit 751b410 and
+``make eco-fix eco-finish`` of commit 0c89059, in the work tree. The last build, the a7e30a7
+build, takes the same loop design through eco-tapped with guard bands (commit 0ec18d6) and
+eco-fix, then two more rounds of eco-tapped and eco-fix with held nets routed with the tapped
+nets (commit e05b8d8, started by hand with the steps of ``eco-tapped-fix``), and ``make
+eco-finish``, in the work tree; it is signed off at commit a7e30a7.
 
 Changed registers
 -----------------

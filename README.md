@@ -66,9 +66,11 @@ and the corner fix was run there by hand after one routing run (runs/eco.rst).
 
 A new `make signoff SIGNOFF_JOBS=14` from an empty build/ of a clone of commit 2246b9b reached
 global routing (`make 5_1_global_route`, its 11 stage hashes equal to those of the make signoff of
-338236c) and
-was stopped 15 minutes into detailed routing, so that the ECO's next build had the memory; no
-figure here comes from it.
+338236c). The clone, updated to commit a7e30a7, then ran `make 5_2_detail_route`: its stage hash
+equals that of the make signoff of 338236c, and it ended with no violation and the same wire
+length (786,813 um) and via count (1,051,376) as that build's detailed routing. The stages from
+5_3_eco on, the GDS, both sign-off runs and the ECO have not run in that clone; no sign-off figure
+here comes from it.
 
 The kept-wire route of eco-tapped (each tapped net that only gained pins keeps its frozen wire
 and gains a branch to the new pins; runs/eco.rst, Kept tapped nets) ran clean on the flow's
@@ -143,7 +145,7 @@ Open (signoff/pending keeps only what still fails):
   signoff/pending; the ECO's other 29 checks pass. The ECO build was made by taking up the make
   signoff of 338236c in the work tree, not by one clean `make signoff`;
 - one clean `make signoff` of both designs at the present commit: not run. It takes about 12
-  hours here, more than one session; a clone of 2246b9b reached global routing. Release 1.0
+  hours here, more than one session; a clone (2246b9b, then a7e30a7) has reached detailed routing. Release 1.0
   waits for both designs to pass in one clean `make signoff`, and the ECO's goals make that
   impossible as they stand;
 - routing only the nets that a repair round changes: both rounds route the whole design again

@@ -101,7 +101,7 @@ in Yucay-GEMV specification and the test or run that covers it.
        C = G the new activations also replace the group exponent of that last group.
      - high
      - ``act_tready`` stays low from a tile's last activation beat until its drain has started
-       and copied R. A beat already in the skid buffer waits.
+       and copied R. The next configuration beat waits at the port.
      - ``test=sequence`` (R = 1024 followed by R = 16), ``make model``
        (``models/stream_protocol.m``)
    * - SR2

@@ -206,8 +206,11 @@ period less the outside delay and the setup uncertainty.
      - 0
      - 585
 
-Every input except ``res_tready`` is registered at the port, and every output comes from a
-register. ``res_tready`` reaches the next-state logic of the output buffer within its 585 ps.
+The ``tdata``, ``tuser`` and ``tlast`` inputs of the three input streams are registered at the
+port, and every output comes from a register. Each stream's ``tvalid`` and ``tlast``, and
+``act_tuser``, also feed the next-state logic of their stream's ``tready`` register, and
+``res_tready`` feeds that of the output buffer. Each of these paths meets its budget in the
+table.
 The mode SDCs source the sign-off tool's sdc.tcl for ``at_mean_arrival`` through the
 variable ``SIGNOFF_SDC``. Where that file is not available, each delay can be given against
 ``-clock core_clk`` with the corner's mean arrival (Clock latency of the views, below) added

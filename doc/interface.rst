@@ -90,8 +90,10 @@ Ports
 
 A transfer takes place at a rising edge of ``core_clk`` at which both ``tvalid`` and
 ``tready`` of a stream are high. Every ``tready`` and ``res_tvalid`` is driven straight from a
-register. Every input except ``res_tready`` is registered at the port. ``res_tready`` feeds the
-next-state logic of the result registers directly, so that a beat leaves exactly once.
+register. The ``tdata``, ``tuser`` and ``tlast`` inputs of the three input streams are registered
+at the port. Their ``tvalid`` and ``tlast``, and ``act_tuser``, also feed the next-state logic of
+their stream's ``tready`` register, and ``res_tready`` feeds that of the result registers, so that
+a beat leaves exactly once.
 
 The engine follows the AXI4-Stream rules as a receiver and as a sender. Once ``res_tvalid`` is
 high it stays high, with ``res_tdata``, ``res_tuser`` and ``res_tlast`` unchanged, until the
@@ -215,18 +217,20 @@ the first rising edge at which ``core_rst_n`` is sampled high after a reset.
 1. From cycle 0 the accumulator banks are cleared by a write-only sweep that takes exactly 256
    cycles, cycles 0 to 255. ``act_tready`` is high in cycle 0, so a beat offered in cycle 0 is
    taken at the end of it.
-2. A configuration beat is taken, then C/16 activation beats. ``act_tready`` then stays low
-   until the drain of this tile has started and copied R. A beat that the activation skid
-   buffer already holds waits there until then.
+2. A configuration beat is taken, then C/16 activation beats. ``act_tready`` is low in the
+   cycle after a configuration beat is taken. After the last activation beat it stays low
+   until the drain of this tile has started and copied R, and the next tile's configuration
+   beat waits at the port until then.
 3. ``wgt_tready`` and ``olr_tready`` rise only when the configuration has been taken, all C
    columns are loaded, and the clear sweep (or the previous tile's drain sweep) has ended.
-   After reset they are low through cycle 255 at least. Since ``tready`` is a register, the
-   beat that follows a ``tlast`` can be taken in the next cycle, before ``tready`` falls. It
-   then waits in the skid buffer until its stream opens for the next tile.
+   After reset they are low through cycle 255 at least. ``tready`` is low in the cycle after a
+   ``tlast`` is taken, so the beat that follows waits at the port until its stream opens for
+   the next tile.
 4. The drain starts when both streams of the tile have ended and every update has been written.
    It copies R when it starts. Addresses below R/8 are read and then written with zero, and
-   one result beat leaves every 4 cycles while ``res_tready`` is high. The other addresses are
-   only written with zero. For R = 1024 the sweep takes 384 cycles.
+   one result beat leaves every 4 cycles while ``res_tready`` stays high from the drain's
+   start. After a stall the spacing is free. The other addresses are only written with zero.
+   For R = 1024 the sweep takes 384 cycles.
 5. The next tile's configuration and activations load during the drain, because the
    activation banks are idle then. Its weight and outlier beats wait for the end of the drain
    sweep.
@@ -243,7 +247,9 @@ Throughput
 
 With LANE_COLUMNS = 8 the engine takes one weight beat every two cycles, 64 weights a cycle.
 With LANE_COLUMNS = 4 it takes one every four cycles. A scale beat can be taken in one cycle,
-but a sender at the pseudo-channel rate delivers one beat of either kind every two cycles. The
+but a sender at the pseudo-channel rate delivers one beat of either kind every two cycles. A
+scale beat is taken while the lanes still work on the weight beat ahead of it, so it adds no
+cycle. The
 outlier path takes up to two records a cycle and sustains at least 1.8 on random rows while the
 dense sweep runs.
 
@@ -332,9 +338,11 @@ Errors
 ------
 
 ``res_tuser`` holds four sticky error bits, which only reset clears. Each bit is set by the
-first event below and stays set. It appears on every result beat that is first presented after
-the event. A beat that is already waiting on the port with ``res_tready`` low keeps its
-``res_tuser``.
+first event below and stays set. The cycle in which a bit first shows on ``res_tuser`` is free
+(bit 2: ECO design). It shows on every result beat of the tile whose configuration, streams or
+activation beats hold its cause, and of every later tile. An activation beat where a
+configuration beat is expected counts toward the tile whose configuration follows it. A beat
+that is already waiting on the port with ``res_tready`` low keeps its ``res_tuser``.
 
 .. list-table::
    :header-rows: 1
@@ -361,14 +369,14 @@ the event. A beat that is already waiting on the port with ``res_tready`` low ke
        ``act_tlast`` before the last activation beat (early) or missing from it (late); a
        configuration beat among the activation beats
      - Illegal configuration: the tile is rejected and sends no result beats. Its weight and
-       outlier streams open once the clear or drain sweep has ended, and are taken and
-       discarded through their ``tlast``. Activation beats are discarded, and the next
-       configuration beat waits until both of those streams have ended. Unexpected activation beat:
-       it is discarded. Early: the activation load ends at that beat, and the tile goes on. Late:
-       the load ends after C/16 beats, and the beats that follow are discarded through the next
-       ``act_tlast`` when the activation stream next opens. A configuration beat ends that
-       discard and is taken as the next configuration. Configuration beat among the
-       activations: it is loaded as an activation beat.
+       outlier streams open once the clear or drain sweep has ended, and are taken and discarded
+       through their ``tlast`` and set no error bit. Activation beats are discarded, and the
+       next configuration beat waits until both of those streams have ended. Unexpected
+       activation beat: it is discarded. Early: the activation load ends at that beat, and the
+       tile goes on. Late: the load ends after C/16 beats, and the beats that follow are
+       discarded through the next ``act_tlast`` when the activation stream next opens. A
+       configuration beat ends that discard and is taken as the next configuration.
+       Configuration beat among the activations: it is loaded as an activation beat.
 
 A tile in which bit 0 or bit 3 is set by an early ``tlast``, a misplaced scale beat or a
 configuration beat among the activations still sends exactly R/16 result beats, with
@@ -377,10 +385,8 @@ are exact: a dropped record contributes nothing, and beats discarded after a lat
 not change the tile. No error leaves the engine waiting for a beat that a sender following
 this document does not send, and the next tile is exact.
 
-An error of a tile's configuration, weight stream, outlier stream or first C/16 activation
-beats shows on every result beat of that tile and of every later tile. A beat discarded after a
-late ``act_tlast`` sets bit 3 when it is discarded, which can fall during that tile's drain, so
-the bit is then certain only from the next tile's result beats on.
+A late ``act_tlast`` sets bit 3 when beat C/16-1 is taken without it, so the bit shows on that
+tile's result beats.
 
 ECO design
 ~~~~~~~~~~

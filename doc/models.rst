@@ -26,9 +26,9 @@ expects. A weight or outlier beat of another tile, an activation beat where a co
 expected (other than the beats after an illegal configuration), a configuration beat among the
 activation beats and an ``act_tlast`` on the wrong beat are errors.
 
-A port's ``tready`` is a register that sees ``tlast`` one cycle late. The model therefore lets
-exactly one beat past a ``tlast`` into the skid buffer before the port closes, unless the sender
-offers none in that cycle.
+The model lets exactly one beat past a ``tlast`` into the skid buffer before the port closes,
+unless the sender offers none in that cycle. The engine is stricter. Its ``tready`` is low in the
+cycle after a ``tlast`` is taken, so that beat waits at the port.
 
 .. list-table::
    :header-rows: 1
@@ -153,10 +153,10 @@ Writing the models required the following rules, which the specification must ke
   outlier streams have both been discarded through ``tlast``. The next configuration beat waits
   in the activation skid buffer until then. The rejected tile's streams open on the conditions
   of a legal tile's, without the activation condition.
-* One beat past a weight, outlier or activation ``tlast`` can be transferred into the skid
-  buffer, because ``tready`` is a register and the port inputs are registered. The beat belongs
-  to the next tile and stays in the skid buffer until that tile's stream opens. A testbench must
-  accept this transfer at the port.
+* A beat past a weight, outlier or activation ``tlast`` belongs to the next tile and must not
+  be used before that tile's stream opens. The model lets one such beat into the skid buffer,
+  where it waits. The engine's ``tready`` is low in the cycle after a ``tlast`` is taken, so the
+  beat waits at the port instead.
 * The drain copies R and frees the configuration register when it starts. The next configuration
   can be taken from then on.
 * The drain may start only when the dense path has handed over its last row block, in addition

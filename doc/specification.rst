@@ -204,10 +204,10 @@ edge and then enter the two-entry output buffer, whose first entry drives the ``
 The drain reads an address only when the stages behind it have room for its rows, so the sweep
 pauses while ``res_tready`` is low and resumes without loss.
 
-``res_tready`` is the only stream input that is not registered at the port. It feeds the
-next-state logic of the output buffer directly and reaches no other logic, and the drain sees
-only whether the buffer has room. A registered copy would be one cycle late, and the engine
-would then send a beat twice or withdraw one that was not taken.
+``res_tready`` is not registered at the port. It feeds the next-state logic of the output
+buffer directly and reaches no other logic, and the drain sees only whether the buffer has
+room. A registered copy would be one cycle late, and the engine would then send a beat twice or
+withdraw one that was not taken.
 
 Tile control
 ------------
@@ -217,12 +217,11 @@ ingress holds the configuration register, which the whole engine reads during a 
 drain's copy of R is the only part of a tile's configuration that outlives it.
 
 After the last activation beat of a tile is taken, ``act_tready`` stays low until the drain of
-that tile has started and copied R. A beat that is already in the activation skid buffer,
-normally the next tile's configuration beat, waits there. R, C and G, the group exponent table
-and the activation banks therefore stay unchanged while the lanes, the dense scale unit or the
-outlier pipes still need them. The next tile's configuration and activations load during the
-drain, when the activation banks are idle. The next tile's weight and outlier streams open at
-the end of the drain sweep.
+that tile has started and copied R. The next tile's configuration beat waits at the port. R, C
+and G, the group exponent table and the activation banks therefore stay unchanged while the
+lanes, the dense scale unit or the outlier pipes still need them. The next tile's configuration
+and activations load during the drain, when the activation banks are idle. The next tile's
+weight and outlier streams open at the end of the drain sweep.
 
 Errors and rejected tiles
 -------------------------
@@ -539,11 +538,12 @@ about 60 ps, and the scan flop's clock-to-output time and setup about 100 ps, wh
 
 A port path has the cycle less the delay outside and the uncertainty. That is 1250 - 500 - 40 =
 710 ps on the notch edges and 1250 - 625 - 40 = 585 ps on the left and bottom edges, which must
-hold the wire to the pin and the port register's clock-to-output or setup time. The inputs are
-registered at the port and the outputs come from a register, so the left and bottom edges are
-tight only for ``res_tready``, which must reach the next-state logic of the output buffer within
-585 ps, and for ``core_rst_n``. The requirements give no budget for the bottom edge, and the
-left edge's is used there.
+hold the wire to the pin and the port register's clock-to-output or setup time. The data inputs
+are registered at the port and the outputs come from a register. The ports with logic ahead of
+their register are the tight ones: each stream's ``tvalid`` and ``tlast`` and ``act_tuser``,
+which feed the next-state logic of their stream's ``tready`` register, ``res_tready``, which
+feeds that of the output buffer, and ``core_rst_n``. The requirements give no budget for the
+bottom edge, and the left edge's is used there.
 
 A macro read takes 218 ps in the typical Liberty view, about 240 ps with its 10% derate (an
 estimate). Macro outputs are registered before any other logic, so that this estimate bounds no

@@ -396,8 +396,8 @@ begin
   settle();
 end;
 
--- tready is a register that sees tlast one cycle late, and one more beat can
--- enter the skid buffer in that cycle. Here the sender offered none.
+-- the model lets one more beat past tlast into the skid buffer, which covers a
+-- port that closes a cycle late. here the sender offered none.
 rule "activation tready falls"
   activation_port = slip
 ==>

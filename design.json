@@ -45,7 +45,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=burst",
+      "+test=outlier_rate",
       "+test=hazards",
       "+test=dimensions",
       "+test=special",

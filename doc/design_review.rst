@@ -52,8 +52,8 @@ in Yucay-GEMV specification and the test or run that covers it.
      - medium
      - A queue for each accumulator bank after the product, with up to two heads granted a
        cycle.
-     - ``make model`` (``models/rmw_pipeline.m``), ``test=burst`` (at least 1.8 records a
-       cycle)
+     - ``make model`` (``models/rmw_pipeline.m``), ``test=outlier_rate`` (at least 1.8 records
+       a cycle in its bursts and at R = 160)
    * - DR6
      - R = 8 needs half a result beat, so no beat and no ``res_tlast`` is sent. C = 16 with
        G = 64 never ends a group.
@@ -111,7 +111,8 @@ in Yucay-GEMV specification and the test or run that covers it.
      - medium
      - The outlier unit keeps the last gathered word and its address and serves later records
        of that word without a bank read. The cache is cleared at each tile start.
-     - ``test=burst`` (at least 1.8 records a cycle), ``test=hazards`` (records sharing words)
+     - ``test=outlier_rate`` (at least 1.8 records a cycle in its bursts), ``test=hazards``
+       (records sharing words)
    * - SR3
      - A dense sum is lost while its write-back is refused. With C = G = 64 and R = 2048 a row
        block ends every 10 cycles, and 655 records on rows 0, 8, 16 and so on keep bank 0
@@ -147,5 +148,6 @@ in Yucay-GEMV specification and the test or run that covers it.
      - The product is formed in the adder lane after the queue head is granted, while the bank
        is read. A queue entry holds the value, the activation and the row address. Record
        order per row is unchanged, since the queue is still in record order.
-     - ``test=burst`` (1.966 records a cycle), ``test=hazards``, ``make model``
+     - ``test=outlier_rate`` (1.966 records a cycle in its first burst), ``test=hazards``,
+       ``make model``
        (``models/rmw_pipeline.m``, which models the gather and product as one pipe register)

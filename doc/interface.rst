@@ -249,9 +249,41 @@ With LANE_COLUMNS = 8 the engine takes one weight beat every two cycles, 64 weig
 With LANE_COLUMNS = 4 it takes one every four cycles. A scale beat can be taken in one cycle,
 but a sender at the pseudo-channel rate delivers one beat of either kind every two cycles. A
 scale beat is taken while the lanes still work on the weight beat ahead of it, so it adds no
-cycle. The
-outlier path takes up to two records a cycle and sustains at least 1.8 on random rows while the
-dense sweep runs.
+cycle.
+
+The outlier path takes up to two records a cycle. Its sustained rate is counted from the first
+to the last outlier beat taken, in a tile with G = 128 and 0.5% outliers (0.005 R C records,
+rounded), whose weight stream is offered one beat every two cycles. The records are sorted by
+column with rows drawn uniformly below R, and the sender offers a beat of two valid records in
+every cycle. For R of 160 and more the outlier path then sustains at least 1.8 records a cycle
+while the dense sweep runs. Smaller tiles spread the records over fewer rows, and two updates of
+one row are at least 5 cycles apart (Yucay-GEMV specification, section Accumulator update
+ordering), so they sustain less. The table gives the range over eight record streams at C = 1024
+and at C = 8192.
+
+.. list-table::
+   :header-rows: 1
+
+   * - R
+     - Records a cycle
+   * - 16
+     - 0.953 to 1.171
+   * - 32
+     - 1.112 to 1.242
+   * - 48
+     - 1.188 to 1.261
+   * - 64
+     - 1.312 to 1.451
+   * - 80
+     - 1.452 to 1.583
+   * - 96
+     - 1.552 to 1.673
+   * - 112
+     - 1.609 to 1.695
+   * - 128
+     - 1.688 to 1.809
+   * - 144
+     - 1.758 to 1.851
 
 The tile time is counted from the cycle in which the first weight beat is taken to the first
 cycle in which ``res_tvalid`` is high, with the weight sender at one beat every two cycles. A

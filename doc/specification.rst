@@ -132,7 +132,8 @@ pipe 1, and the two pipes advance together. Each pipe has four steps.
 The product is formed after the queue rather than before it, so that a queue entry is claimed
 only when the record reaches the queue. With the product ahead of the queue, an entry had to be
 reserved two cycles early and the queues of four entries sustained 1.84 records a cycle in the
-unit's own simulation; with the product behind it they sustain 1.96 (bench run test=burst).
+unit's own simulation; with the product behind it they sustain 1.96 in the first burst of bench
+run test=outlier_rate.
 
 The outlier unit keeps the last activation word that it gathered, together with its word
 address. A record whose column lies in that word takes the word from this cache without a bank

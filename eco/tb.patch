@@ -1,17 +1,17 @@
 --- a/tb/yucay_gemv_tb.sv
 +++ b/tb/yucay_gemv_tb.sv
-@@ -676,7 +676,9 @@
+@@ -732,7 +732,9 @@
          olr_random = seed_random(2);
          res_random = seed_random(3);
  
--        if (test_name == "workload" || test_name == "burst") begin
+-        if (test_name == "workload") begin
 +        if (test_name == "eco") begin
 +            run_eco();
-+        end else if (test_name == "workload" || test_name == "burst") begin
++        end else if (test_name == "workload") begin
  
              // the workload's weights come at the pseudo-channel rate, one beat every two cycles
-             if (test_name == "workload") wgt_pace = 2;
-@@ -688,7 +690,8 @@
+             wgt_pace = 2;
+@@ -746,7 +748,8 @@
                       || test_name == "overwrite" || test_name == "errors") begin
              random_gaps();
              order_checks = test_name != "errors";
@@ -21,7 +21,7 @@
              play_to_end();
          end else if (test_name == "sequence") begin
              act_offer_percent = 60;
-@@ -739,4 +742,6 @@
+@@ -797,4 +800,6 @@
          finish_run();
      end
  

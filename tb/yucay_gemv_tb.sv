@@ -655,18 +655,70 @@ module yucay_gemv_tb;
         end
     endtask
 
-    task automatic report_burst(input string figure);
-        real rate;
-
+    task automatic measure_outlier_rate(output real rate);
         if (records_taken == 0) fail_now("burst took no outlier record");
         rate = real'(records_taken) / real'(last_outlier_cycle - first_outlier_cycle + 1);
-        $display("FIGURE %s %0.3f", figure, rate);
-        $display("%s: %0d records in cycles %0d to %0d, weight beats to cycle %0d",
-                 case_name, records_taken, first_outlier_cycle, last_outlier_cycle, last_weight_cycle);
+        $display("%s: %0d records in cycles %0d to %0d, weight beats to cycle %0d, %0.3f records a cycle",
+                 case_name, records_taken, first_outlier_cycle, last_outlier_cycle, last_weight_cycle, rate);
         if (last_weight_cycle < last_outlier_cycle) begin
             fail($sformatf("burst %s outlasted the dense sweep, so its rate is not measured with the sweep running", case_name));
         end
+    endtask
+
+    task automatic report_burst(input string figure);
+        real rate;
+
+        measure_outlier_rate(rate);
+        $display("FIGURE %s %0.3f", figure, rate);
         if (rate < 1.8) fail($sformatf("outlier path sustained %0.3f records a cycle, below 1.8", rate));
+    endtask
+
+    task automatic play_bursts();
+        start_case("burst", 8);
+        play_to_end();
+        report_burst("outlier_records_per_cycle");
+
+        // a second burst on 64 rows at g = 64
+        start_case("burst_64_rows", 8);
+        play_to_end();
+        report_burst("outlier_records_per_cycle_64_rows");
+    endtask
+
+    // tiles of fewer than 160 rows can fall below 1.8 records a cycle, so each size is held to the
+    // lowest rate of eight seeds, rounded down, of which the bench plays the first four.
+    localparam int RATE_SEEDS = 4;
+    real rate_floor [int] = '{
+        16: 0.95,
+        32: 1.12,
+        48: 1.18,
+        64: 1.31,
+        80: 1.45,
+        96: 1.55,
+        112: 1.60,
+        128: 1.68,
+        144: 1.75,
+        160: 1.80
+    };
+
+    task automatic play_rate_table();
+        real rate;
+        real lowest;
+
+        foreach (rate_floor[rows]) begin
+            lowest = 2.0;
+            for (int number = 1; number <= RATE_SEEDS; number++) begin
+                wgt_pace = 2;
+                start_case($sformatf("outlier_rate/rows_%0d_seed_%0d", rows, number), 8);
+                play_to_end();
+                measure_outlier_rate(rate);
+                if (rate < lowest) lowest = rate;
+            end
+            $display("FIGURE outlier_rate_%0d_rows %0.3f", rows, lowest);
+            if (lowest < rate_floor[rows]) begin
+                fail_now($sformatf("outlier path sustained %0.3f records a cycle at R = %0d, below its floor of %g",
+                                   lowest, rows, rate_floor[rows]));
+            end
+        end
     endtask
 
     initial begin
@@ -680,21 +732,16 @@ module yucay_gemv_tb;
         olr_random = seed_random(2);
         res_random = seed_random(3);
 
-        if (test_name == "workload" || test_name == "burst") begin
+        if (test_name == "workload") begin
 
             // the workload's weights come at the pseudo-channel rate, one beat every two cycles
-            if (test_name == "workload") wgt_pace = 2;
-            start_case(test_name, 8);
+            wgt_pace = 2;
+            start_case("workload", 8);
             play_to_end();
-            if (test_name == "workload") report_workload();
-            else report_burst("outlier_records_per_cycle");
-
-            // a second burst on 64 rows at g = 64
-            if (test_name == "burst") begin
-                start_case("burst_64_rows", 8);
-                play_to_end();
-                report_burst("outlier_records_per_cycle_64_rows");
-            end
+            report_workload();
+        end else if (test_name == "burst" || test_name == "outlier_rate") begin
+            play_bursts();
+            if (test_name == "outlier_rate") play_rate_table();
         end else if (test_name == "hazards" || test_name == "dimensions" || test_name == "special"
                      || test_name == "overwrite" || test_name == "errors") begin
             random_gaps();

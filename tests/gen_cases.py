@@ -21,6 +21,7 @@ SEEDS = {
     "workload": 1101,
     "burst": 1102,
     "burst_64_rows": 1111,
+    "outlier_rate": 1112,
     "hazards": 1103,
     "dimensions": 1104,
     "sequence": 1105,
@@ -246,6 +247,17 @@ def case_burst_64_rows():
     # the dense sweep outlasts the records at either lane width
     case = Case("burst_64_rows")
     case.add(ordinary_tile(case.rng, 64, 8192, 64, 12288))
+    return case
+
+
+# sizes and seeds of the bench's outlier rate table
+RATE_ROWS = range(16, 161, 16)
+RATE_SEEDS = 4
+
+
+def case_outlier_rate(rows, number, columns=1024):
+    case = Case(f"outlier_rate/rows_{rows}_seed_{number}", seed=(SEEDS["outlier_rate"], rows, columns, number))
+    case.add(ordinary_tile(case.rng, rows, columns, 128, round(0.005 * rows * columns)))
     return case
 
 
@@ -786,6 +798,8 @@ CASES = {
     "errors": case_errors,
     "overwrite": case_overwrite,
     "special": case_special,
+    **{f"outlier_rate/rows_{rows}_seed_{number}": partial(case_outlier_rate, rows, number)
+       for rows in RATE_ROWS for number in range(1, RATE_SEEDS + 1)},
 }
 
 ECO_CASES = {

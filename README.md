@@ -93,7 +93,7 @@ design's stage starts at its guided run with guard bands (`ECO_TAPPED_FIRST_RUN`
 | signals on M1 to M7, M8 and M9 power only | as stated | passed (routing check, top layer M7) | clean make signoff, routing | 5deac8d |
 | final netlist equal to the synthesised one and to the RTL | proved | passed: equiv, rtl, structure, gatesim (the bench on both netlists) | clean make signoff | 5deac8d |
 | tile time, 1024 x 1024, G = 128, scaled to 8 columns | at most 17,100 cycles | 16,404 (32,808 cycles at LANE_COLUMNS = 4) | clean make signoff, goals | 5deac8d |
-| outlier records on random rows with the dense sweep running | at least 1.8 a cycle | 1.966 | clean make signoff, bench (test=burst) | 5deac8d |
+| outlier records on random rows with the dense sweep running | at least 1.8 a cycle | met from R = 160 on (1.807 lowest of eight seeds); **missed** below, down to 0.953 at R = 16 (signoff/pending, runs/outlier_rate.rst) | bench test=outlier_rate, RTL | OUTLIER_COMMIT |
 | results bit-exact to the reference model | every bench run | 15 of 15 bench items pass | clean make signoff, bench | 5deac8d |
 | coverage of lines and branches | at least 90% | 100% lines, 99.8% branches | clean make signoff, coverage | 5deac8d |
 | mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | clean make signoff, mutants | 5deac8d |
@@ -158,11 +158,14 @@ Open (signoff/pending keeps only what still fails):
 - the wire estimates: setup read -9.3 ps at the clock tree stage and -106.7 ps on the global
   routes before repair in the build of commit 27a6175, more than the 30 ps aimed at; the gap
   comes from repeater nets that detour between the macro columns (runs/wire_estimates.rst);
-- the outlier rate on small and sparse tiles: 1.548 records a cycle at R = 16, 1.797 at R = 32,
-  1.730 at R = 128 and 1.365 at R = 64 at 0.5% density, against 1.8 (signoff/pending
-  outlier_rate, runs/mutants.rst); the bench's bursts pass (1.966 and 1.893);
+- the outlier rate on tiles of fewer than 160 rows, against 1.8 records a cycle at 0.5%
+  outliers and G = 128 (lowest to highest of eight seeds at C = 1024 and 8192): 0.953 to 1.171
+  at R = 16, 1.112 to 1.242 at 32, 1.188 to 1.261 at 48, 1.312 to 1.451 at 64, 1.452 to 1.583
+  at 80, 1.552 to 1.673 at 96, 1.609 to 1.695 at 112, 1.688 to 1.809 at 128 and 1.758 to 1.851
+  at 144 (signoff/pending outlier_rate, runs/outlier_rate.rst). From R = 160 on every seed
+  reaches 1.8. Bench run test=outlier_rate holds each R to these figures;
 - five surviving mutants, within the bars (28 of 30 and 17 of 20 caught in the clean run, after the 64-row
-  burst of test=burst caught mutant 31, the dense scale unit's last-group flag), that no check
+  burst, now in test=outlier_rate, caught mutant 31, the dense scale unit's last-group flag), that no check
   from the specification catches (runs/mutants.rst): four are equivalent in every reachable
   state at LANE_COLUMNS = 4 (the hidden-bit term of outlier adder 0, the zero-sign register of
   outlier adder 1, the dense scale unit's block count, and one term of the ingress weight-valid

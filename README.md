@@ -93,7 +93,7 @@ design's stage starts at its guided run with guard bands (`ECO_TAPPED_FIRST_RUN`
 | signals on M1 to M7, M8 and M9 power only | as stated | passed (routing check, top layer M7) | clean make signoff, routing | 5deac8d |
 | final netlist equal to the synthesised one and to the RTL | proved | passed: equiv, rtl, structure, gatesim (the bench on both netlists) | clean make signoff | 5deac8d |
 | tile time, 1024 x 1024, G = 128, scaled to 8 columns | at most 17,100 cycles | 16,404 (32,808 cycles at LANE_COLUMNS = 4) | clean make signoff, goals | 5deac8d |
-| outlier records on random rows with the dense sweep running | at least 1.8 a cycle | met from R = 160 on (1.807 lowest of eight seeds); **missed** below, down to 0.953 at R = 16 (signoff/pending, runs/outlier_rate.rst) | bench test=outlier_rate, RTL | OUTLIER_COMMIT |
+| outlier records on random rows with the dense sweep running | at least 1.8 a cycle | met from R = 160 on (1.807 lowest of eight seeds); **missed** below, down to 0.953 at R = 16 (signoff/pending, runs/outlier_rate.rst) | bench test=outlier_rate, RTL | 910eb67 |
 | results bit-exact to the reference model | every bench run | 15 of 15 bench items pass | clean make signoff, bench | 5deac8d |
 | coverage of lines and branches | at least 90% | 100% lines, 99.8% branches | clean make signoff, coverage | 5deac8d |
 | mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | clean make signoff, mutants | 5deac8d |

@@ -701,12 +701,16 @@ limits hold. What the ECO design shows at the ports is given in Yucay-GEMV inter
 Errors.
 
 The change is confined to the drop stage of the outlier unit. Each of the two pipes compares
-all 16 bits of its record's row with R from the configuration register, beside the comparisons
-with C and 2048 that the frozen design already makes. A valid record whose row is at or beyond
-R loses its keep flag and passes the rest of the pipe as a bubble, like a record that is not
-valid. It requests no gather, enters no bank queue and updates no accumulator word. The drop
-stage does not reorder the records it keeps, so the records that follow a dropped one keep
-their record order, on its row and on every other.
+bits 15 to 4 of its record's row with bits 11 to 4 of R from the configuration register, beside
+the comparisons with C and 2048 that the frozen design already makes. A legal R is a multiple of
+16, and records reach the drop stage only after a legal configuration has been taken, so bits 3
+to 0 of R are 0 there and the comparison gives the outcome of row >= R for every record. The
+frozen synthesis removed the configuration register's bits 2 to 0, which nothing reads, and the
+ECO does not bring them back. A valid record whose row is at or beyond R loses its keep flag and
+passes the rest of the pipe as a bubble, like a record that is not valid. It requests no gather,
+enters no bank queue and updates no accumulator word. The drop stage does not reorder the
+records it keeps, so the records that follow a dropped one keep their record order, on its row
+and on every other.
 
 A valid record whose row is at or beyond R sets a one-bit sticky register in the drop stage at
 the end of the cycle in which it leaves that stage. Only reset clears the register. The drain
@@ -718,11 +722,13 @@ comparison with 2048 still drops it and sets bit 1, exactly as in the frozen des
 term of bit 2 is therefore the comparison with R alone, with no exception for rows at or beyond
 2048.
 
-The change adds one comparator of 16 bits against 12 for each pipe, a few gates for the drop
-and error terms, the sticky register and the bit 2 flop of ``res_tuser``, which the frozen
-design holds at zero. R and the register's output are new connections between units. No port of
-``yucay_gemv`` is added. The spare cells and the low placement density beside the drop stage
-(Room for the ECO) are there for this logic.
+The change adds one comparator of 12 bits against 8 for each pipe, a few gates for the drop and
+error terms, the sticky register and the bit 2 flop of ``res_tuser``, which the frozen design
+holds at zero. These two are the only registers that the ECO adds (eco/new_registers.txt), and
+``make eco-registers`` fails when the ECO's synthesis holds another register that the frozen
+design lacks. Bits 11 to 4 of R and the sticky register's output are new connections between
+units. No port of ``yucay_gemv`` is added. The spare cells and the low placement density beside
+the drop stage (Room for the ECO) are there for this logic.
 
 The frozen design's RTL, testbench and scripts stay unchanged, so that its database can always
 be rebuilt. The ECO's changes to the RTL and to the testbench are kept as patches that are

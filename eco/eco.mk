@@ -57,6 +57,25 @@ eco-compare: eco-tree
 	echo "$$hash" > $(ECO_CHANGED).hash
 	cat $(ECO_CHANGED)
 
+# registers that the patch adds
+# The layout stage builds every register that the frozen design lacks on a
+# spare flop, so the ECO netlist may add only those of eco/new_registers.txt.
+# The frozen names are read from the frozen synthesis netlist, since the flow
+# renames no register and adds only spare flops, or from a database.
+ECO_FROZEN_REGISTERS ?= $(FLOW_DIR)/1_synth.v
+ECO_NEEDED_REGISTERS = eco/new_registers.txt
+ECO_FROZEN_NAMES = $(if $(filter %.odb,$(ECO_FROZEN_REGISTERS)),$(ECO_FLOW)/frozen_registers.txt,$(ECO_FROZEN_REGISTERS))
+
+.PHONY: eco-registers
+eco-registers: eco-synth
+	@test -f $(ECO_FROZEN_REGISTERS) || { echo "no frozen design $(ECO_FROZEN_REGISTERS)"; exit 1; }
+ifneq ($(filter %.odb,$(ECO_FROZEN_REGISTERS)),)
+	rm -f $(ECO_FROZEN_NAMES)
+	ECO_FROZEN_DB=$(abspath $(ECO_FROZEN_REGISTERS)) ECO_FROZEN_LIST=$(abspath $(ECO_FROZEN_NAMES)) \
+		openroad -exit -no_init -no_splash eco/scripts/eco_frozen_registers.tcl
+endif
+	python3 eco/scripts/eco_registers.py --frozen $(ECO_FROZEN_NAMES) --eco $(ECO_FLOW)/1_synth.v --needed $(ECO_NEEDED_REGISTERS)
+
 # layout stage on the frozen database
 # Processes of their own: the edit (cone copy onto the spares, new cells
 # legalized in the drop stage's strip, dead gates removed), the routing of the
@@ -86,12 +105,12 @@ ECO_LAYOUT_SETTINGS = ECO_CLUSTER_WEIGHT=$(ECO_CLUSTER_WEIGHT) ECO_SPARE_REACH_U
 	ECO_LONG_REACH_UM=$(ECO_LONG_REACH_UM) ECO_BUFFER=$(ECO_BUFFER) ECO_LONG_BUFFER=$(ECO_LONG_BUFFER)
 
 .PHONY: eco-edit eco-layout
-eco-edit: eco-synth eco-compare
+eco-edit: eco-synth eco-compare eco-registers
 	@test -f $(ECO_FROZEN_DB) || { echo "no frozen database $(ECO_FROZEN_DB)"; exit 1; }
 	rm -f $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.spef $(ECO_FLOW)/final.gds
 	$(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout \
 		ECO_FROZEN_DB=$(abspath $(ECO_FROZEN_DB)) ECO_FROZEN_SPEF=$(abspath $(ECO_FROZEN_SPEF)) \
-		ECO_NETLIST=$(abspath $(ECO_FLOW))/1_synth.v ECO_CHANGED=$(abspath $(ECO_CHANGED)) \
+		ECO_NETLIST=$(abspath $(ECO_FLOW))/1_synth.v ECO_CHANGED=$(abspath $(ECO_CHANGED)) ECO_NEEDED_REGISTERS=$(abspath $(ECO_NEEDED_REGISTERS)) \
 		ECO_SCAN_PORTS='scan_out*' $(ECO_LAYOUT_SETTINGS)
 	@test -f $(ECO_FLOW)/eco_edit.def
 

@@ -46,17 +46,19 @@
          .res_tvalid(res_tvalid),
 --- a/rtl/yucay_outlier.v
 +++ b/rtl/yucay_outlier.v
-@@ -12,7 +12,9 @@
+@@ -12,7 +12,11 @@
      input  [1:0]   record_user,
      input          record_last,
      output reg     record_error,
 +    output reg     row_error,
  
++    /* verilator lint_off UNUSEDSIGNAL */
 +    input  [11:0]  tile_rows,
++    /* verilator lint_on UNUSEDSIGNAL */
      input  [13:0]  tile_columns,
  
      output [1:0]   gather_valid,
-@@ -69,6 +71,7 @@
+@@ -69,6 +73,7 @@
      wire         drop_advance;
      wire [1:0]   drop_keep;
      wire [1:0]   drop_error;
@@ -64,11 +66,13 @@
      wire         record_take = record_valid & record_ready;
  
      assign record_ready = ~drop_valid | drop_advance;
-@@ -97,9 +100,11 @@
+@@ -97,9 +102,13 @@
              wire [15:0] row = drop_data[48*pipe+47:48*pipe+32];
              wire        column_outside = column >= {2'b00, tile_columns};
              wire        row_outside = row >= 16'd2048;
-+            wire        row_outside_tile = row >= {4'b0000, tile_rows};
++            // R is a multiple of 16 whenever a record gets here, so its bits 3 to 0 are not
++            // compared and the frozen layout, which has no register for bits 2 to 0, gains none
++            wire        row_outside_tile = row[15:4] >= {4'b0000, tile_rows[11:4]};
  
 -            assign drop_keep[pipe] = drop_user[pipe] & ~column_outside & ~row_outside;
 +            assign drop_keep[pipe] = drop_user[pipe] & ~column_outside & ~row_outside & ~row_outside_tile;
@@ -77,7 +81,7 @@
          end
      endgenerate
  
-@@ -111,6 +116,14 @@
+@@ -111,6 +120,14 @@
          end
      end
  

@@ -69,14 +69,36 @@ points). The proof takes 6 minutes and leaves three register bits unproven::
     register u_drain.res_tuser[2]
 
 A register counts as changed when its signature differs and the proof lists it, so 6,021 of the
-differences are taken as restructuring by synthesis alone. Five registers of the ECO netlist
-are not in the database: ``u_outlier.row_error``, which the frozen design lacks,
+differences are taken as restructuring by synthesis alone. A register that synthesis leaves
+unnamed (``_134188_``) bears the name of a gate in the database; the stage counts only a
+register of the database as frozen, pairs it with its frozen counterpart ``_136350_``, and stops
+on any other such clash. In the builds below, up to the a7e30a7 build, five registers of the ECO
+netlist were not in the database: ``u_outlier.row_error``, which the frozen design lacks,
 ``u_drain.res_tuser[2]``, which its synthesis held at zero, and ``u_ingress.rows[0]`` to
 ``rows[2]``. The frozen design never reads the three low bits of R, so its synthesis removed
-them, and the new comparison in the drop stage needs all 12. A register that synthesis leaves
-unnamed (``_134188_``) bears the name of a gate in the database; the stage counts only a
-register of the database as frozen, pairs it with its frozen counterpart ``_136350_``, and
-stops on any other such clash.
+them, and the patch's comparison then read all 12 bits of R. A legal R is a multiple of 16
+wherever a record meets it, so the patch now compares bits 15 to 4 of the row with bits 11 to 4
+of R, with the same outcome for every row and every legal R (all 65,536 rows against R = 16 to
+2048 compared in a script). The proof still lists the same three register bits. ``make
+eco-registers`` (eco/scripts/eco_registers.py) now compares the ECO netlist's registers with the
+frozen synthesis netlist, or with a database, and fails on any new register outside
+eco/new_registers.txt. On the ECO netlist of the old patch it failed (file names as the default
+build folders give them)::
+
+    eco-registers: 14667 registers in build/flow/1_synth.v, 14672 in build/eco/flow/1_synth.v
+    eco-registers: unnamed register _134188_ taken as _136350_
+    eco-registers: new register u_drain.res_tuser[2]$_SDFFE_PN0P_
+    eco-registers: new register u_ingress.rows[0]$_DFFE_PP_ is not in eco/new_registers.txt
+    eco-registers: new register u_ingress.rows[1]$_DFFE_PP_ is not in eco/new_registers.txt
+    eco-registers: new register u_ingress.rows[2]$_DFFE_PP_ is not in eco/new_registers.txt
+    eco-registers: new register u_outlier.row_error$_SDFFE_PN0P_
+    eco-registers: 3 new registers are not needed
+
+and on that of the new patch it passed with ``u_drain.res_tuser[2]`` and ``u_outlier.row_error``
+alone (14,669 registers). Read from the frozen design's database after global placement (14,679
+names, the frozen synthesis's 14,667 and 12 spare flops), it gave the same results. The layout
+stage checks the same list, but that guard has not run, since no frozen database was at hand.
+The ECO has not been laid out with the new patch.
 
 Placement of the patch
 ----------------------

@@ -449,6 +449,16 @@ if {[llength $removed_registers]} {
     puts "eco: [llength $removed_registers] registers of the frozen database are not in the new netlist"
 }
 
+# A new register takes a spare flop, so only the listed ones may appear.
+set file [open $::env(ECO_NEEDED_REGISTERS)]
+set needed_registers [split [string trim [read $file]] \n]
+close $file
+foreach inst $new_registers {
+    if {[register_key $inst] ni $needed_registers} {
+        error "new register $inst is not in $::env(ECO_NEEDED_REGISTERS)"
+    }
+}
+
 # spares
 set spares {}
 foreach inst [$block getInsts] {

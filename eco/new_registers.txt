@@ -1,0 +1,2 @@
+u_outlier.row_error
+u_drain.res_tuser[2]

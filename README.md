@@ -29,8 +29,14 @@ which the first repair round stood paused for 88 min while an ECO routing trial 
 memory. Its layout, timing and clock figures equal those of the earlier closure build
 (runs/signoff_closure_run.txt).
 
-**The ECO design is not signed off, and misses only its own goals on the size of the change.**
-It is built on the frozen final database by `make eco-layout` (runs/eco.rst): the changed
+**The ECO design is not signed off.** Its patch now compares bits 15 to 4 of a record's row
+with bits 11 to 4 of R (commit 015bfab), so that the ECO adds only the two registers it needs,
+and `make eco-registers` fails on any other new register. The ECO has not been laid out with
+this patch. The last layout, the a7e30a7 build below, was made with the earlier patch, which
+compared all 12 bits of R and so also brought back three registers of the configuration
+register (`u_ingress.rows[0]` to `rows[2]`) that the frozen synthesis had removed. That build
+missed only the ECO's own goals on the size of the change. The ECO is built on the frozen final
+database by `make eco-layout` (runs/eco.rst): the changed
 registers' cones copied from the new synthesis and placed at their pins (203 new cells, 60 of
 them buffers), only the touched nets routed, in a scratch design that holds every other net as
 special wires, the router's checker run on each splice in windows, the held nets in its markers
@@ -103,7 +109,7 @@ design's stage starts at its guided run with guard bands (`ECO_TAPPED_FIRST_RUN`
 | SLVT share, own check | at most 35% of cells | 13.9% (13,655 of 98,124 standard cells) | make slvt-share (make own-checks) on the final database | 5deac8d |
 | scan chains, own check | every flop on a chain, 8 of about equal length | passed: 14,470 flops on 8 chains of 1,807 to 1,809, a pattern flushed through each in the final netlist | make scan-shift (make own-checks) | 5deac8d |
 
-The ECO design beside it (signoff/yucay_gemv_eco.toml; the a7e30a7 build, runs/signoff_eco_a7e30a7_run.txt, work tree):
+The ECO design beside it (signoff/yucay_gemv_eco.toml; the a7e30a7 build of the earlier patch, runs/signoff_eco_a7e30a7_run.txt, work tree):
 
 | target | specification | ECO design | frozen design |
 |---|---|---|---|
@@ -139,6 +145,10 @@ settling assertion), and SLVT share (its fault build stopped on a dont_touch spa
 run and was caught in the second). The clock skew and insertion check passes on the closure build (flop skew 47.9 ps at SS).
 
 Open (signoff/pending keeps only what still fails):
+- the ECO's layout with the present patch (commit 015bfab), its sign-off and own checks: not
+  run, since they need the frozen final database, which a clean build reaches only after about
+  seven hours. signoff/pending, the goals' figures and the [frozen] table's list of removed
+  gates are those of the a7e30a7 build of the earlier patch;
 - the ECO's goals on the size of the change (runs/eco.rst, the a7e30a7 build): 208 cells added
   against 132 (the cones lie 130 to 170 um apart and are placed at their pins, not in the strip)
   and 623 nets rerouted against 300 (the release loop added 245 held nets). Both are in
@@ -206,7 +216,8 @@ ECO on the frozen final database, `make eco-layout` (edit, routing with its chec
 loop, `eco-tapped-fix`: `eco-tapped` with guard bands and `eco-fix` in up to three rounds, then fill, extraction and GDS), signed off with
 signoff/yucay_gemv_eco.toml), `make views` (GDS, LEF abstract, Liberty at SS, TT and FF,
 netlists, SPEF and mode SDCs of both designs, in build/views/frozen and build/views/eco), `make pin-order` and `make pin-order-check` (the
-pin lists of doc/pins), `make eco-bench` (the ECO design's testbench), `make eco-example` and `make eco-tapped-example` (the
+pin lists of doc/pins), `make eco-bench` (the ECO design's testbench), `make eco-registers` (the
+registers that the ECO's synthesis adds to the frozen design's, against eco/new_registers.txt), `make eco-example` and `make eco-tapped-example` (the
 ECO's routing stages on the flow's example design gcd), `make unit-cells` (the
 cell count by unit), `make check-clock` (skew
 and insertion delay over the flops and SRAM clock pins of the extracted final database), `make

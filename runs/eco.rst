@@ -100,6 +100,14 @@ names, the frozen synthesis's 14,667 and 12 spare flops), it gave the same resul
 stage checks the same list, but that guard has not run, since no frozen database was at hand.
 The ECO has not been laid out with the new patch.
 
+The edit alone (``make eco-edit``) ran with the new patch at commit 8f5aea8 on the frozen
+design's database after the clock tree, the latest stage of a clean build then at hand, as a
+forecast. It took both new registers onto spare flops, added 93 cells (28 of them buffers, 67
+swapped to SLVT), reused three spares, removed seven cells and listed 191 nets to route, against
+203 cells and 379 nets of the old patch's edit on the final database. The patch's endpoints read
++146 ps of setup on placement estimates. The goals are judged on the final database's edit and
+routing, which have not run.
+
 Placement of the patch
 ----------------------
 

@@ -408,7 +408,7 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - 0 (router); routing check and drc windows clean; no slew miss (311.2 ps worst)
      - 13,289
      - eco.rst, eco_route_runs.txt, signoff_eco_a7e30a7_run.txt
-   * - outlier rate at the interface's conditions, R = 16 to 2048, eight seeds at C = 1024 and 8192 (RTL bench); 1.8 reached from R = 160 on, 0.953 lowest at R = 16
+   * - outlier rate at the interface's conditions, R = 16 to 256 with eight seeds at C = 1024 and 8192 and 512 to 2048 with four at C = 1024 (RTL bench); 1.8 reached from R = 160 on, 0.953 lowest at R = 16
      - 910eb67
      - RTL bench
      - not timed

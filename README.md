@@ -70,13 +70,17 @@ clean run of 5deac8d (runs/signoff_338236c_frozen_run.txt). Its own checks passe
 stage's release loop runs on the flow's example design by `make eco-example` (runs/eco_example.txt),
 and the corner fix was run there by hand after one routing run (runs/eco.rst).
 
-A new `make signoff SIGNOFF_JOBS=14` from an empty build/ of a clone of commit 2246b9b reached
-global routing (`make 5_1_global_route`, its 11 stage hashes equal to those of the make signoff of
-338236c). The clone, updated to commit a7e30a7, then ran `make 5_2_detail_route`: its stage hash
-equals that of the make signoff of 338236c, and it ended with no violation and the same wire
-length (786,813 um) and via count (1,051,376) as that build's detailed routing. The stages from
-5_3_eco on, the GDS, both sign-off runs and the ECO have not run in that clone; no sign-off figure
-here comes from it.
+A clean `make signoff` of both designs at one commit has not completed: from an empty build/ it
+takes about 12 hours here, more than one session, and the build folders do not always outlast a
+session. The latest clean build, of a clone of commit 0b561ba taken to 7ebc9fc (no input of the
+frozen flow changed between them), reached detailed routing in 2 h 16 min: `make
+5_2_detail_route` ended with no violation, 786,813 um of wire and 1,051,376 vias, the figures of
+the signed-off build's detailed routing. No sign-off figure here comes from it.
+
+The bench list changed at commit 910eb67 (`test=outlier_rate` in place of `test=burst`, whose
+bursts it plays first). The bench, coverage and mutants pass on the RTL at that commit, and the
+gate-level runs on the synthesised netlist passed; the final netlist's gate-level runs have not
+run with it.
 
 The kept-wire route of eco-tapped (each tapped net that only gained pins keeps its frozen wire
 and gains a branch to the new pins; runs/eco.rst, Kept tapped nets) ran clean on the flow's

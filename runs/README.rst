@@ -418,3 +418,13 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - none
      - not applicable
      - outlier_rate.rst
+   * - frozen design, one make signoff from an empty build/ (clone at 7ebc9fc); SIGNOFF PASS, 28 checks, own checks passed
+     - 7ebc9fc
+     - GDS, sign-off
+     - +0.006
+     - 0.000
+     - +0.005
+     - none
+     - 0 (router); drc and lvs passed
+     - 13,268
+     - signoff_7ebc9fc_frozen_run.txt

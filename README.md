@@ -16,18 +16,19 @@ with delay cells, and two repair rounds on extracted wires after detailed routin
 by a new routing of the whole design: 5_3_eco, and 5_4_eco, which also trims the clock tree on
 the final routing (runs/eco_final.rst).
 
-**The frozen design is signed off.** One `make signoff SIGNOFF_JOBS=14` from a clean checkout of
-commit 5deac8d (build/ empty) rebuilt it from synthesis to GDS and gave SIGNOFF PASS at
-yucay_gemv, 28 checks passed (runs/signoff_clean_run.txt, runs/signoff.csv): setup +5.8 ps at
-SS in both modes, hold +4.9 ps, no slew or clock-pin slew miss, drc, lvs, routing, ir, faults,
-mutants and goals among them. The lock check was not applicable in that checkout, which had no
-lock folder beside it; `signoff run --only lock` passes on the same commit. The own checks
-passed on its final database (`make own-checks`: floorplan, scan shift, SLVT share 13.9%,
-clock check with a flop skew of 47.9 ps at SS and 45.2 ps at FF, four-state simulation).
-signoff/pending keeps one row, the outlier rate on small tiles. The run took 5 h 2 min, of
-which the first repair round stood paused for 88 min while an ECO routing trial used the
-memory. Its layout, timing and clock figures equal those of the earlier closure build
-(runs/signoff_closure_run.txt).
+**The frozen design is signed off.** One `make signoff SIGNOFF_JOBS=14` from an empty build/ of
+a clone at commit 7ebc9fc (cloned at 0b561ba, which has the same frozen flow inputs, and updated
+during detailed routing) rebuilt it from synthesis to GDS in 4 h 20 min and gave SIGNOFF PASS at
+yucay_gemv, 28 checks passed (runs/signoff_7ebc9fc_frozen_run.txt, runs/signoff.csv): setup
++5.8 ps at SS in both modes, hold +4.9 ps, no slew or clock-pin slew miss, drc, lvs, routing, ir,
+faults, gatesim with the bench run test=outlier_rate, mutants and goals among them. The lock
+check was not applicable in that clone, which had no lock folder beside it; `signoff run --only
+lock` passes on the same commit. The own checks passed on its final database (`make
+own-checks`: floorplan, scan shift through 14,470 flops on 8 chains, SLVT share 13.9%, clock
+check with a flop skew of 47.9 ps at SS and 45.2 ps at FF, four-state simulation). Its figures
+equal those of the clean run of commit 5deac8d (runs/signoff_clean_run.txt), the first to sign
+the design off. signoff/pending keeps one row of the frozen design, the outlier rate on tiles of
+fewer than 160 rows, which sign-off does not judge.
 
 **The ECO design is not signed off.** Its patch now compares bits 15 to 4 of a record's row
 with bits 11 to 4 of R (commit 015bfab), so that the ECO adds only the two registers it needs,
@@ -70,17 +71,9 @@ clean run of 5deac8d (runs/signoff_338236c_frozen_run.txt). Its own checks passe
 stage's release loop runs on the flow's example design by `make eco-example` (runs/eco_example.txt),
 and the corner fix was run there by hand after one routing run (runs/eco.rst).
 
-A clean `make signoff` of both designs at one commit has not completed: from an empty build/ it
-takes about 12 hours here, more than one session, and the build folders do not always outlast a
-session. The latest clean build, of a clone of commit 0b561ba taken to 7ebc9fc (no input of the
-frozen flow changed between them), reached detailed routing in 2 h 16 min: `make
-5_2_detail_route` ended with no violation, 786,813 um of wire and 1,051,376 vias, the figures of
-the signed-off build's detailed routing. No sign-off figure here comes from it.
-
-The bench list changed at commit 910eb67 (`test=outlier_rate` in place of `test=burst`, whose
-bursts it plays first). The bench, coverage and mutants pass on the RTL at that commit, and the
-gate-level runs on the synthesised netlist passed; the final netlist's gate-level runs have not
-run with it.
+A clean `make signoff` of both designs at one commit has not completed. In the run above, `make
+eco-layout` started after the own checks and was stopped with the session; the ECO takes another
+four to five hours, and the build folders do not always outlast a session.
 
 The kept-wire route of eco-tapped (each tapped net that only gained pins keeps its frozen wire
 and gains a branch to the new pins; runs/eco.rst, Kept tapped nets) ran clean on the flow's
@@ -91,27 +84,27 @@ design's stage starts at its guided run with guard bands (`ECO_TAPPED_FIRST_RUN`
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz (1.25 ns) | passed: setup +5.8 ps in both modes | clean make signoff, slack | 5deac8d |
-| hold at SS, TT and FF, 8 ps uncertainty | no miss | passed: +4.9 ps worst | clean make signoff, slack | 5deac8d |
-| slew, capacitance, fanout | Liberty and the SDC | passed at SS, TT and FF | clean make signoff, electrical | 5deac8d |
-| clock-pin slew at TT | at most 60 ps | passed | clean make signoff, clocks | 5deac8d |
-| port registers near the mean clock arrival | within 5% of the period | passed in both modes | clean make signoff, clocks | 5deac8d |
-| modes, port budgets, drivers, loads, derates | func and shift; 500 ps notch edges, 625 ps left and bottom | passed: sdc, constrained, exceptions, corners, crossings | clean make signoff | 5deac8d |
-| static IR drop | at most 2% a rail | passed | clean make signoff, ir | 5deac8d |
-| supply pins on their nets | every pin | passed | clean make signoff, grid | 5deac8d |
-| DRC, LVS, routing, antennas | clean | passed: drc, lvs and routing (no router violation, no open or short); ASAP7 has no antenna rules | clean make signoff | 5deac8d |
-| signals on M1 to M7, M8 and M9 power only | as stated | passed (routing check, top layer M7) | clean make signoff, routing | 5deac8d |
-| final netlist equal to the synthesised one and to the RTL | proved | passed: equiv, rtl, structure, gatesim (the bench on both netlists) | clean make signoff | 5deac8d |
-| tile time, 1024 x 1024, G = 128, scaled to 8 columns | at most 17,100 cycles | 16,404 (32,808 cycles at LANE_COLUMNS = 4) | clean make signoff, goals | 5deac8d |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz (1.25 ns) | passed: setup +5.8 ps in both modes | clean make signoff, slack | 7ebc9fc |
+| hold at SS, TT and FF, 8 ps uncertainty | no miss | passed: +4.9 ps worst | clean make signoff, slack | 7ebc9fc |
+| slew, capacitance, fanout | Liberty and the SDC | passed at SS, TT and FF | clean make signoff, electrical | 7ebc9fc |
+| clock-pin slew at TT | at most 60 ps | passed | clean make signoff, clocks | 7ebc9fc |
+| port registers near the mean clock arrival | within 5% of the period | passed in both modes | clean make signoff, clocks | 7ebc9fc |
+| modes, port budgets, drivers, loads, derates | func and shift; 500 ps notch edges, 625 ps left and bottom | passed: sdc, constrained, exceptions, corners, crossings | clean make signoff | 7ebc9fc |
+| static IR drop | at most 2% a rail | passed | clean make signoff, ir | 7ebc9fc |
+| supply pins on their nets | every pin | passed | clean make signoff, grid | 7ebc9fc |
+| DRC, LVS, routing, antennas | clean | passed: drc, lvs and routing (no router violation, no open or short); ASAP7 has no antenna rules | clean make signoff | 7ebc9fc |
+| signals on M1 to M7, M8 and M9 power only | as stated | passed (routing check, top layer M7) | clean make signoff, routing | 7ebc9fc |
+| final netlist equal to the synthesised one and to the RTL | proved | passed: equiv, rtl, structure, gatesim (the bench on both netlists) | clean make signoff | 7ebc9fc |
+| tile time, 1024 x 1024, G = 128, scaled to 8 columns | at most 17,100 cycles | 16,404 (32,808 cycles at LANE_COLUMNS = 4) | clean make signoff, goals | 7ebc9fc |
 | outlier records on random rows with the dense sweep running | at least 1.8 a cycle | met from R = 160 on (1.807 lowest of eight seeds); **missed** below, down to 0.953 at R = 16 (signoff/pending, runs/outlier_rate.rst) | bench test=outlier_rate, RTL | 910eb67 |
-| results bit-exact to the reference model | every bench run | 15 of 15 bench items pass | clean make signoff, bench | 5deac8d |
-| coverage of lines and branches | at least 90% | 100% lines, 99.8% branches | clean make signoff, coverage | 5deac8d |
-| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | clean make signoff, mutants | 5deac8d |
-| cells | about 50,000 (ceiling 100,000) | 78,556 after synthesis (73,070 without buffers and ties); 98,124 standard cells in the final layout without taps, fill and decaps | clean make signoff, size; make slvt-share in its own checks | 5deac8d |
+| results bit-exact to the reference model | every bench run | 15 of 15 bench items pass | clean make signoff, bench | 7ebc9fc |
+| coverage of lines and branches | at least 90% | 100% lines, 99.8% branches | clean make signoff, coverage | 7ebc9fc |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | clean make signoff, mutants | 7ebc9fc |
+| cells | about 50,000 (ceiling 100,000) | 78,556 after synthesis (73,070 without buffers and ties); 98,124 standard cells in the final layout without taps, fill and decaps | clean make signoff, size; make slvt-share in its own checks | 7ebc9fc |
 | starting utilization | 53%, fixing the outline at RTL freeze | 53% of the synthesis area over a 40,237 um2 core L; 49% after the clock tree and routing repair by the flow's count | runs/outline.rst | 84a81d2 |
-| clock skew and insertion, own check | SRAM clock pins within 5% of the period of the flops' mean; flop skew at most 5% (62.5 ps) | passed: flop skew 47.9 ps at SS and 45.2 ps at FF; SRAM clock pins -14.3 to +12.1 ps from the flops' mean at SS | make check-clock (make own-checks), and the sign-off run's fault entry | 5deac8d |
-| SLVT share, own check | at most 35% of cells | 13.9% (13,655 of 98,124 standard cells) | make slvt-share (make own-checks) on the final database | 5deac8d |
-| scan chains, own check | every flop on a chain, 8 of about equal length | passed: 14,470 flops on 8 chains of 1,807 to 1,809, a pattern flushed through each in the final netlist | make scan-shift (make own-checks) | 5deac8d |
+| clock skew and insertion, own check | SRAM clock pins within 5% of the period of the flops' mean; flop skew at most 5% (62.5 ps) | passed: flop skew 47.9 ps at SS and 45.2 ps at FF; SRAM clock pins -14.3 to +12.1 ps from the flops' mean at SS | make check-clock (make own-checks), and the sign-off run's fault entry | 7ebc9fc |
+| SLVT share, own check | at most 35% of cells | 13.9% (13,655 of 98,124 standard cells) | make slvt-share (make own-checks) on the final database | 7ebc9fc |
+| scan chains, own check | every flop on a chain, 8 of about equal length | passed: 14,470 flops on 8 chains of 1,807 to 1,809, a pattern flushed through each in the final netlist | make scan-shift (make own-checks) | 7ebc9fc |
 
 The ECO design beside it (signoff/yucay_gemv_eco.toml; the a7e30a7 build of the earlier patch, runs/signoff_eco_a7e30a7_run.txt, work tree):
 
@@ -146,20 +139,24 @@ flow/scripts/power_sources.py. Own checks, each with a [[fault]] entry that the 
 caught: model tests, Murphi pipeline model, floorplan and utilization, four-state simulation,
 and scan shift through every chain of the final netlist (an open chain, and the scan_en
 settling assertion), and SLVT share (its fault build stopped on a dont_touch spare in the first
-run and was caught in the second). The clock skew and insertion check passes on the closure build (flop skew 47.9 ps at SS).
+run and was caught in the second). The clock skew and insertion check passes on the final database (flop skew 47.9 ps at SS).
 
 Open (signoff/pending keeps only what still fails):
 - the ECO's layout with the present patch (commit 015bfab), its sign-off and own checks: not
-  run, since they need the frozen final database, which a clean build reaches only after about
-  seven hours. signoff/pending, the goals' figures and the [frozen] table's list of removed
-  gates are those of the a7e30a7 build of the earlier patch;
+  run. They need the frozen final database, which a clean build reaches after about four and a
+  half hours, and the layout takes four to five more. signoff/pending and the goals' figures are
+  those of the a7e30a7 build of the earlier patch. The edit alone, on the frozen design's
+  database after the clock tree, added 93 cells and listed 191 nets to route (runs/eco.rst),
+  against 203 and 379 for the earlier patch on the final database, and removed the same seven
+  cells that the [frozen] table lists;
 - the ECO's goals on the size of the change (runs/eco.rst, the a7e30a7 build): 208 cells added
   against 132 (the cones lie 130 to 170 um apart and are placed at their pins, not in the strip)
   and 623 nets rerouted against 300 (the release loop added 245 held nets). Both are in
   signoff/pending; the ECO's other 29 checks pass. The ECO build was made by taking up the make
   signoff of 338236c in the work tree, not by one clean `make signoff`;
-- one clean `make signoff` of both designs at the present commit: not run. It takes about 12
-  hours here, more than one session; a clone (2246b9b, then a7e30a7) has reached detailed routing. Release 1.0
+- one clean `make signoff` of both designs at one commit: the frozen half passed at 7ebc9fc
+  (SIGNOFF PASS, own checks passed), and the ECO's layout was stopped with the session. The
+  whole run takes about ten hours here, more than one session. Release 1.0
   waits for both designs to pass in one clean `make signoff`, and the ECO's goals make that
   impossible as they stand;
 - routing only the nets that a repair round changes: both rounds route the whole design again
@@ -209,8 +206,9 @@ fourstate`), the sign-off function checks on the RTL (`signoff run signoff/yucay
 --only lock,design,bench,coverage,mutants`), the flow through global and detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan checks on the placed
 design (`make check-floorplan`), the SLVT share (`make slvt-share`) and the pin-order files
-(`make pin-order-check`), and ends with a line `ci: N passed, M failed`. A clean run took 16 to 24 minutes on 15 cores. Routing and the whole
-sign-off run take about four hours and run outside CI (`make signoff`).
+(`make pin-order-check`), and ends with a line `ci: N passed, M failed`. A clean run took 16 to 24 minutes on 15 cores. The frozen flow to GDS
+takes about four and a half hours, its sign-off run 35 minutes and its own checks 8, and the
+ECO's layout four to five hours more; all run outside CI (`make signoff`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`
 (global and detailed routing), `make 5_3_eco` and `make 5_4_eco` (the two repair rounds on extracted wires), `make gds` (fill,

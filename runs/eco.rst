@@ -105,8 +105,15 @@ design's database after the clock tree, the latest stage of a clean build then a
 forecast. It took both new registers onto spare flops, added 93 cells (28 of them buffers, 67
 swapped to SLVT), reused three spares, removed seven cells and listed 191 nets to route, against
 203 cells and 379 nets of the old patch's edit on the final database. The patch's endpoints read
-+146 ps of setup on placement estimates. The goals are judged on the final database's edit and
-routing, which have not run.
++146 ps of setup on placement estimates.
+
+In the clean build of commit 7ebc9fc, ``make eco-layout`` then ran on the signed-off final
+database. ``make eco-registers`` passed with the two needed registers, and the edit's own guard
+on the same list passed. The edit took both new registers onto spare flops, added 94 cells (29
+of them buffers, 68 swapped to SLVT), reused three spares, removed the seven cells that the
+[frozen] table lists and listed 192 nets to route. The patch's endpoints read +115.9 ps of setup
+on placement estimates (``u_drain.res_tuser[2]``). Its routing was stopped with the session, so
+the goals, which sign-off judges on the routed layout, have not been measured for this patch.
 
 Placement of the patch
 ----------------------

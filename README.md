@@ -143,12 +143,13 @@ run and was caught in the second). The clock skew and insertion check passes on 
 
 Open (signoff/pending keeps only what still fails):
 - the ECO's layout with the present patch (commit 015bfab), its sign-off and own checks: not
-  run. They need the frozen final database, which a clean build reaches after about four and a
+  finished. They need the frozen final database, which a clean build reaches after about four and a
   half hours, and the layout takes four to five more. signoff/pending and the goals' figures are
-  those of the a7e30a7 build of the earlier patch. The edit alone, on the frozen design's
-  database after the clock tree, added 93 cells and listed 191 nets to route (runs/eco.rst),
-  against 203 and 379 for the earlier patch on the final database, and removed the same seven
-  cells that the [frozen] table lists;
+  those of the a7e30a7 build of the earlier patch. In the clean build of 7ebc9fc the edit ran on
+  the signed-off final database (`make eco-registers` and the edit's guard passed): 94 cells
+  added, 29 of them buffers, and 192 nets listed to route (runs/eco.rst), against 203 and 379
+  for the earlier patch, with the same seven cells removed that the [frozen] table lists. Its
+  routing was stopped with the session;
 - the ECO's goals on the size of the change (runs/eco.rst, the a7e30a7 build): 208 cells added
   against 132 (the cones lie 130 to 170 um apart and are placed at their pins, not in the strip)
   and 623 nets rerouted against 300 (the release loop added 245 held nets). Both are in

@@ -130,17 +130,25 @@ eco-layout: eco-edit
 # too. The first two runs on the signed-off database reached their lowest
 # count (12 to 17) by the fourth iteration and kept it to the 36th, so a run
 # stops after ECO_ROUTE_END_ITERATION iterations.
-# A run that ends clean is spliced into the edited DEF, and the router's
-# checker runs on the spliced design (eco/scripts/eco_check_route.tcl), where
-# the held nets are ordinary ones again: the router does not check corner
-# spacing against held special wires. The held nets in its markers with a
-# rerouted net are released the same way, and the routing runs again. After
-# ECO_ROUTE_RUNS runs, or when no held net is left to release, the last
-# splice stands, with the router's violations or the checker's markers that
-# are left, and sign-off's routing and drc checks judge it; the reports stay
-# in reports/ and reports/eco_route_runs.txt lists the runs.
+# A run that ends clean is spliced into the edited DEF, and the loop ends
+# there: the checker's markers on the splice go to the corner fix (eco-fix
+# below), which runs the checker on the design. With ECO_CHECK_RELEASE = 1 the
+# loop also runs the router's checker on each splice
+# (eco/scripts/eco_check_route.tcl), where the held nets are ordinary ones
+# again (the router does not check corner spacing against held special
+# wires), releases the held nets in its markers with a rerouted net the same
+# way and routes again. That release did not converge on the design and added
+# held nets to the nets rerouted: 245 in the a7e30a7 build, and 78 after two
+# runs with the present patch, where every marker away from the checker's
+# tile edges was a corner-spacing one with a rerouted net, which the corner
+# fix patches (runs/eco.rst, Routing). After ECO_ROUTE_RUNS runs, or when no
+# held net is left to release, the last splice stands, with the router's
+# violations or the checker's markers that are left, and sign-off's routing
+# and drc checks judge it; the reports stay in reports/ and
+# reports/eco_route_runs.txt lists the runs.
 ECO_ROUTE_END_ITERATION ?= 24
 ECO_ROUTE_RUNS ?= 5
+ECO_CHECK_RELEASE ?=
 # name of a report in reports/ for the checker on each run's scratch design
 # (empty: not run)
 ECO_SCRATCH_CHECK ?=
@@ -161,7 +169,7 @@ ECO_CHECK_STEP = \
 		--routed $(ECO_FLOW)/reports/eco_touched.txt --routed $(ECO_FLOW)/reports/eco_released.txt \
 		--release $(ECO_FLOW)/reports/eco_release.txt
 
-# ECO_ROUTE_RESUME = 1 takes up a loop that was stopped after a run's splice:
+# ECO_ROUTE_RESUME = 1 (with ECO_CHECK_RELEASE = 1) takes up a loop that was stopped after a run's splice:
 # the routed design, the release lists and the list of runs stay, the checker
 # runs on that splice, and the loop goes on from the next run. The runs before
 # are those of the list, so the result is the one that the whole loop gives.
@@ -208,6 +216,7 @@ eco-route:
 		--touched $(ECO_FLOW)/reports/eco_touched.txt --touched $(ECO_FLOW)/reports/eco_released.txt \
 		--out $(ECO_FLOW)/eco_routed.def --report $(ECO_FLOW)/reports/eco_splice.txt || exit 1; \
 	  echo "run $$run: no router violation; spliced" >> $(ECO_FLOW)/reports/eco_route_runs.txt; \
+	  test -n "$(ECO_CHECK_RELEASE)" || break; \
 	  ( $(ECO_CHECK_STEP) ); status=$$?; test $$status -ne 2 || exit 1; \
 	  test $$status -eq 0 || break; \
 	done
@@ -425,7 +434,7 @@ eco-example: $(EXAMPLE_ORFS_DB)
 		ECO_CHECK_DEF=$(abspath $(EXAMPLE_DIR))/orfs/results/asap7/gcd/base/6_final.def \
 		ECO_CHECK_REPORT=$(abspath $(EXAMPLE_DIR))/flow/reports/example_check.rpt DETAILED_ROUTE_THREADS=$(EXAMPLE_THREADS)
 	$(MAKE) --no-print-directory eco-route ECO_FLOW=$(EXAMPLE_DIR)/flow ECO_THREADS=$(EXAMPLE_THREADS) DETAILED_ROUTE_THREADS=$(EXAMPLE_THREADS) \
-		ECO_SCRATCH_CHECK=eco_scratch_check.rpt
+		ECO_SCRATCH_CHECK=eco_scratch_check.rpt ECO_CHECK_RELEASE=1
 	python3 eco/scripts/eco_example_report.py --dir $(EXAMPLE_DIR)/flow/reports | tee $(EXAMPLE_DIR)/flow/reports/eco_example.txt
 
 # the tapped nets' stage on the flow's example design

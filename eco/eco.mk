@@ -263,8 +263,17 @@ ECO_TAPPED_FIRST_RUN ?= 3
 ECO_TAPPED_GUARD_UM ?= 5
 ECO_TAPPED_GUARD_LOW ?= M4
 ECO_TAPPED_DEMOTE_FROM ?=
-# held nets routed with the tapped nets (eco-tapped-fix sets it)
+# held nets routed with the tapped nets (eco-tapped-fix sets it; when it is
+# empty, eco-tapped starts reports/eco_tapped_release.txt empty and uses that)
 ECO_TAPPED_RELEASE ?=
+# A run that ends with router violations between a net that it routed and a
+# held one appends the held nets to that list (eco/scripts/eco_release.py) and
+# runs again the same way, ECO_TAPPED_RETRIES times at most, before the next
+# kind of run. On the mended patch's design, both kinds of run left one short
+# on M2 at the pins of the AND5 cell eco_cell_11, between a tapped net and a
+# net of the patch (eco_net_34) or a frozen one held beside them.
+ECO_TAPPED_RETRIES ?= 2
+ECO_TAPPED_RELEASE_FILE = $(if $(ECO_TAPPED_RELEASE),$(ECO_TAPPED_RELEASE),$(ECO_FLOW)/reports/eco_tapped_release.txt)
 ECO_BRANCH_PIN_NM ?= 120
 ECO_BRANCH_GAP_NM ?= 100
 ECO_BRANCH_CLEAR_NM ?= 40
@@ -285,8 +294,12 @@ eco-tapped:
 	python3 eco/scripts/eco_patches.py --def $(ECO_FLOW)/eco_tapped_input.def --out $(ECO_FLOW)/eco_tapped_patches.txt
 	rm -f $(ECO_FLOW)/reports/eco_tapped_demote.txt; touch $(ECO_FLOW)/reports/eco_tapped_demote.txt
 	test -z "$(ECO_TAPPED_DEMOTE_FROM)" || cp $(ECO_TAPPED_DEMOTE_FROM) $(ECO_FLOW)/reports/eco_tapped_demote.txt
-	done=0; \
-	for run in $$(seq $(ECO_TAPPED_FIRST_RUN) 4); do \
+	test -n "$(ECO_TAPPED_RELEASE)" || { rm -f $(ECO_TAPPED_RELEASE_FILE); touch $(ECO_TAPPED_RELEASE_FILE); }
+	done=0; prev=0; again=0; runs=; \
+	for kind in $$(seq $(ECO_TAPPED_FIRST_RUN) 4); do for try in $$(seq 0 $(ECO_TAPPED_RETRIES)); do runs="$$runs $$kind"; done; done; \
+	for run in $$runs; do \
+	  if [ $$run -eq $$prev ] && [ $$again -eq 0 ]; then continue; fi; \
+	  prev=$$run; again=0; \
 	  keep=$(abspath $(ECO_FLOW))/reports/eco_tapped_keep.txt; guard=$$(test "$(ECO_TAPPED_GUARD_UM)" = 0 && echo 0 || echo 1); \
 	  if [ $$run -eq 2 ] && [ ! -s $(ECO_FLOW)/reports/eco_tapped_offenders.txt ]; then continue; fi; \
 	  if [ $$run -ge 3 ]; then keep=; fi; \
@@ -296,7 +309,7 @@ eco-tapped:
 	  if $(TIME) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_route_tapped_$$run \
 		ECO_HELD_DEF=$(abspath $(ECO_FLOW))/eco_tapped_input.def ECO_HELD_PATCHES=$(abspath $(ECO_FLOW))/eco_tapped_patches.txt \
 		ECO_TAPPED_FROZEN=$(abspath $(ECO_TAPPED_FROZEN)) ECO_TAPPED_ROUTED=$(abspath $(ECO_FLOW))/eco_tapped_routed.def \
-		ECO_TAPPED_RELEASE=$(if $(ECO_TAPPED_RELEASE),$(abspath $(ECO_TAPPED_RELEASE))) \
+		ECO_TAPPED_RELEASE=$(abspath $(ECO_TAPPED_RELEASE_FILE)) \
 		ECO_TAPPED_KEEP=$$keep ECO_TAPPED_GUARD=$$guard ECO_TAPPED_GUARD_UM=$(ECO_TAPPED_GUARD_UM) ECO_TAPPED_GUARD_LOW=$(ECO_TAPPED_GUARD_LOW) ECO_TAPPED_BRANCHES=$(abspath $(ECO_FLOW))/reports/eco_tapped_branches.txt \
 		ECO_TAPPED_DEMOTE=$(abspath $(ECO_FLOW))/reports/eco_tapped_demote.txt ECO_TAPPED_OFFENDERS=$(abspath $(ECO_FLOW))/reports/eco_tapped_offenders.txt \
 		ECO_BRANCH_PIN_NM=$(ECO_BRANCH_PIN_NM) ECO_BRANCH_GAP_NM=$(ECO_BRANCH_GAP_NM) ECO_BRANCH_CLEAR_NM=$(ECO_BRANCH_CLEAR_NM) \
@@ -315,6 +328,13 @@ eco-tapped:
 	  echo "tapped run $$run: $$(tail -1 $(ECO_FLOW)/reports/eco_tapped_guard.txt 2>/dev/null); router violations left: $$(grep -c 'violation type:' $(ECO_FLOW)/reports/eco_tapped_drc.rpt); kept nets whose branch meets another net: $$(cat $(ECO_FLOW)/reports/eco_tapped_offenders.txt 2>/dev/null | wc -l)" \
 		>> $(ECO_FLOW)/reports/eco_route_runs.txt; \
 	  test ! -f $(ECO_FLOW)/reports/eco_tapped_offenders.txt || cat $(ECO_FLOW)/reports/eco_tapped_offenders.txt >> $(ECO_FLOW)/reports/eco_tapped_demote.txt; \
+	  before=$$(grep -c . $(ECO_TAPPED_RELEASE_FILE)); \
+	  if python3 eco/scripts/eco_release.py --report $(ECO_FLOW)/reports/eco_tapped_drc.rpt --netless skip \
+		--routed $(ECO_FLOW)/reports/eco_tapped_nets.txt --routed $(ECO_TAPPED_RELEASE_FILE) --release $(ECO_TAPPED_RELEASE_FILE); then \
+	    again=1; \
+	    echo "tapped run $$run: held nets in its violations with a tapped net, released for the next try: $$(tail -n +$$((before + 1)) $(ECO_TAPPED_RELEASE_FILE) | tr '\n' ' ')" \
+		>> $(ECO_FLOW)/reports/eco_route_runs.txt; \
+	  fi; \
 	done; \
 	if [ $$done -eq 0 ]; then \
 	  echo "tapped frozen nets: no run without router violations; the loop's design stands" >> $(ECO_FLOW)/reports/eco_route_runs.txt; \

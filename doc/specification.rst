@@ -730,7 +730,10 @@ holds at zero. These two are the only registers that the ECO adds (eco/new_regis
 ``make eco-registers`` fails when the ECO's synthesis holds another register that the frozen
 design lacks. Bits 11 to 4 of R and the sticky register's output are new connections between
 units. No port of ``yucay_gemv`` is added. The spare cells and the low placement density beside
-the drop stage (Room for the ECO) are there for this logic.
+the drop stage (Room for the ECO) are there for this logic. The ECO's layout takes the two new
+registers and one gate from the spare cells, and places the other cells of the copied logic at
+their pins, between the configuration register, the lookup stage and the drop stage, with
+buffers on the long nets, so the ECO is not metal-only.
 
 The frozen design's RTL, testbench and scripts stay unchanged, so that its database can always
 be rebuilt. The ECO's changes to the RTL and to the testbench are kept as patches that are

@@ -428,3 +428,13 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - 0 (router); drc and lvs passed
      - 13,268
      - signoff_7ebc9fc_frozen_run.txt
+   * - ECO of the present patch (bits 15 to 4 of the row against bits 11 to 4 of R) on the 7ebc9fc build's final database: its edit, then routing until a run ends without a router violation, tapped nets in guides with guard bands and a second try with the net of their short released, one round of the corner fix, fill, extraction and GDS; whole sign-off run, SIGNOFF PASS, 29 checks, own checks passed; 96 cells added, 212 nets rerouted
+     - a39cdca
+     - ECO GDS, sign-off
+     - +0.006
+     - 0.000
+     - +0.004
+     - none
+     - 0 (router); routing check and drc windows clean; no slew miss (310.7 ps worst)
+     - 13,278
+     - eco.rst, eco_route_runs_7ebc9fc.txt, signoff_eco_7ebc9fc_run.txt

@@ -30,36 +30,42 @@ equal those of the clean run of commit 5deac8d (runs/signoff_clean_run.txt), the
 the design off. signoff/pending keeps one row of the frozen design, the outlier rate on tiles of
 fewer than 160 rows, which sign-off does not judge.
 
-**The ECO design is not signed off.** Its patch now compares bits 15 to 4 of a record's row
-with bits 11 to 4 of R (commit 015bfab), so that the ECO adds only the two registers it needs,
-and `make eco-registers` fails on any other new register. The ECO has not been laid out with
-this patch. The last layout, the a7e30a7 build below, was made with the earlier patch, which
-compared all 12 bits of R and so also brought back three registers of the configuration
-register (`u_ingress.rows[0]` to `rows[2]`) that the frozen synthesis had removed. That build
-missed only the ECO's own goals on the size of the change. The ECO is built on the frozen final
-database by `make eco-layout` (runs/eco.rst): the changed
-registers' cones copied from the new synthesis and placed at their pins (203 new cells, 60 of
-them buffers), only the touched nets routed, in a scratch design that holds every other net as
-special wires, the router's checker run on each splice in windows, the held nets in its markers
-routed again (five runs), the 175 tapped frozen nets routed again in guides from their frozen
-wire with guard bands that keep them off the track next to a held wire (`eco-tapped`), and the
-last corner-spacing misses closed by patches on line ends that keep their end-of-line clearances
-(`eco-fix`), in rounds that route a held net with the tapped nets where the fix can't patch its
-marker (`eco-tapped-fix`). The last build, the a7e30a7 build (runs/eco_route_runs.txt), takes the
-9b583a8 build's loop design (whose first two runs are those of the make signoff of 338236c)
-through eco-tapped with guard bands (commit 0ec18d6, then e05b8d8 for rounds 2 and 3, each with
-eco-fix) and eco-finish, in the work tree. `signoff run signoff/yucay_gemv_eco.toml -j 14
---record` on it at commit a7e30a7 (runs/signoff_eco_a7e30a7_run.txt) gave SIGNOFF OPEN, 29
-checks passed, open: goals. It passed electrical (worst slew 311.2 ps at SS, the frozen design's
-own worst pin; the held net `_019543_` that missed at 322.4 ps in the 0c89059 build no longer
-has a tapped net beside it), routing and drc, setup (+4.7 ps), hold (+4.0 ps), equiv, frozen (no
-frozen cell moved or resized; pins, pin order, outline, placement, M8 and M9 unchanged), lvs,
-gatesim, rtl, bench, coverage, mutants, faults, ir, power and clocks. It misses the ECO's goals
-on the size of the change: 208 cells added against 132 and 623 nets rerouted against 300, both
-in signoff/pending with their causes after three builds. Own checks on it
-passed (`make own-checks OWN_FLOW=build/eco/flow OWN_TREE=build/eco/tree`: floorplan, scan
-shift through 14,470 flops on 8 chains, SLVT share 14.1%, clock with a flop skew of 47.6 ps at SS
-and 45.1 ps at FF, four-state). Release 1.0 is not declared and there is no tag v1.0.
+**The ECO design passes sign-off on its layout.** Its patch drops every outlier record whose row
+is at or beyond R and reports it in bit 2 of `res_tuser`, and it compares bits 15 to 4 of the row
+with bits 11 to 4 of R, so that it adds only the two registers it needs (`make eco-registers`
+fails on any other new register). The ECO is made on the frozen final database by `make
+eco-layout` (runs/eco.rst): the changed registers' cones copied from the new synthesis, placed at
+their pins and buffered (94 new cells, 29 of them buffers, and 3 spares reused), only the touched
+nets routed, in a scratch design that holds every other net as special wires, until a run ends
+without a router violation (`eco-route`), the 97 tapped frozen nets routed again in guides from
+their frozen wire, with guard bands that keep them off the track next to a held wire
+(`eco-tapped`), and the corner-spacing misses that the router can't see against held wires closed
+by patches on line ends (`eco-fix`, in rounds with `eco-tapped-fix`), then fill, extraction and
+GDS (`eco-finish`). On the final database of the clean make signoff of 7ebc9fc (the edit of that
+run, then `make eco-route` of commit 812d39b and `make eco-tapped-fix eco-finish` of commit
+9a17d79 in the same build folder after a session stop), `signoff run signoff/yucay_gemv_eco.toml
+-j 14 --record` at commit a39cdca gave SIGNOFF PASS, 29 checks passed
+(runs/signoff_eco_7ebc9fc_run.txt): setup +5.7 ps, hold +4.0 ps, worst slew 310.7 ps at the
+frozen design's own worst pin, routing and drc clean, no frozen cell moved or resized, 96 cells
+added against 132 and 212 nets rerouted against 300. Its own checks passed (`make own-checks
+OWN_FLOW=build/eco/flow OWN_TREE=build/eco/tree`: floorplan, scan shift through 14,470 flops on 8
+chains, SLVT share 14.0%, clock with a flop skew of 48.7 ps at SS and 45.2 ps at FF, four-state).
+
+**Release 1.0 is not declared.** The requirements sign a design off when one `make signoff`
+gives SIGNOFF PASS at both designs and the own checks pass. Both halves have passed, but in one
+build folder across a session stop and with the ECO's routing stages of later commits, not in one
+run at one commit. That run takes about six and a half hours here (4 h 20 min to the frozen GDS,
+35 minutes of sign-off, an hour for the ECO and its sign-off), longer than a session leaves
+between landings.
+
+The ECO stages keep options that the present layout does not use, each with the commits at which
+it ran on the design (runs/eco.rst): `ECO_CHECK_RELEASE=1`, the router's checker on each splice
+with the release of the held nets in its markers (commits 338236c and 9b583a8, and the first
+start on the 7ebc9fc build at c2a07d4; `make eco-example` runs it on the flow's example design),
+with `ECO_ROUTE_RESUME=1` to take such a loop up (9b583a8); and `ECO_TAPPED_FIRST_RUN=1`, the
+kept-wire route of eco-tapped, where each tapped net that only gained pins keeps its frozen wire
+and gains a branch (commits f80ee3b and 3ae39dc, which left shorts on the design; `make
+eco-tapped-example` runs it clean on the example design).
 
 The frozen design's make signoff of commit 338236c (started from an empty build/ and resumed in
 the same build folder after a session stop, every stage's input hash equal to those of the
@@ -67,18 +73,7 @@ signed-off build) gave SIGNOFF FAIL with 27 checks passed and one failed: faults
 pipeline model entry could not build because Rumur was not installed on that machine (make exit
 127). With Rumur installed, the whole `signoff run signoff/yucay_gemv.toml -j 14 --record` on
 that same build gave SIGNOFF PASS, 29 checks passed, faults 8 of 8, with the same figures as the
-clean run of 5deac8d (runs/signoff_338236c_frozen_run.txt). Its own checks passed. The routing
-stage's release loop runs on the flow's example design by `make eco-example` (runs/eco_example.txt),
-and the corner fix was run there by hand after one routing run (runs/eco.rst).
-
-A clean `make signoff` of both designs at one commit has not completed. In the run above, `make
-eco-layout` started after the own checks and was stopped with the session; the ECO takes another
-four to five hours, and the build folders do not always outlast a session.
-
-The kept-wire route of eco-tapped (each tapped net that only gained pins keeps its frozen wire
-and gains a branch to the new pins; runs/eco.rst, Kept tapped nets) ran clean on the flow's
-example design (`make eco-tapped-example`), but its two runs on the design left shorts, so the
-design's stage starts at its guided run with guard bands (`ECO_TAPPED_FIRST_RUN` = 3).
+clean run of 5deac8d (runs/signoff_338236c_frozen_run.txt).
 
 ## Targets and measured results
 
@@ -106,18 +101,21 @@ design's stage starts at its guided run with guard bands (`ECO_TAPPED_FIRST_RUN`
 | SLVT share, own check | at most 35% of cells | 13.9% (13,655 of 98,124 standard cells) | make slvt-share (make own-checks) on the final database | 7ebc9fc |
 | scan chains, own check | every flop on a chain, 8 of about equal length | passed: 14,470 flops on 8 chains of 1,807 to 1,809, a pattern flushed through each in the final netlist | make scan-shift (make own-checks) | 7ebc9fc |
 
-The ECO design beside it (signoff/yucay_gemv_eco.toml; the a7e30a7 build of the earlier patch, runs/signoff_eco_a7e30a7_run.txt, work tree):
+The ECO design beside it (signoff/yucay_gemv_eco.toml; the 7ebc9fc build of the present patch,
+runs/signoff_eco_7ebc9fc_run.txt, sign-off at commit a39cdca; the a7e30a7 build of the earlier
+patch in runs/eco.rst):
 
 | target | specification | ECO design | frozen design |
 |---|---|---|---|
-| core_clk at SS, 800 MHz | no setup miss | passed: +4.7 ps | +5.8 ps |
+| core_clk at SS, 800 MHz | no setup miss | passed: +5.7 ps | +5.8 ps |
 | hold | no miss | passed: +4.0 ps | +4.9 ps |
-| slew | at most 320 ps | passed: 311.2 ps worst at SS (322.4 ps in the 0c89059 build, 329.5 and 338.1 ps before) | passed |
+| slew | at most 320 ps | passed: 310.7 ps worst at SS, the frozen design's worst pin | passed |
 | DRC, routing | clean | passed: no router violation, no open or short; drc in the windows that the deck ran | passed |
 | LVS, equiv, rtl, gatesim, bench | pass | passed | passed |
 | frozen: pins, pin order, outline, placement, M8, M9 | unchanged | passed: 0 cells moved or resized | not applicable |
-| cells added, nets rerouted (the ECO's own goals) | at most 132 and 300 | **missed**: 208 and 623 | not applicable |
-| IR drop, power | at most 2% | passed; 81.7 mW | passed |
+| cells added, nets rerouted (the ECO's own goals) | at most 132 and 300 | passed: 96 and 212 (208 and 623 with the earlier patch) | not applicable |
+| IR drop, power | at most 2% | passed: 0.97%; 81.7 mW | passed |
+| own checks: clock skew, SLVT share, scan, floorplan, four-state | as for the frozen design | passed: flop skew 48.7 ps at SS, SLVT 14.0%, 14,470 flops on 8 chains | passed |
 
 ## Status
 
@@ -140,26 +138,19 @@ caught: model tests, Murphi pipeline model, floorplan and utilization, four-stat
 and scan shift through every chain of the final netlist (an open chain, and the scan_en
 settling assertion), and SLVT share (its fault build stopped on a dont_touch spare in the first
 run and was caught in the second). The clock skew and insertion check passes on the final database (flop skew 47.9 ps at SS).
+The ECO: the patch and its checks (eco-registers, the ECO's function checks), the layout stages
+from the edit to the GDS, and the ECO design's sign-off (SIGNOFF PASS on the 7ebc9fc build, with
+its goals on the size of the change) and own checks.
 
 Open (signoff/pending keeps only what still fails):
-- the ECO's layout with the present patch (commit 015bfab), its sign-off and own checks: not
-  finished. They need the frozen final database, which a clean build reaches after about four and a
-  half hours, and the layout takes four to five more. signoff/pending and the goals' figures are
-  those of the a7e30a7 build of the earlier patch. In the clean build of 7ebc9fc the edit ran on
-  the signed-off final database (`make eco-registers` and the edit's guard passed): 94 cells
-  added, 29 of them buffers, and 192 nets listed to route (runs/eco.rst), against 203 and 379
-  for the earlier patch, with the same seven cells removed that the [frozen] table lists. Its
-  routing was stopped with the session;
-- the ECO's goals on the size of the change (runs/eco.rst, the a7e30a7 build): 208 cells added
-  against 132 (the cones lie 130 to 170 um apart and are placed at their pins, not in the strip)
-  and 623 nets rerouted against 300 (the release loop added 245 held nets). Both are in
-  signoff/pending; the ECO's other 29 checks pass. The ECO build was made by taking up the make
-  signoff of 338236c in the work tree, not by one clean `make signoff`;
-- one clean `make signoff` of both designs at one commit: the frozen half passed at 7ebc9fc
-  (SIGNOFF PASS, own checks passed), and the ECO's layout was stopped with the session. The
-  whole run takes about ten hours here, more than one session. Release 1.0
-  waits for both designs to pass in one clean `make signoff`, and the ECO's goals make that
-  impossible as they stand;
+- one clean `make signoff` of both designs at one commit, so release 1.0: the frozen design
+  passed in the clean make signoff of 7ebc9fc, and the ECO design passed on a layout made from
+  that run's final database in the same build folder after a session stop, with the routing
+  stages of commits 812d39b and 9a17d79 (runs/eco.rst, Layout of the mended patch). The whole run
+  takes about six and a half hours here;
+- the ECO routing checker's markers at the edges of its tiles (1,285 on the 7ebc9fc build, 4 of
+  them with a rerouted net) were not read one by one, and 7 of the 212 nets that sign-off counts
+  as rerouted are in none of the stage's lists; sign-off's routing and drc checks passed;
 - routing only the nets that a repair round changes: both rounds route the whole design again
   (about 40 minutes each on 12 threads). Extraction in a session of its own let the second
   round route only its changed nets without a violation, but the flop skew rose to 86.4 ps and
@@ -209,14 +200,15 @@ fourstate`), the sign-off function checks on the RTL (`signoff run signoff/yucay
 design (`make check-floorplan`), the SLVT share (`make slvt-share`) and the pin-order files
 (`make pin-order-check`), and ends with a line `ci: N passed, M failed`. A clean run took 16 to 24 minutes on 15 cores. The frozen flow to GDS
 takes about four and a half hours, its sign-off run 35 minutes and its own checks 8, and the
-ECO's layout four to five hours more; all run outside CI (`make signoff`).
+ECO's layout about an hour more with its sign-off (20 minutes) and own checks; all run outside
+CI (`make signoff`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`
 (global and detailed routing), `make 5_3_eco` and `make 5_4_eco` (the two repair rounds on extracted wires), `make gds` (fill,
 final views and the GDS), `make signoff` (the flow to GDS, the bump sources from the final
 grid, the whole `signoff run signoff/yucay_gemv.toml --record` and `make own-checks`, then the
-ECO on the frozen final database, `make eco-layout` (edit, routing with its checker and release
-loop, `eco-tapped-fix`: `eco-tapped` with guard bands and `eco-fix` in up to three rounds, then fill, extraction and GDS), signed off with
+ECO on the frozen final database, `make eco-layout` (edit, routing until a run ends without a
+router violation, `eco-tapped-fix`: `eco-tapped` with guard bands and `eco-fix` in up to three rounds, then fill, extraction and GDS), signed off with
 signoff/yucay_gemv_eco.toml), `make views` (GDS, LEF abstract, Liberty at SS, TT and FF,
 netlists, SPEF and mode SDCs of both designs, in build/views/frozen and build/views/eco), `make pin-order` and `make pin-order-check` (the
 pin lists of doc/pins), `make eco-bench` (the ECO design's testbench), `make eco-registers` (the

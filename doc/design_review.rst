@@ -67,9 +67,9 @@ in Yucay-GEMV specification and the test or run that covers it.
      - high
      - A row at or beyond 2048 is dropped with error bit 1, so all 16 row bits reach the drop
        stage. Density is kept low and spare cells are placed beside it.
-     - ``test=errors`` (rows 2048 and 65535), and the ECO run of runs/eco.rst (the a7e30a7
-       build: no new flop at the notch edge, the five new registers on spare flops beside the
-       drop stage; SIGNOFF OPEN, not signed off, on the size goals alone)
+     - ``test=errors`` (rows 2048 and 65535), and the ECO run of runs/eco.rst (the 7ebc9fc
+       build: no new flop at the notch edge, the two new registers on spare flops beside the
+       drop stage; SIGNOFF PASS)
    * - DR8
      - The clear sweep and the drain sweep had two lengths, 256 and 512 cycles, and the test
        of the first cycle after reset needs one.

@@ -372,15 +372,13 @@ must pass against the same doc/pins.
 Open items
 ----------
 
-- The frozen design's SIGNOFF PASS is that of one ``make signoff`` from a clean checkout of
-  commit 5deac8d; the make signoff of commit 338236c failed only its faults entry, for want of
-  Rumur on that machine, and the whole sign-off run on that build, once Rumur was installed,
-  gave SIGNOFF PASS (runs/signoff_338236c_frozen_run.txt).
-- The ECO design is not signed off (runs/eco.rst): its last build, the a7e30a7 build, passes
-  every check but the goals on the size of the change (208 cells added against 132, 623 nets
-  rerouted against 300), which stand in signoff/pending; its routing, drc, timing and slew pass.
-  Its views were built from that build's layout (``make views-design
-  VIEWS_FLOW_DIR=build/eco/flow``), and ``make pin-order-check
+- The frozen design's SIGNOFF PASS is that of one ``make signoff`` from an empty build folder
+  at commit 7ebc9fc (runs/signoff_7ebc9fc_frozen_run.txt), as it was at commit 5deac8d.
+- The ECO design's SIGNOFF PASS is that of its 7ebc9fc build (runs/eco.rst), made on that make
+  signoff's final database in the same build folder after a session stop, so no single ``make
+  signoff`` has yet passed both designs. Its goals on the size of the change are met (96 cells
+  added against 132, 212 nets rerouted against 300). Its views were built from that build's
+  layout (``make views-design VIEWS_FLOW_DIR=build/eco/flow``), and ``make pin-order-check
   PIN_ORDER_DB=build/eco/flow/final.odb`` passed on it.
 - The abstract's ``SIZE`` is the bounding box, so a top that checks overlaps by bounding box
   sees the weight-fetch block in the notch as an overlap.

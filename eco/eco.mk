@@ -138,10 +138,10 @@ eco-layout: eco-edit
 # again (the router does not check corner spacing against held special
 # wires), releases the held nets in its markers with a rerouted net the same
 # way and routes again. That release did not converge on the design and added
-# held nets to the nets rerouted: 245 in the a7e30a7 build, and 78 after two
-# runs with the present patch, where every marker away from the checker's
-# tile edges was a corner-spacing one with a rerouted net, which the corner
-# fix patches (runs/eco.rst, Routing). After ECO_ROUTE_RUNS runs, or when no
+# held nets to the nets rerouted: 219 in the a7e30a7 build, and 69 after the
+# second run with the present patch, where every marker away from the
+# checker's tile edges was a corner-spacing one with a rerouted net, which the
+# corner fix patches (runs/eco.rst, Routing and Layout of the mended patch). After ECO_ROUTE_RUNS runs, or when no
 # held net is left to release, the last splice stands, with the router's
 # violations or the checker's markers that are left, and sign-off's routing
 # and drc checks judge it; the reports stay in reports/ and

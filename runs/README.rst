@@ -438,3 +438,13 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - 0 (router); routing check and drc windows clean; no slew miss (310.7 ps worst)
      - 13,278
      - eco.rst, eco_route_runs_7ebc9fc.txt, signoff_eco_7ebc9fc_run.txt
+   * - make signoff in the build folder of the 7ebc9fc clean run (frozen stages up to date): frozen sign-off, own checks, make eco-layout whole, ECO sign-off and own checks; SIGNOFF PASS at both designs, the ECO's figures as in the row above
+     - 7b23b0a
+     - sign-off of both designs
+     - +0.006
+     - 0.000
+     - +0.004
+     - none
+     - 0 (router); drc, lvs and routing passed at both designs
+     - 13,278 (ECO)
+     - signoff_7b23b0a_run.txt

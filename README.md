@@ -51,12 +51,14 @@ added against 132 and 212 nets rerouted against 300. Its own checks passed (`mak
 OWN_FLOW=build/eco/flow OWN_TREE=build/eco/tree`: floorplan, scan shift through 14,470 flops on 8
 chains, SLVT share 14.0%, clock with a flop skew of 48.7 ps at SS and 45.2 ps at FF, four-state).
 
-**Release 1.0 is not declared.** The requirements sign a design off when one `make signoff`
-gives SIGNOFF PASS at both designs and the own checks pass. Both halves have passed, but in one
-build folder across a session stop and with the ECO's routing stages of later commits, not in one
-run at one commit. That run takes about six and a half hours here (4 h 20 min to the frozen GDS,
-35 minutes of sign-off, an hour for the ECO and its sign-off), longer than a session leaves
-between landings.
+**Both designs pass in one `make signoff`.** `make signoff SIGNOFF_JOBS=14` at commit 7b23b0a,
+run in the build folder of the clean make signoff of 7ebc9fc, where every frozen flow stage was
+up to date by its input hashes, gave SIGNOFF PASS at yucay_gemv (28 checks) and at yucay_gemv_eco
+(29 checks), and both designs' own checks passed (runs/signoff_7b23b0a_run.txt). Its `make
+eco-layout` ran whole, from the ECO's synthesis to its GDS, and gave the figures above line for
+line. The run took 2 hours. Release 1.0 is not declared: the outlier rate on tiles of fewer than
+160 rows misses its target (signoff/pending), and a run of the whole flow from an empty build
+folder to both sign-offs without a stop has not been made (about six and a half hours here).
 
 The ECO stages keep options that the present layout does not use, each with the commits at which
 it ran on the design (runs/eco.rst): `ECO_CHECK_RELEASE=1`, the router's checker on each splice
@@ -143,11 +145,10 @@ from the edit to the GDS, and the ECO design's sign-off (SIGNOFF PASS on the 7eb
 its goals on the size of the change) and own checks.
 
 Open (signoff/pending keeps only what still fails):
-- one clean `make signoff` of both designs at one commit, so release 1.0: the frozen design
-  passed in the clean make signoff of 7ebc9fc, and the ECO design passed on a layout made from
-  that run's final database in the same build folder after a session stop, with the routing
-  stages of commits 812d39b and 9a17d79 (runs/eco.rst, Layout of the mended patch). The whole run
-  takes about six and a half hours here;
+- one `make signoff` of both designs from an empty build folder without a stop: the run of
+  7b23b0a passed both designs in the build folder of the clean run of 7ebc9fc, whose frozen
+  stages it did not redo (runs/signoff_7b23b0a_run.txt). The whole run takes about six and a
+  half hours here;
 - the ECO routing checker's markers at the edges of its tiles (1,285 on the 7ebc9fc build, 4 of
   them with a rerouted net) were not read one by one, and 7 of the 212 nets that sign-off counts
   as rerouted are in none of the stage's lists; sign-off's routing and drc checks passed;

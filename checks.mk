@@ -51,3 +51,22 @@ slvt-share:
 	@test -f $(CHECK_DB) || { echo "slvt-share: no database $(CHECK_DB)"; exit 1; }
 	CHECK_DB=$(CHECK_DB) SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) \
 		openroad -exit -no_init -threads $(CHECK_THREADS) flow/check_slvt_share.tcl
+
+# outlier rate by tile size at both lane widths
+# The first sweep covers the sizes, the second draws more streams where the
+# slowest stream lies near 1.8, and the third runs the ECO design's RTL on the
+# boundary sizes. Together they take about an hour on 13 jobs.
+RATE_JOBS ?= 13
+RATE_COLUMNS = 128 256 512 1024 2048 4096 8192
+RATE_GRID_ROWS = $(shell seq 16 16 256) 288 320 384 448 512 768 1024 1536 2048
+RATE_EDGE_ROWS = $(shell seq 160 16 256) 288 320 384 448 512 768 1024 1536 2048
+
+.PHONY: outlier-rate
+outlier-rate: eco-tree
+	python3 tests/rate_sweep.py --rows $(RATE_GRID_ROWS) --columns $(RATE_COLUMNS) --streams 64 --jobs $(RATE_JOBS) \
+		--work build/rate_sweep/grid --streams-csv build/rate_sweep/grid/streams.csv --summary-csv runs/outlier_rate_64.csv
+	python3 tests/rate_sweep.py --rows $(RATE_EDGE_ROWS) --columns $(RATE_COLUMNS) --streams 512 --jobs $(RATE_JOBS) \
+		--work build/rate_sweep/edge --streams-csv build/rate_sweep/edge/streams.csv --summary-csv runs/outlier_rate_512.csv
+	python3 tests/rate_sweep.py --tree frozen=. --tree eco=$(ECO_TREE) --rows 160 176 192 208 --columns 128 256 512 1024 \
+		--streams 64 --jobs $(RATE_JOBS) --work build/rate_sweep/eco --streams-csv build/rate_sweep/eco/streams.csv \
+		--summary-csv runs/outlier_rate_eco.csv

@@ -53,7 +53,7 @@ in Yucay-GEMV specification and the test or run that covers it.
      - A queue for each accumulator bank after the product, with up to two heads granted a
        cycle.
      - ``make model`` (``models/rmw_pipeline.m``), ``test=outlier_rate`` (at least 1.8 records
-       a cycle in its bursts and at R = 160)
+       a cycle in its bursts and at the least R of C = 512, 256 and 128), ``make outlier-rate``
    * - DR6
      - R = 8 needs half a result beat, so no beat and no ``res_tlast`` is sent. C = 16 with
        G = 64 never ends a group.

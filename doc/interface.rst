@@ -253,37 +253,118 @@ cycle.
 
 The outlier path takes up to two records a cycle. Its sustained rate is counted from the first
 to the last outlier beat taken, in a tile with G = 128 and 0.5% outliers (0.005 R C records,
-rounded), whose weight stream is offered one beat every two cycles. The records are sorted by
-column with rows drawn uniformly below R, and the sender offers a beat of two valid records in
-every cycle. For R of 160 and more the outlier path then sustains at least 1.8 records a cycle
-while the dense sweep runs. Smaller tiles spread the records over fewer rows, and two updates of
-one row are at least 5 cycles apart (Yucay-GEMV specification, section Accumulator update
-ordering), so they sustain less. The table gives the range over eight record streams at C = 1024
-and at C = 8192.
+rounded, at distinct positions), whose weight stream is offered one beat every two cycles. The
+records are sorted by column with rows drawn uniformly below R, and the sender offers a beat of
+two valid records in every cycle. The rate differs from one record stream to the next, most in
+short streams. While the dense sweep runs, it is at least 1.8 records a cycle in tiles whose R is
+at least the least R that the following table gives for their C. The table comes from 512
+streams at each R of 160 to 256 in steps of 16 and of 288, 320, 384, 448, 512, 768, 1024, 1536
+and 2048, up to the largest R run at each C, since tiles of R C above about 2 million were not
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - Least R, LANE_COLUMNS = 4
+     - Least R, LANE_COLUMNS = 8
+     - Largest R run
+   * - 128
+     - 320
+     - 1024
+     - 2048
+   * - 256
+     - 384
+     - 448
+     - 2048
+   * - 512
+     - 208
+     - 240
+     - 2048
+   * - 1024
+     - 192
+     - 208
+     - 1536
+   * - 2048
+     - 176
+     - 176
+     - 768
+   * - 4096
+     - 176
+     - 176
+     - 448
+   * - 8192
+     - 160
+     - 176
+     - 240
+
+Below the least R some streams fall short of 1.8. At LANE_COLUMNS = 4 these are, of 512
+streams: at R = 160, 3 to 115 at every C below 8192 (lowest 1.569, at C = 128); at 176, 3 to 48
+at C of 1024 and less (1.638); at 192, 1 to 14 at 512 and less (1.685); at 208, 16 at C = 128 and
+3 at 256 (1.663); at 224, 240 and 288, 1 or 2 at C = 128 (1.702); at 256, one at 128 and one at
+256 (1.708); at 320, one at 256 (1.798). At LANE_COLUMNS = 8, R = 160 misses at every C (9 to
+168 streams, lowest 1.545), and at C = 128 one or two streams still miss up to R = 768 (1.789).
+
+Smaller tiles spread the records over fewer rows, and two updates of one row are at least 5
+cycles apart (Yucay-GEMV specification, section Accumulator update ordering), so they sustain
+less. The next table gives the lowest and the mean rate of 448 streams for each R, 64 at each C
+from 128 to 8192. A tile of R = 16 and C = 128 holds 10 records, which are taken at two a cycle,
+so the mean at R = 16 lies above that at 32. At LANE_COLUMNS = 8 the lowest rates are 0.01 to
+0.06 and the means 0.02 to 0.04 records a cycle lower than at 4.
 
 .. list-table::
    :header-rows: 1
 
    * - R
-     - Records a cycle
+     - Lowest, LANE_COLUMNS = 4
+     - Mean, LANE_COLUMNS = 4
+     - Lowest, LANE_COLUMNS = 8
+     - Mean, LANE_COLUMNS = 8
    * - 16
-     - 0.953 to 1.171
+     - 0.953
+     - 1.257
+     - 0.943
+     - 1.236
    * - 32
-     - 1.112 to 1.242
+     - 1.041
+     - 1.215
+     - 1.019
+     - 1.192
    * - 48
-     - 1.188 to 1.261
+     - 1.130
+     - 1.282
+     - 1.109
+     - 1.261
    * - 64
-     - 1.312 to 1.451
+     - 1.242
+     - 1.389
+     - 1.206
+     - 1.363
    * - 80
-     - 1.452 to 1.583
+     - 1.308
+     - 1.497
+     - 1.275
+     - 1.464
    * - 96
-     - 1.552 to 1.673
+     - 1.419
+     - 1.592
+     - 1.356
+     - 1.556
    * - 112
-     - 1.609 to 1.695
+     - 1.500
+     - 1.675
+     - 1.490
+     - 1.644
    * - 128
-     - 1.688 to 1.809
+     - 1.491
+     - 1.745
+     - 1.464
+     - 1.720
    * - 144
-     - 1.758 to 1.851
+     - 1.673
+     - 1.801
+     - 1.614
+     - 1.783
 
 The tile time is counted from the cycle in which the first weight beat is taken to the first
 cycle in which ``res_tvalid`` is high, with the weight sender at one beat every two cycles. A

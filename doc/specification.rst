@@ -528,9 +528,10 @@ Records are sorted by column. At R = 1024 and 0.5% a column has about 5 records,
 consecutive records need the same activation word in one bank. The dense sweep holds that bank
 one cycle in four, and without the word cache the two pipes could take at most 2 x 3/4 = 1.5
 records a cycle. With the cache each word is read once, and the rate is set by the accumulator
-queues on random rows. On tiles of fewer than 160 rows, records close together often share a
-row, the row check of Accumulator update ordering holds them 5 cycles apart, and the rate falls
-below 1.8 (Yucay-GEMV interface, section Throughput).
+queues on random rows. On tiles of few rows, records close together often share a row, the row
+check of Accumulator update ordering holds them 5 cycles apart, and the rate falls below 1.8 for
+some record streams. Yucay-GEMV interface, section Throughput, gives the least R by C from which
+every stream measured reaches 1.8.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -408,8 +408,8 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - 0 (router); routing check and drc windows clean; no slew miss (311.2 ps worst)
      - 13,289
      - eco.rst, eco_route_runs.txt, signoff_eco_a7e30a7_run.txt
-   * - outlier rate at the interface's conditions, R = 16 to 256 with eight seeds at C = 1024 and 8192 and 512 to 2048 with four at C = 1024 (RTL bench); 1.8 reached from R = 160 on, 0.953 lowest at R = 16
-     - 910eb67
+   * - outlier rate at the interface's conditions, make outlier-rate: 64 streams at R = 16 to 2048 and C = 128 to 8192, 512 from R = 160 on, both lane widths, and the ECO RTL on 16 sizes (RTL, Verilator); at LANE_COLUMNS = 4 every stream reaches 1.8 from R = 208 at C of 512 and more and 384 at every C, R = 160 misses at every C below 8192 (lowest 1.569), 0.953 lowest at R = 16
+     - 6613888
      - RTL bench
      - not timed
      - not timed

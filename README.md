@@ -27,8 +27,8 @@ lock` passes on the same commit. The own checks passed on its final database (`m
 own-checks`: floorplan, scan shift through 14,470 flops on 8 chains, SLVT share 13.9%, clock
 check with a flop skew of 47.9 ps at SS and 45.2 ps at FF, four-state simulation). Its figures
 equal those of the clean run of commit 5deac8d (runs/signoff_clean_run.txt), the first to sign
-the design off. signoff/pending keeps one row of the frozen design, the outlier rate on tiles of
-fewer than 160 rows, which sign-off does not judge.
+the design off. signoff/pending keeps one row of the frozen design, the outlier rate on tiles below the
+least R that the interface gives for their C, which sign-off does not judge.
 
 **The ECO design passes sign-off on its layout.** Its patch drops every outlier record whose row
 is at or beyond R and reports it in bit 2 of `res_tuser`, and it compares bits 15 to 4 of the row
@@ -56,8 +56,8 @@ run in the build folder of the clean make signoff of 7ebc9fc, where every frozen
 up to date by its input hashes, gave SIGNOFF PASS at yucay_gemv (28 checks) and at yucay_gemv_eco
 (29 checks), and both designs' own checks passed (runs/signoff_7b23b0a_run.txt). Its `make
 eco-layout` ran whole, from the ECO's synthesis to its GDS, and gave the figures above line for
-line. The run took 2 hours. Release 1.0 is not declared: the outlier rate on tiles of fewer than
-160 rows misses its target (signoff/pending), and a run of the whole flow from an empty build
+line. The run took 2 hours. Release 1.0 is not declared: the outlier rate misses its target on
+tiles below the least R of their C (signoff/pending), and a run of the whole flow from an empty build
 folder to both sign-offs without a stop has not been made (about six and a half hours here).
 
 The ECO stages keep options that the present layout does not use, each with the commits at which
@@ -93,7 +93,7 @@ clean run of 5deac8d (runs/signoff_338236c_frozen_run.txt).
 | signals on M1 to M7, M8 and M9 power only | as stated | passed (routing check, top layer M7) | clean make signoff, routing | 7ebc9fc |
 | final netlist equal to the synthesised one and to the RTL | proved | passed: equiv, rtl, structure, gatesim (the bench on both netlists) | clean make signoff | 7ebc9fc |
 | tile time, 1024 x 1024, G = 128, scaled to 8 columns | at most 17,100 cycles | 16,404 (32,808 cycles at LANE_COLUMNS = 4) | clean make signoff, goals | 7ebc9fc |
-| outlier records on random rows with the dense sweep running | at least 1.8 a cycle | met from R = 160 on (1.807 lowest of eight seeds); **missed** below, down to 0.953 at R = 16 (signoff/pending, runs/outlier_rate.rst) | bench test=outlier_rate, RTL | 910eb67 |
+| outlier records on random rows with the dense sweep running | at least 1.8 a cycle | met by every one of 512 streams a size at LANE_COLUMNS = 4 from R = 208 at C of 512 and more and from R = 384 at every C (least R by C in the interface, section Throughput); **missed** by some streams below: R = 160 at every C below 8192 (lowest 1.569), up to R = 320 at C = 256, and every size below R = 160 but R = 16 at C = 128 (0.953 at R = 16 and C = 1024); at LANE_COLUMNS = 8 from R = 240 and 1024 (signoff/pending, runs/outlier_rate.rst) | make outlier-rate, bench test=outlier_rate, RTL | 6613888 |
 | results bit-exact to the reference model | every bench run | 15 of 15 bench items pass | clean make signoff, bench | 7ebc9fc |
 | coverage of lines and branches | at least 90% | 100% lines, 99.8% branches | clean make signoff, coverage | 7ebc9fc |
 | mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | clean make signoff, mutants | 7ebc9fc |
@@ -162,12 +162,16 @@ Open (signoff/pending keeps only what still fails):
 - the wire estimates: setup read -9.3 ps at the clock tree stage and -106.7 ps on the global
   routes before repair in the build of commit 27a6175, more than the 30 ps aimed at; the gap
   comes from repeater nets that detour between the macro columns (runs/wire_estimates.rst);
-- the outlier rate on tiles of fewer than 160 rows, against 1.8 records a cycle at 0.5%
-  outliers and G = 128 (lowest to highest of eight seeds at C = 1024 and 8192): 0.953 to 1.171
-  at R = 16, 1.112 to 1.242 at 32, 1.188 to 1.261 at 48, 1.312 to 1.451 at 64, 1.452 to 1.583
-  at 80, 1.552 to 1.673 at 96, 1.609 to 1.695 at 112, 1.688 to 1.809 at 128 and 1.758 to 1.851
-  at 144 (signoff/pending outlier_rate, runs/outlier_rate.rst). From R = 160 on every seed
-  reaches 1.8. Bench run test=outlier_rate holds each R to these figures;
+- the outlier rate against 1.8 records a cycle at 0.5% outliers and G = 128 (signoff/pending
+  outlier_rate, runs/outlier_rate.rst, make outlier-rate at 6613888). At LANE_COLUMNS = 4 every
+  one of 512 streams a size reaches it from R = 320 at C = 128, 384 at 256, 208 at 512, 192 at
+  1024, 176 at 2048 and 4096 and 160 at 8192. Below, some streams miss: at R = 160, 3 to 115 of
+  512 at every C below 8192 (lowest 1.569), at 176 and 192 at small C (1.638 and 1.685), and one
+  or two up to R = 320 at C of 256 and less; below R = 160 the lowest of 448 streams runs from
+  1.673 at R = 144 to 0.953 at R = 16. LANE_COLUMNS = 8 needs R = 240 at C of 512 and more and
+  1024 at C = 128, with rates 0.01 to 0.06 lower. Bench run test=outlier_rate holds R = 16 to
+  160 at C = 1024 and R = 160 at C = 512 to their lowest rates, and the least R at C = 512, 256
+  and 128 to 1.8;
 - five surviving mutants, within the bars (28 of 30 and 17 of 20 caught in the clean run, after the 64-row
   burst, now in test=outlier_rate, caught mutant 31, the dense scale unit's last-group flag), that no check
   from the specification catches (runs/mutants.rst): four are equivalent in every reachable
@@ -219,7 +223,8 @@ cell count by unit), `make check-clock` (skew
 and insertion delay over the flops and SRAM clock pins of the extracted final database), `make
 scan-shift` (the scan shift simulation through every chain of the final netlist, 4 minutes),
 `make power-sources`, `make image` (the layout picture), `make model` (the Murphi models,
-outside CI), and `python3 tests/gen_cases.py` (regenerates the bench cases in `tests/cases/`
+outside CI), `make outlier-rate` (the outlier rate by tile size at both lane widths, about an
+hour on 13 jobs, runs/outlier_rate.rst), and `python3 tests/gen_cases.py` (regenerates the bench cases in `tests/cases/`
 from the reference model). Each flow stage saves its database under `build/flow/` and is redone
 when its inputs' content, its settings or the thread count (`NUM_CORES`, 8 by default) change.
 `build/` may be a link to a cache folder; it is never committed.

@@ -448,3 +448,13 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - 0 (router); drc, lvs and routing passed at both designs
      - 13,278 (ECO)
      - signoff_7b23b0a_run.txt
+   * - both designs, one make signoff with the outlier-rate boundary streams in the bench run (build folder of the 7ebc9fc clean run, frozen stages up to date, make eco-layout whole); SIGNOFF PASS, 28 and 29 checks, own checks passed, figures as at 7b23b0a
+     - 6613888
+     - sign-off of both designs
+     - +0.006
+     - 0.000
+     - +0.004
+     - none
+     - 0 (router); drc, lvs and routing passed at both designs
+     - 13,278 (ECO)
+     - signoff_6613888_run.txt

@@ -1,16 +1,20 @@
 name,figure,value
 yucay_gemv,bench_cycles,34352
 yucay_gemv,bench_lane_columns,4
-yucay_gemv,bench_outlier_rate_112_rows,1.61
-yucay_gemv,bench_outlier_rate_128_rows,1.737
-yucay_gemv,bench_outlier_rate_144_rows,1.759
-yucay_gemv,bench_outlier_rate_160_rows,1.828
-yucay_gemv,bench_outlier_rate_16_rows,0.953
-yucay_gemv,bench_outlier_rate_32_rows,1.123
-yucay_gemv,bench_outlier_rate_48_rows,1.224
-yucay_gemv,bench_outlier_rate_64_rows,1.312
-yucay_gemv,bench_outlier_rate_80_rows,1.464
-yucay_gemv,bench_outlier_rate_96_rows,1.552
+yucay_gemv,bench_outlier_rate_112_rows_1024_columns,1.61
+yucay_gemv,bench_outlier_rate_128_rows_1024_columns,1.737
+yucay_gemv,bench_outlier_rate_144_rows_1024_columns,1.759
+yucay_gemv,bench_outlier_rate_160_rows_1024_columns,1.828
+yucay_gemv,bench_outlier_rate_160_rows_512_columns,1.79
+yucay_gemv,bench_outlier_rate_16_rows_1024_columns,0.953
+yucay_gemv,bench_outlier_rate_208_rows_512_columns,1.88
+yucay_gemv,bench_outlier_rate_320_rows_128_columns,1.881
+yucay_gemv,bench_outlier_rate_32_rows_1024_columns,1.123
+yucay_gemv,bench_outlier_rate_384_rows_256_columns,1.945
+yucay_gemv,bench_outlier_rate_48_rows_1024_columns,1.224
+yucay_gemv,bench_outlier_rate_64_rows_1024_columns,1.312
+yucay_gemv,bench_outlier_rate_80_rows_1024_columns,1.464
+yucay_gemv,bench_outlier_rate_96_rows_1024_columns,1.552
 yucay_gemv,bench_outlier_records_per_cycle,1.966
 yucay_gemv,bench_outlier_records_per_cycle_64_rows,1.893
 yucay_gemv,bench_tile_cycles,32808
@@ -32,16 +36,20 @@ yucay_gemv,timed_endpoints,62274
 yucay_gemv,wire_length_um,785894
 yucay_gemv_eco,bench_cycles,34352
 yucay_gemv_eco,bench_lane_columns,4
-yucay_gemv_eco,bench_outlier_rate_112_rows,1.61
-yucay_gemv_eco,bench_outlier_rate_128_rows,1.737
-yucay_gemv_eco,bench_outlier_rate_144_rows,1.759
-yucay_gemv_eco,bench_outlier_rate_160_rows,1.828
-yucay_gemv_eco,bench_outlier_rate_16_rows,0.953
-yucay_gemv_eco,bench_outlier_rate_32_rows,1.123
-yucay_gemv_eco,bench_outlier_rate_48_rows,1.224
-yucay_gemv_eco,bench_outlier_rate_64_rows,1.312
-yucay_gemv_eco,bench_outlier_rate_80_rows,1.464
-yucay_gemv_eco,bench_outlier_rate_96_rows,1.552
+yucay_gemv_eco,bench_outlier_rate_112_rows_1024_columns,1.61
+yucay_gemv_eco,bench_outlier_rate_128_rows_1024_columns,1.737
+yucay_gemv_eco,bench_outlier_rate_144_rows_1024_columns,1.759
+yucay_gemv_eco,bench_outlier_rate_160_rows_1024_columns,1.828
+yucay_gemv_eco,bench_outlier_rate_160_rows_512_columns,1.79
+yucay_gemv_eco,bench_outlier_rate_16_rows_1024_columns,0.953
+yucay_gemv_eco,bench_outlier_rate_208_rows_512_columns,1.88
+yucay_gemv_eco,bench_outlier_rate_320_rows_128_columns,1.881
+yucay_gemv_eco,bench_outlier_rate_32_rows_1024_columns,1.123
+yucay_gemv_eco,bench_outlier_rate_384_rows_256_columns,1.945
+yucay_gemv_eco,bench_outlier_rate_48_rows_1024_columns,1.224
+yucay_gemv_eco,bench_outlier_rate_64_rows_1024_columns,1.312
+yucay_gemv_eco,bench_outlier_rate_80_rows_1024_columns,1.464
+yucay_gemv_eco,bench_outlier_rate_96_rows_1024_columns,1.552
 yucay_gemv_eco,bench_outlier_records_per_cycle,1.966
 yucay_gemv_eco,bench_outlier_records_per_cycle_64_rows,1.893
 yucay_gemv_eco,bench_tile_cycles,32808

@@ -51,12 +51,13 @@ added against 132 and 212 nets rerouted against 300. Its own checks passed (`mak
 OWN_FLOW=build/eco/flow OWN_TREE=build/eco/tree`: floorplan, scan shift through 14,470 flops on 8
 chains, SLVT share 14.0%, clock with a flop skew of 48.7 ps at SS and 45.2 ps at FF, four-state).
 
-**Both designs pass in one `make signoff`.** `make signoff SIGNOFF_JOBS=14` at commit 7b23b0a,
-run in the build folder of the clean make signoff of 7ebc9fc, where every frozen flow stage was
-up to date by its input hashes, gave SIGNOFF PASS at yucay_gemv (28 checks) and at yucay_gemv_eco
-(29 checks), and both designs' own checks passed (runs/signoff_7b23b0a_run.txt). Its `make
-eco-layout` ran whole, from the ECO's synthesis to its GDS, and gave the figures above line for
-line. The run took 2 hours. Release 1.0 is not declared: the outlier rate misses its target on
+**Both designs pass in one `make signoff`.** `make signoff SIGNOFF_JOBS=14` at commit 6613888,
+whose bench run test=outlier_rate plays the outlier-rate boundary streams, run in the build folder
+of the clean make signoff of 7ebc9fc, where every frozen flow stage was up to date by its input
+hashes, gave SIGNOFF PASS at yucay_gemv (28 checks) and at yucay_gemv_eco (29 checks), and both
+designs' own checks passed (runs/signoff_6613888_run.txt). Its `make eco-layout` ran whole, from
+the ECO's synthesis to its GDS, and gave the figures above line for line. The run took 2 h 31
+min; the same run at 7b23b0a had given the same figures (runs/signoff_7b23b0a_run.txt). Release 1.0 is not declared: the outlier rate misses its target on
 tiles below the least R of their C (signoff/pending), and a run of the whole flow from an empty build
 folder to both sign-offs without a stop has not been made (about six and a half hours here).
 
@@ -145,9 +146,9 @@ from the edit to the GDS, and the ECO design's sign-off (SIGNOFF PASS on the 7eb
 its goals on the size of the change) and own checks.
 
 Open (signoff/pending keeps only what still fails):
-- one `make signoff` of both designs from an empty build folder without a stop: the run of
-  7b23b0a passed both designs in the build folder of the clean run of 7ebc9fc, whose frozen
-  stages it did not redo (runs/signoff_7b23b0a_run.txt). The whole run takes about six and a
+- one `make signoff` of both designs from an empty build folder without a stop: the runs of
+  7b23b0a and 6613888 passed both designs in the build folder of the clean run of 7ebc9fc, whose
+  frozen stages they did not redo (runs/signoff_6613888_run.txt). The whole run takes about six and a
   half hours here;
 - the ECO routing checker's markers at the edges of its tiles (1,285 on the 7ebc9fc build, 4 of
   them with a rerouted net) were not read one by one, and 7 of the 212 nets that sign-off counts

@@ -53,13 +53,17 @@ slvt-share:
 		openroad -exit -no_init -threads $(CHECK_THREADS) flow/check_slvt_share.tcl
 
 # outlier rate by tile size at both lane widths
-# The first sweep covers the sizes, the second draws more streams where the
-# slowest stream lies near 1.8, and the third runs the ECO design's RTL on the
-# boundary sizes. Together they take about an hour on 13 jobs.
+# The first two sweeps run whole tiles with every result checked: 64 streams at
+# every size and 512 from R = 160 on. The third runs 4,096 streams a size from
+# R = 160 on, each only to its last outlier beat, and holds every stream that
+# the first two also ran to the same records and cycles. The fourth runs the
+# ECO design's RTL on the boundary sizes. The streams and figures do not depend
+# on the job count. Together they take about three hours on 13 jobs.
 RATE_JOBS ?= 13
 RATE_COLUMNS = 128 256 512 1024 2048 4096 8192
 RATE_GRID_ROWS = $(shell seq 16 16 256) 288 320 384 448 512 768 1024 1536 2048
 RATE_EDGE_ROWS = $(shell seq 160 16 256) 288 320 384 448 512 768 1024 1536 2048
+RATE_SAMPLE_ROWS = $(shell seq 160 16 256) 288 320 336 384 448 512 768 1024 1536 2048
 
 .PHONY: outlier-rate
 outlier-rate: eco-tree
@@ -67,6 +71,10 @@ outlier-rate: eco-tree
 		--work build/rate_sweep/grid --streams-csv build/rate_sweep/grid/streams.csv --summary-csv runs/outlier_rate_64.csv
 	python3 tests/rate_sweep.py --rows $(RATE_EDGE_ROWS) --columns $(RATE_COLUMNS) --streams 512 --jobs $(RATE_JOBS) \
 		--work build/rate_sweep/edge --streams-csv build/rate_sweep/edge/streams.csv --summary-csv runs/outlier_rate_512.csv
+	python3 tests/rate_sweep.py --rows $(RATE_SAMPLE_ROWS) --columns $(RATE_COLUMNS) --streams 4096 --chunk 256 --rate-only \
+		--jobs $(RATE_JOBS) --work build/rate_sweep/sample --streams-csv build/rate_sweep/sample/streams.csv \
+		--summary-csv runs/outlier_rate_4096.csv \
+		--against build/rate_sweep/grid/streams.csv --against build/rate_sweep/edge/streams.csv
 	python3 tests/rate_sweep.py --tree frozen=. --tree eco=$(ECO_TREE) --rows 160 176 192 208 --columns 128 256 512 1024 \
 		--streams 64 --jobs $(RATE_JOBS) --work build/rate_sweep/eco --streams-csv build/rate_sweep/eco/streams.csv \
 		--summary-csv runs/outlier_rate_eco.csv

@@ -114,6 +114,9 @@ module yucay_gemv_tb;
     bit from_reset = 1'b0;
     int hold_allowance = 0;
 
+    // rate_sweep with +rate_only: each stream ends after its last outlier beat, with no result beats
+    bit rate_only = 1'b0;
+
     logic [31:0] act_random = 32'd1;
     logic [31:0] wgt_random = 32'd1;
     logic [31:0] olr_random = 32'd1;
@@ -215,7 +218,7 @@ module yucay_gemv_tb;
         wgt_count = case_counts[1];
         olr_count = case_counts[2];
         res_count = case_counts[3];
-        if (act_count == 0 || wgt_count == 0 || olr_count == 0 || res_count == 0) begin
+        if (act_count == 0 || wgt_count == 0 || olr_count == 0 || (res_count == 0 && !rate_only)) begin
             fail_now($sformatf("case %s is missing or empty (counts %0d %0d %0d %0d)", folder,
                                act_count, wgt_count, olr_count, res_count));
         end
@@ -227,7 +230,7 @@ module yucay_gemv_tb;
         $readmemh({folder, "/act.hex"}, act_lines, 0, act_count - 1);
         $readmemh({folder, "/wgt.hex"}, wgt_lines, 0, wgt_count - 1);
         $readmemh({folder, "/olr.hex"}, olr_lines, 0, olr_count - 1);
-        $readmemh({folder, "/res.hex"}, res_lines, 0, res_count - 1);
+        if (res_count > 0) $readmemh({folder, "/res.hex"}, res_lines, 0, res_count - 1);
 
         // tile of every line
         tiles = 0;
@@ -684,37 +687,74 @@ module yucay_gemv_tb;
         report_burst("outlier_records_per_cycle_64_rows");
     endtask
 
-    task automatic play_rate_size(input int rows, input int columns, input int streams, output real lowest);
+    // a rate-only stream runs until its last outlier beat is taken and then one weight beat more, or
+    // to the end of the weight stream, so that measure_outlier_rate still sees whether the dense sweep
+    // outlasted the records; the next stream's reset ends the tile
+    task automatic play_to_last_record();
+        int limit;
+        int waited;
+
+        limit = 16 * wgt_count + 8 * (act_count + olr_count) + 20000;
+        waited = 0;
+        @(negedge core_clk);
+        while (olr_index < olr_count || (last_weight_cycle <= last_outlier_cycle && wgt_index < wgt_count)) begin
+            @(negedge core_clk);
+            waited++;
+            if (waited > limit) fail_now($sformatf("watchdog after %0d cycles: %s", limit, progress()));
+        end
+        if (failures > 0) finish_run();
+    endtask
+
+    task automatic play_rate_size(input int rows, input int columns, input int first, input int streams, output real lowest);
         real rate;
 
         lowest = 2.0;
-        for (int number = 1; number <= streams; number++) begin
+        for (int number = first; number < first + streams; number++) begin
             wgt_pace = 2;
             start_case($sformatf("outlier_rate/rows_%0d_columns_%0d_seed_%0d", rows, columns, number), 8);
-            play_to_end();
+            if (rate_only) begin
+                play_to_last_record();
+            end else begin
+                play_to_end();
+            end
             measure_outlier_rate(rate);
             if (rate < lowest) lowest = rate;
         end
     endtask
 
-    // each size is held to the lowest rate of its streams in make outlier-rate, rounded down, so
-    // only sizes at which every stream reached 1.8 are held to 1.8
+    // each size is held to the lowest rate that make outlier-rate measured at it at LANE_COLUMNS = 4,
+    // rounded down to 0.01: of 4,096 streams from R = 160 on and of 64 below
     localparam int RATE_SIZES = 14;
     int  rate_rows [RATE_SIZES] = '{16, 32, 48, 64, 80, 96, 112, 128, 144, 160, 160, 208, 384, 320};
     int  rate_columns [RATE_SIZES] = '{1024, 1024, 1024, 1024, 1024, 1024, 1024, 1024, 1024, 1024, 512, 512, 256, 128};
     int  rate_streams [RATE_SIZES] = '{4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 24, 8, 8, 8};
-    real rate_floor [RATE_SIZES] = '{0.95, 1.05, 1.16, 1.27, 1.39, 1.50, 1.55, 1.65, 1.73, 1.74, 1.70, 1.80, 1.80, 1.80};
+    real rate_floor [RATE_SIZES] = '{0.95, 1.05, 1.16, 1.27, 1.39, 1.50, 1.55, 1.65, 1.73, 1.73, 1.68, 1.79, 1.84, 1.75};
+
+    // a stream of R = 336 and C = 128 outside the sweeps' draws, listed in tests/gen_cases.py, held to
+    // its own rate of 1.734 rounded down, which is below 1.8 as the interface states for that size
+    localparam real LISTED_FLOOR = 1.73;
 
     task automatic play_rate_table();
         real lowest;
+        real rate;
 
         for (int size = 0; size < RATE_SIZES; size++) begin
-            play_rate_size(rate_rows[size], rate_columns[size], rate_streams[size], lowest);
+            play_rate_size(rate_rows[size], rate_columns[size], 1, rate_streams[size], lowest);
             $display("FIGURE outlier_rate_%0d_rows_%0d_columns %0.3f", rate_rows[size], rate_columns[size], lowest);
             if (lowest < rate_floor[size]) begin
                 fail_now($sformatf("outlier path sustained %0.3f records a cycle at R = %0d and C = %0d, below its floor of %g",
                                    lowest, rate_rows[size], rate_columns[size], rate_floor[size]));
             end
+        end
+
+        wgt_pace = 2;
+        start_case("outlier_rate/rows_336_columns_128_listed", 8);
+        play_to_end();
+        measure_outlier_rate(rate);
+        $display("FIGURE outlier_rate_336_rows_128_columns_listed %0.3f", rate);
+        if (rate < LISTED_FLOOR) begin
+            fail_now($sformatf("outlier path sustained %0.3f records a cycle on the listed stream of R = 336 and C = 128, below its floor of %g",
+                               rate, LISTED_FLOOR));
         end
     endtask
 
@@ -722,6 +762,7 @@ module yucay_gemv_tb;
         int reset_lengths [3];
         int rows;
         int columns;
+        int first;
         int streams;
         real lowest;
 
@@ -748,12 +789,17 @@ module yucay_gemv_tb;
             // one size's streams, for measurement outside the bench list
             rows = 0;
             columns = 0;
+            first = 1;
             streams = 0;
             void'($value$plusargs("rows=%d", rows));
             void'($value$plusargs("columns=%d", columns));
+            void'($value$plusargs("first=%d", first));
             void'($value$plusargs("streams=%d", streams));
-            if (rows == 0 || columns == 0 || streams == 0) fail_now("rate_sweep needs +rows, +columns and +streams");
-            play_rate_size(rows, columns, streams, lowest);
+            rate_only = $test$plusargs("rate_only");
+            if (rows == 0 || columns == 0 || streams == 0 || first < 1) begin
+                fail_now("rate_sweep needs +rows, +columns and +streams, and +first of at least 1");
+            end
+            play_rate_size(rows, columns, first, streams, lowest);
             $display("FIGURE outlier_rate_lowest %0.3f", lowest);
         end else if (test_name == "hazards" || test_name == "dimensions" || test_name == "special"
                      || test_name == "overwrite" || test_name == "errors") begin

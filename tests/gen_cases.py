@@ -22,6 +22,7 @@ SEEDS = {
     "burst": 1102,
     "burst_64_rows": 1111,
     "outlier_rate": 1112,
+    "outlier_rate/rows_336_columns_128_listed": 1113,
     "hazards": 1103,
     "dimensions": 1104,
     "sequence": 1105,
@@ -257,6 +258,40 @@ RATE_TABLE = [(rows, 1024, 4) for rows in range(16, 161, 16)] + [(160, 512, 24),
 def case_outlier_rate(rows, number, columns=1024):
     case = Case(f"outlier_rate/rows_{rows}_columns_{columns}_seed_{number}", seed=(SEEDS["outlier_rate"], rows, columns, number))
     case.add(ordinary_tile(case.rng, rows, columns, 128, round(0.005 * rows * columns)))
+    return case
+
+
+# A stream of R = 336 and C = 128 drawn at the interface's Throughput conditions, whose 215 records
+# are taken at 1.734 a cycle at LANE_COLUMNS = 4: column, then the rows of its records in stream order.
+LISTED_RECORDS_336_128 = """
+0: 54 280 205 217; 1: 109 232 172 267; 2: 295; 4: 212 107 134; 5: 39; 6: 208; 7: 219; 8: 174 283; 9: 152 134;
+10: 183; 11: 21 197 28; 14: 164 241; 15: 12 31; 16: 322; 17: 287; 18: 290; 21: 3 171; 22: 289 151 193 94;
+23: 332 105 183 181; 24: 269 92; 25: 314 246 172; 27: 333 22; 28: 332; 29: 83; 30: 188; 31: 129; 32: 130 200;
+33: 204 263; 34: 143 323; 35: 101; 36: 114 325; 39: 296 57; 40: 264; 41: 328 173; 42: 163 182 133; 44: 278 76;
+45: 268; 46: 151 79 105; 47: 209; 48: 167 53 79 146; 51: 23 105 240; 52: 58 311; 53: 154 36; 54: 285 176 325;
+55: 186; 56: 57; 57: 332 132 119 142; 59: 319 39 287; 61: 161 97 120; 62: 238; 64: 207; 65: 127; 66: 204;
+67: 293 234; 68: 334; 69: 148; 70: 232; 71: 46 279 310 92 269 165; 72: 273; 73: 274; 74: 165; 76: 320 151;
+78: 187 228; 79: 134 251; 81: 319 239 59; 82: 236 24; 83: 73 204 170 125; 86: 303 230; 87: 280 23;
+89: 157 158 270; 90: 292; 91: 198 78; 93: 158; 94: 39; 95: 266 297; 97: 94 70; 98: 14 168; 99: 78 154;
+100: 37 328 230 200 294; 101: 299 21 173; 102: 294 61; 103: 228; 104: 152 38; 105: 38 287; 106: 317 182 166;
+107: 107 229; 108: 43; 109: 31 42 218 226; 110: 154 84 225; 111: 305 88; 112: 249 211; 113: 145 312; 114: 2 165;
+115: 23 253; 116: 98; 117: 304 276 51; 119: 65 24 26 63; 120: 176; 121: 228 276; 122: 272 100 151; 123: 322 102;
+124: 250 237 209; 125: 46; 126: 158; 127: 230 257
+"""
+
+
+def case_outlier_rate_listed():
+    name = "outlier_rate/rows_336_columns_128_listed"
+    case = Case(name)
+    positions = []
+    for entry in LISTED_RECORDS_336_128.replace("\n", " ").split(";"):
+        column, rows = entry.split(":")
+        positions += [(int(row), int(column)) for row in rows.split()]
+    if len(positions) != round(0.005 * 336 * 128) or len(set(positions)) != len(positions):
+        raise SystemExit(f"{name}: {len(positions)} records, or a position twice")
+    tile = ordinary_tile(case.rng, 336, 128, 128)
+    values = random_fp16(case.rng, len(positions), 8, 20)
+    case.add(with_records(tile, [(row, column, int(value)) for (row, column), value in zip(positions, values)]))
     return case
 
 
@@ -799,6 +834,7 @@ CASES = {
     "special": case_special,
     **{f"outlier_rate/rows_{rows}_columns_{columns}_seed_{number}": partial(case_outlier_rate, rows, number, columns)
        for rows, columns, streams in RATE_TABLE for number in range(1, streams + 1)},
+    "outlier_rate/rows_336_columns_128_listed": case_outlier_rate_listed,
 }
 
 ECO_CASES = {

@@ -49,15 +49,19 @@ def build(tree, lane_columns, folder, threads):
     return folder / "obj" / "bench"
 
 
-# one size: its cases, then every build on them
-def measure(size, streams, builds, cases):
+# one size's streams first to first + streams - 1: their cases, then every build on them. A
+# rate-only case has no result beats, and its run ends each stream after its last outlier beat.
+def measure(size, first, streams, builds, cases, rate_only):
     rows, columns = size
-    root = cases / f"rows_{rows}_columns_{columns}"
-    for number in range(1, streams + 1):
+    root = cases / f"rows_{rows}_columns_{columns}_from_{first}"
+    for number in range(first, first + streams):
         case = gen_cases.case_outlier_rate(rows, number, columns)
         streams_of = case.streams()
-        beats, tiles = gen_cases.model.run(streams_of, False)
-        gen_cases.check_tiles(case, tiles)
+        if rate_only:
+            beats = []
+        else:
+            beats, tiles = gen_cases.model.run(streams_of, False)
+            gen_cases.check_tiles(case, tiles)
         lines = gen_cases.case_lines(streams_of, beats)
         folder = root / case.name
         folder.mkdir(parents=True, exist_ok=True)
@@ -69,7 +73,8 @@ def measure(size, streams, builds, cases):
     results = []
     for name, binary in builds:
         command = [str(binary), "+verilator+seed+1", "+test=rate_sweep", f"+rows={rows}", f"+columns={columns}",
-                   f"+streams={streams}", f"+cases={root}", "+period_ns=1.25"]
+                   f"+first={first}", f"+streams={streams}", f"+cases={root}", "+period_ns=1.25"]
+        command += ["+rate_only"] if rate_only else []
         run = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
         output = [line for line in run.stdout.splitlines() if not line.startswith("- ")]
         if run.returncode != 0 or not output or output[-1].strip() != "BENCH PASS" or "BENCH FAIL" in run.stdout:
@@ -79,8 +84,10 @@ def measure(size, streams, builds, cases):
         for line in output:
             match = STREAM_LINE.match(line.strip())
             if match:
-                seed, records, first, last = (int(match.group(k)) for k in (3, 4, 5, 6))
-                results.append((name, rows, columns, seed, records, last - first + 1, records / (last - first + 1)))
+                seed, records, begin, end = (int(match.group(k)) for k in (3, 4, 5, 6))
+                if (int(match.group(1)), int(match.group(2))) != size or not first <= seed < first + streams:
+                    raise RuntimeError(f"{name} R = {rows} C = {columns}: a stream line of another stream: {line}")
+                results.append((name, rows, columns, seed, records, end - begin + 1, records / (end - begin + 1)))
                 found += 1
         if found != streams:
             raise RuntimeError(f"{name} R = {rows} C = {columns}: {found} stream lines, expected {streams}")
@@ -99,6 +106,12 @@ def main():
     parser.add_argument("--rows", type=int, nargs="+", required=True)
     parser.add_argument("--columns", type=int, nargs="+", required=True)
     parser.add_argument("--streams", type=int, default=64)
+    parser.add_argument("--first", type=int, default=1, help="number of the first stream of each size")
+    parser.add_argument("--chunk", type=int, default=0, help="streams a job (default: a size a job)")
+    parser.add_argument("--rate-only", action="store_true",
+                        help="no result check: each stream ends after its last outlier beat")
+    parser.add_argument("--against", type=Path, action="append", default=[],
+                        help="a streams CSV of an earlier run, compared stream by stream where both hold a stream")
     parser.add_argument("--lane-columns", type=int, nargs="+", default=[4, 8])
     parser.add_argument("--tree", type=Path, action="append", default=[],
                         help="NAME=FOLDER, a source tree with rtl/ and tb/ (default frozen=.)")
@@ -121,13 +134,16 @@ def main():
     for r, c in skipped:
         print(f"R = {r} C = {c} left out: its streams exceed the bench arrays")
 
+    chunk = args.chunk or args.streams
+    parts = [(size, first, min(chunk, args.first + args.streams - first)) for size in sizes
+             for first in range(args.first, args.first + args.streams, chunk)]
     cases = args.work / "cases"
     rows_out = []
     with ProcessPoolExecutor(args.jobs) as pool:
-        jobs = [pool.submit(measure, size, args.streams, builds, cases) for size in sizes]
-        for size, job in zip(sizes, jobs):
+        jobs = [pool.submit(measure, size, first, count, builds, cases, args.rate_only) for size, first, count in parts]
+        for (size, first, count), job in zip(parts, jobs):
             rows_out += job.result()
-            print(f"R = {size[0]} C = {size[1]} done", flush=True)
+            print(f"R = {size[0]} C = {size[1]} streams {first} to {first + count - 1} done", flush=True)
 
     args.streams_csv.parent.mkdir(parents=True, exist_ok=True)
     with open(args.streams_csv, "w", newline="") as handle:
@@ -145,6 +161,22 @@ def main():
             differ = sum(windows[(other, *key)] != windows[(first, *key)] for key in keys)
             comparisons.append(f"# {other} against {first}: {len(keys)} streams, {differ} with other records or cycles")
             print(comparisons[-1][2:])
+
+    # stream by stream against an earlier run's CSV, where both hold the stream
+    for against in args.against:
+        with open(against, newline="") as handle:
+            earlier = {(r["build"], int(r["rows"]), int(r["columns"]), int(r["seed"])): (int(r["records"]), int(r["cycles"]))
+                       for r in csv.DictReader(handle)}
+        shared = [key for key in windows if key in earlier]
+        if not shared:
+            raise SystemExit(f"{against}: no stream in common with this run")
+        differ = sum(windows[key] != earlier[key] for key in shared)
+        sizes_shared = len({key[:3] for key in shared})
+        comparisons.append(f"# against {against.parent.name}/{against.name}: {len(shared)} streams of {sizes_shared} "
+                           f"builds and sizes in both, {differ} with other records or cycles")
+        print(comparisons[-1][2:])
+        if differ:
+            raise SystemExit(f"streams differ from {against}")
 
     groups = {}
     for name, rows, columns, seed, records, cycles, rate in rows_out:

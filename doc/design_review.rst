@@ -53,7 +53,8 @@ in Yucay-GEMV specification and the test or run that covers it.
      - A queue for each accumulator bank after the product, with up to two heads granted a
        cycle.
      - ``make model`` (``models/rmw_pipeline.m``), ``test=outlier_rate`` (at least 1.8 records
-       a cycle in its bursts and at the least R of C = 512, 256 and 128), ``make outlier-rate``
+       a cycle in its bursts, each size of its table at the lowest rate that the sweeps
+       measured there, and a listed stream of R = 336 and C = 128 at 1.73), ``make outlier-rate``
    * - DR6
      - R = 8 needs half a result beat, so no beat and no ``res_tlast`` is sent. C = 16 with
        G = 64 never ends a group.

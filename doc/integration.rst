@@ -376,8 +376,8 @@ Open items
   at commit 7ebc9fc (runs/signoff_7ebc9fc_frozen_run.txt), as it was at commit 5deac8d.
 - The ECO design's SIGNOFF PASS is that of its 7ebc9fc build (runs/eco.rst), made on that make
   signoff's final database in the same build folder after a session stop. ``make signoff`` of
-  commits 7b23b0a and 6613888, run in that build folder with the frozen stages up to date, passed
-  both designs and rebuilt the ECO with the same figures (runs/signoff_6613888_run.txt). Its goals on the size of the change are met (96 cells
+  commits 7b23b0a, 6613888 and bef8aaf, run in that build folder with the frozen stages up to date,
+  passed both designs and rebuilt the ECO with the same figures (runs/signoff_bef8aaf_run.txt). Its goals on the size of the change are met (96 cells
   added against 132, 212 nets rerouted against 300). Its views were built from that build's
   layout (``make views-design VIEWS_FLOW_DIR=build/eco/flow``), and ``make pin-order-check
   PIN_ORDER_DB=build/eco/flow/final.odb`` passed on it.

@@ -530,8 +530,8 @@ one cycle in four, and without the word cache the two pipes could take at most 2
 records a cycle. With the cache each word is read once, and the rate is set by the accumulator
 queues on random rows. On tiles of few rows, records close together often share a row, the row
 check of Accumulator update ordering holds them 5 cycles apart, and the rate falls below 1.8 for
-some record streams. Yucay-GEMV interface, section Throughput, gives the least R by C from which
-every stream measured reaches 1.8.
+some record streams, most often on tiles of few rows. Yucay-GEMV interface, section
+Throughput, gives by R and C how many of 4,096 streams fell below 1.8 and the lowest rate.
 
 Timing budgets
 ~~~~~~~~~~~~~~

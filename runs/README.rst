@@ -408,7 +408,7 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - 0 (router); routing check and drc windows clean; no slew miss (311.2 ps worst)
      - 13,289
      - eco.rst, eco_route_runs.txt, signoff_eco_a7e30a7_run.txt
-   * - outlier rate at the interface's conditions, make outlier-rate: 64 streams at R = 16 to 2048 and C = 128 to 8192, 512 from R = 160 on, both lane widths, and the ECO RTL on 16 sizes (RTL, Verilator); at LANE_COLUMNS = 4 every stream reaches 1.8 from R = 208 at C of 512 and more and 384 at every C, R = 160 misses at every C below 8192 (lowest 1.569), 0.953 lowest at R = 16
+   * - outlier rate at the interface's conditions, make outlier-rate: 64 streams at R = 16 to 2048 and C = 128 to 8192, 512 from R = 160 on, both lane widths, and the ECO RTL on 16 sizes (RTL, Verilator); at LANE_COLUMNS = 4 no stream of 512 fell below 1.8 from R = 208 at C of 512 and more and from 384 at every C, which was then read as a bound; R = 160 misses at every C below 8192 (lowest 1.569), 0.953 lowest at R = 16
      - 6613888
      - RTL bench
      - not timed
@@ -458,3 +458,23 @@ area is the standard-cell area without the macros unless the row says otherwise.
      - 0 (router); drc, lvs and routing passed at both designs
      - 13,278 (ECO)
      - signoff_6613888_run.txt
+   * - outlier rate, the sample that the interface states: 4,096 streams a size at R = 160 to 2048 (with 336) and C = 128 to 8192, both lane widths, rate only (each stream to its last outlier beat), every stream also in the 64- and 512-stream sweeps equal in records and cycles (107,136 streams); some streams below 1.8 at 32 of 99 sizes at LANE_COLUMNS = 4 (lowest 1.548) and 39 at 8 (1.478), at and above the earlier least R at 4 of 7 C at LANE_COLUMNS = 4; a listed stream of R = 336 and C = 128 at 1.734 in the bench
+     - bef8aaf
+     - RTL bench
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not applicable
+     - outlier_rate.rst, outlier_rate_4096.csv
+   * - both designs, one make signoff with the listed outlier-rate stream of R = 336 and C = 128 in the bench run and its floors from the 4,096-stream sample (build folder of the 7ebc9fc clean run, frozen stages up to date, make eco-layout whole); SIGNOFF PASS, 28 and 29 checks, own checks passed, figures as at 6613888 plus the listed stream's 1.734
+     - bef8aaf
+     - sign-off of both designs
+     - +0.006
+     - 0.000
+     - +0.004
+     - none
+     - 0 (router); drc, lvs and routing passed at both designs
+     - 13,278 (ECO)
+     - signoff_bef8aaf_run.txt

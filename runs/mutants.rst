@@ -238,8 +238,8 @@ The interface's table of requests that meet (Yucay-GEMV interface, Where request
 row for two gathers of different words in one activation bank, which is the case of mutant 98.
 The order is free there, as for the other gather cases, but the table does not say so.
 
-The outlier rate of the unchanged RTL is below the 1.8 target for some record streams on tiles
-below the least R of their C. The figures at the interface's conditions (0.5% outliers, G = 128)
+The outlier rate of the unchanged RTL is below the 1.8 target for some record streams at most
+tile sizes run (Yucay-GEMV interface, section Throughput). The figures at the interface's conditions (0.5% outliers, G = 128)
 are in runs/outlier_rate.rst, and the miss stands in signoff/pending. The R = 16 and 32 row of the table above is a denser case
 (8,000 records, 6.1% at R = 16), not a 0.5% one.
 

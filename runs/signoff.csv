@@ -10,6 +10,7 @@ yucay_gemv,bench_outlier_rate_16_rows_1024_columns,0.953
 yucay_gemv,bench_outlier_rate_208_rows_512_columns,1.88
 yucay_gemv,bench_outlier_rate_320_rows_128_columns,1.881
 yucay_gemv,bench_outlier_rate_32_rows_1024_columns,1.123
+yucay_gemv,bench_outlier_rate_336_rows_128_columns_listed,1.734
 yucay_gemv,bench_outlier_rate_384_rows_256_columns,1.945
 yucay_gemv,bench_outlier_rate_48_rows_1024_columns,1.224
 yucay_gemv,bench_outlier_rate_64_rows_1024_columns,1.312
@@ -45,6 +46,7 @@ yucay_gemv_eco,bench_outlier_rate_16_rows_1024_columns,0.953
 yucay_gemv_eco,bench_outlier_rate_208_rows_512_columns,1.88
 yucay_gemv_eco,bench_outlier_rate_320_rows_128_columns,1.881
 yucay_gemv_eco,bench_outlier_rate_32_rows_1024_columns,1.123
+yucay_gemv_eco,bench_outlier_rate_336_rows_128_columns_listed,1.734
 yucay_gemv_eco,bench_outlier_rate_384_rows_256_columns,1.945
 yucay_gemv_eco,bench_outlier_rate_48_rows_1024_columns,1.224
 yucay_gemv_eco,bench_outlier_rate_64_rows_1024_columns,1.312

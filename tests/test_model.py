@@ -1,5 +1,8 @@
 import math
+import re
+import subprocess
 import sys
+from decimal import ROUND_FLOOR, Decimal
 from fractions import Fraction
 from pathlib import Path
 
@@ -9,6 +12,7 @@ import pytest
 ROOT = Path(__file__).resolve().parents[1]
 sys.path[:0] = [str(ROOT / "model"), str(ROOT / "tests")]
 import gen_cases
+import rate_tables
 import yucay_model as model
 
 
@@ -438,3 +442,48 @@ def test_eco_case_files_match_model(name):
     expected = [beat.check_user << 6 | beat.check_data << 5 | beat.last << 4 | beat.user for beat in beats]
     assert_same_bits(flags, expected, f"{name} result flags")
     assert_same_bits(data, np.array([beat.data for beat in beats]), f"{name} result data")
+
+
+# outlier-rate statement: the interface's tables and the bench's floors follow the sweeps' CSVs
+
+RATE_SAMPLE_CSV = ROOT / "runs" / "outlier_rate_4096.csv"
+RATE_GRID_CSV = ROOT / "runs" / "outlier_rate_64.csv"
+
+
+def test_interface_rate_tables_match_the_sweeps():
+    made = rate_tables.tables(RATE_SAMPLE_CSV, RATE_GRID_CSV)
+    text = (ROOT / "doc" / "interface.rst").read_text()
+    for name, lines in made.items():
+        found, _ = rate_tables.blocks(text, name)
+        assert found == ["\n".join(lines)], f"rate table {name} of the interface differs from the CSVs"
+
+
+def test_rate_table_check_fails_on_a_changed_figure(tmp_path):
+    text = (ROOT / "doc" / "interface.rst").read_text()
+    start = text.index(rate_tables.BEGIN.format("lane_columns_4"))
+    cell = re.compile(r"\((1\.\d\d\d)\)").search(text, start)
+    changed = text[:cell.start(1)] + f"{float(cell.group(1)) + 0.001:.3f}" + text[cell.end(1):]
+    copy = tmp_path / "interface.rst"
+    copy.write_text(changed)
+    script = [sys.executable, str(ROOT / "tests" / "rate_tables.py")]
+    assert subprocess.run(script + ["--check", str(ROOT / "doc" / "interface.rst")]).returncode == 0
+    run = subprocess.run(script + ["--check", str(copy)], capture_output=True, text=True)
+    assert run.returncode == 1 and "lane_columns_4 differs" in run.stderr
+
+
+def tb_array(text, name):
+    found = re.search(rf"\b{name} \[RATE_SIZES\] = '\{{([^}}]*)\}};", text)
+    assert found, f"{name} not found in the testbench"
+    return [value.strip() for value in found.group(1).split(",")]
+
+
+def test_bench_rate_floors_are_the_sweeps_lowest_rounded_down():
+    sample = rate_tables.read(RATE_SAMPLE_CSV)
+    grid = rate_tables.read(RATE_GRID_CSV)
+    text = (ROOT / "tb" / "yucay_gemv_tb.sv").read_text()
+    sizes = zip(tb_array(text, "rate_rows"), tb_array(text, "rate_columns"), tb_array(text, "rate_floor"))
+    for rows, columns, floor in sizes:
+        key = ("frozen_4", int(rows), int(columns))
+        lowest = (sample if key in sample else grid)[key][2]
+        expected = Decimal(f"{lowest:.3f}").quantize(Decimal("0.01"), rounding=ROUND_FLOOR)
+        assert Decimal(floor) == expected, f"R = {rows} C = {columns}: floor {floor}, lowest {lowest:.3f}"

@@ -27,8 +27,8 @@ lock` passes on the same commit. The own checks passed on its final database (`m
 own-checks`: floorplan, scan shift through 14,470 flops on 8 chains, SLVT share 13.9%, clock
 check with a flop skew of 47.9 ps at SS and 45.2 ps at FF, four-state simulation). Its figures
 equal those of the clean run of commit 5deac8d (runs/signoff_clean_run.txt), the first to sign
-the design off. signoff/pending keeps one row of the frozen design, the outlier rate on tiles below the
-least R that the interface gives for their C, which sign-off does not judge.
+the design off. signoff/pending keeps one row of the frozen design, the outlier rate, which some
+record streams miss at most tile sizes measured and which sign-off does not judge.
 
 **The ECO design passes sign-off on its layout.** Its patch drops every outlier record whose row
 is at or beyond R and reports it in bit 2 of `res_tuser`, and it compares bits 15 to 4 of the row
@@ -51,15 +51,17 @@ added against 132 and 212 nets rerouted against 300. Its own checks passed (`mak
 OWN_FLOW=build/eco/flow OWN_TREE=build/eco/tree`: floorplan, scan shift through 14,470 flops on 8
 chains, SLVT share 14.0%, clock with a flop skew of 48.7 ps at SS and 45.2 ps at FF, four-state).
 
-**Both designs pass in one `make signoff`.** `make signoff SIGNOFF_JOBS=14` at commit 6613888,
-whose bench run test=outlier_rate plays the outlier-rate boundary streams, run in the build folder
-of the clean make signoff of 7ebc9fc, where every frozen flow stage was up to date by its input
-hashes, gave SIGNOFF PASS at yucay_gemv (28 checks) and at yucay_gemv_eco (29 checks), and both
-designs' own checks passed (runs/signoff_6613888_run.txt). Its `make eco-layout` ran whole, from
-the ECO's synthesis to its GDS, and gave the figures above line for line. The run took 2 h 31
-min; the same run at 7b23b0a had given the same figures (runs/signoff_7b23b0a_run.txt). Release 1.0 is not declared: the outlier rate misses its target on
-tiles below the least R of their C (signoff/pending), and a run of the whole flow from an empty build
-folder to both sign-offs without a stop has not been made (about six and a half hours here).
+**Both designs pass in one `make signoff`.** `make signoff SIGNOFF_JOBS=8` at commit bef8aaf,
+whose bench run test=outlier_rate plays the outlier-rate streams of its table and a listed stream
+of R = 336 and C = 128, run in the build folder of the clean make signoff of 7ebc9fc, where every
+frozen flow stage was up to date by its input hashes, gave SIGNOFF PASS at yucay_gemv (28 checks)
+and at yucay_gemv_eco (29 checks), and both designs' own checks passed
+(runs/signoff_bef8aaf_run.txt). Its `make eco-layout` ran whole, from the ECO's synthesis to its
+GDS, and gave the figures above line for line. The run took 2 h 25 min; the same run at 6613888
+and 7b23b0a had given the same figures but the listed stream's. Release 1.0 is not declared: the
+outlier rate misses its target at most tile sizes measured and is shown at none (signoff/pending),
+and a run of the whole flow from an empty build folder to both sign-offs without a stop has not
+been made (about six and a half hours here).
 
 The ECO stages keep options that the present layout does not use, each with the commits at which
 it ran on the design (runs/eco.rst): `ECO_CHECK_RELEASE=1`, the router's checker on each splice
@@ -94,7 +96,7 @@ clean run of 5deac8d (runs/signoff_338236c_frozen_run.txt).
 | signals on M1 to M7, M8 and M9 power only | as stated | passed (routing check, top layer M7) | clean make signoff, routing | 7ebc9fc |
 | final netlist equal to the synthesised one and to the RTL | proved | passed: equiv, rtl, structure, gatesim (the bench on both netlists) | clean make signoff | 7ebc9fc |
 | tile time, 1024 x 1024, G = 128, scaled to 8 columns | at most 17,100 cycles | 16,404 (32,808 cycles at LANE_COLUMNS = 4) | clean make signoff, goals | 7ebc9fc |
-| outlier records on random rows with the dense sweep running | at least 1.8 a cycle | met by every one of 512 streams a size at LANE_COLUMNS = 4 from R = 208 at C of 512 and more and from R = 384 at every C (least R by C in the interface, section Throughput); **missed** by some streams below: R = 160 at every C below 8192 (lowest 1.569), up to R = 320 at C = 256, and every size below R = 160 but R = 16 at C = 128 (0.953 at R = 16 and C = 1024); at LANE_COLUMNS = 8 from R = 240 and 1024 (signoff/pending, runs/outlier_rate.rst) | make outlier-rate, bench test=outlier_rate, RTL | 6613888 |
+| outlier records on random rows with the dense sweep running | at least 1.8 a cycle | **missed** at LANE_COLUMNS = 4 by some of 4,096 streams at 32 of the 99 sizes run from R = 160 on: every size of C = 128 up to R = 512, of C = 256 up to 320, of C = 512 up to 208 and of C = 1024 up to 192, and R = 160 at every C (up to 936 of 4,096, lowest 1.548); by some of 64 streams at every size below R = 160 but R = 16 at C = 128 (lowest 0.953); at LANE_COLUMNS = 8 at 39 of the 99 sizes, up to R = 1536 at C = 128 (lowest 1.478). **Not shown** at the other sizes run, where none of 4,096 fell below 1.8, since a sample does not show every stream; other R are not covered (Yucay-GEMV interface, section Throughput; signoff/pending; runs/outlier_rate.rst) | make outlier-rate, bench test=outlier_rate, RTL | bef8aaf (4,096 streams a size), 6613888 (64) |
 | results bit-exact to the reference model | every bench run | 15 of 15 bench items pass | clean make signoff, bench | 7ebc9fc |
 | coverage of lines and branches | at least 90% | 100% lines, 99.8% branches | clean make signoff, coverage | 7ebc9fc |
 | mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | clean make signoff, mutants | 7ebc9fc |
@@ -147,8 +149,8 @@ its goals on the size of the change) and own checks.
 
 Open (signoff/pending keeps only what still fails):
 - one `make signoff` of both designs from an empty build folder without a stop: the runs of
-  7b23b0a and 6613888 passed both designs in the build folder of the clean run of 7ebc9fc, whose
-  frozen stages they did not redo (runs/signoff_6613888_run.txt). The whole run takes about six and a
+  7b23b0a, 6613888 and bef8aaf passed both designs in the build folder of the clean run of 7ebc9fc,
+  whose frozen stages they did not redo (runs/signoff_bef8aaf_run.txt). The whole run takes about six and a
   half hours here;
 - the ECO routing checker's markers at the edges of its tiles (1,285 on the 7ebc9fc build, 4 of
   them with a rerouted net) were not read one by one, and 7 of the 212 nets that sign-off counts
@@ -163,16 +165,11 @@ Open (signoff/pending keeps only what still fails):
 - the wire estimates: setup read -9.3 ps at the clock tree stage and -106.7 ps on the global
   routes before repair in the build of commit 27a6175, more than the 30 ps aimed at; the gap
   comes from repeater nets that detour between the macro columns (runs/wire_estimates.rst);
-- the outlier rate against 1.8 records a cycle at 0.5% outliers and G = 128 (signoff/pending
-  outlier_rate, runs/outlier_rate.rst, make outlier-rate at 6613888). At LANE_COLUMNS = 4 every
-  one of 512 streams a size reaches it from R = 320 at C = 128, 384 at 256, 208 at 512, 192 at
-  1024, 176 at 2048 and 4096 and 160 at 8192. Below, some streams miss: at R = 160, 3 to 115 of
-  512 at every C below 8192 (lowest 1.569), at 176 and 192 at small C (1.638 and 1.685), and one
-  or two up to R = 320 at C of 256 and less; below R = 160 the lowest of 448 streams runs from
-  1.673 at R = 144 to 0.953 at R = 16. LANE_COLUMNS = 8 needs R = 240 at C of 512 and more and
-  1024 at C = 128, with rates 0.01 to 0.06 lower. Bench run test=outlier_rate holds R = 16 to
-  160 at C = 1024 and R = 160 at C = 512 to their lowest rates, and the least R at C = 512, 256
-  and 128 to 1.8;
+- the outlier rate against 1.8 records a cycle at 0.5% outliers and G = 128: missed at the
+  sizes that the targets table names, and shown at none, since a sample of streams does not show
+  that every stream reaches it (signoff/pending outlier_rate; runs/outlier_rate.rst). Bench run
+  test=outlier_rate holds its sizes to the lowest rates that make outlier-rate measured there,
+  and a listed stream of R = 336 and C = 128 to its own 1.734;
 - five surviving mutants, within the bars (28 of 30 and 17 of 20 caught in the clean run, after the 64-row
   burst, now in test=outlier_rate, caught mutant 31, the dense scale unit's last-group flag), that no check
   from the specification catches (runs/mutants.rst): four are equivalent in every reachable
@@ -224,8 +221,9 @@ cell count by unit), `make check-clock` (skew
 and insertion delay over the flops and SRAM clock pins of the extracted final database), `make
 scan-shift` (the scan shift simulation through every chain of the final netlist, 4 minutes),
 `make power-sources`, `make image` (the layout picture), `make model` (the Murphi models,
-outside CI), `make outlier-rate` (the outlier rate by tile size at both lane widths, about an
-hour on 13 jobs, runs/outlier_rate.rst), and `python3 tests/gen_cases.py` (regenerates the bench cases in `tests/cases/`
+outside CI), `make outlier-rate` (the outlier rate by tile size at both lane widths, about three
+hours on 13 jobs, runs/outlier_rate.rst; `python3 tests/rate_tables.py --write doc/interface.rst`
+then prints its tables into the interface), and `python3 tests/gen_cases.py` (regenerates the bench cases in `tests/cases/`
 from the reference model). Each flow stage saves its database under `build/flow/` and is redone
 when its inputs' content, its settings or the thread count (`NUM_CORES`, 8 by default) change.
 `build/` may be a link to a cache folder; it is never committed.

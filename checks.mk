@@ -58,7 +58,8 @@ slvt-share:
 # R = 160 on, each only to its last outlier beat, and holds every stream that
 # the first two also ran to the same records and cycles. The fourth runs the
 # ECO design's RTL on the boundary sizes. The streams and figures do not depend
-# on the job count. Together they take about three hours on 13 jobs.
+# on the job count. The first, second and fourth take about an hour on 13
+# jobs, and the third took 2 h 24 min on 7.
 RATE_JOBS ?= 13
 RATE_COLUMNS = 128 256 512 1024 2048 4096 8192
 RATE_GRID_ROWS = $(shell seq 16 16 256) 288 320 384 448 512 768 1024 1536 2048

@@ -221,8 +221,8 @@ cell count by unit), `make check-clock` (skew
 and insertion delay over the flops and SRAM clock pins of the extracted final database), `make
 scan-shift` (the scan shift simulation through every chain of the final netlist, 4 minutes),
 `make power-sources`, `make image` (the layout picture), `make model` (the Murphi models,
-outside CI), `make outlier-rate` (the outlier rate by tile size at both lane widths, about three
-hours on 13 jobs, runs/outlier_rate.rst; `python3 tests/rate_tables.py --write doc/interface.rst`
+outside CI), `make outlier-rate` (the outlier rate by tile size at both lane widths, about
+three and a half hours, runs/outlier_rate.rst; `python3 tests/rate_tables.py --write doc/interface.rst`
 then prints its tables into the interface), and `python3 tests/gen_cases.py` (regenerates the bench cases in `tests/cases/`
 from the reference model). Each flow stage saves its database under `build/flow/` and is redone
 when its inputs' content, its settings or the thread count (`NUM_CORES`, 8 by default) change.
